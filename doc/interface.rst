@@ -1,0 +1,157 @@
+NEENAH-IDWT interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``neenah_idwt``. The transform, the synthesis order and the band codes are
+given in the specification.
+
+Ports
+-----
+
+================ ===== ====== ======= ===============================================
+port             bits  dir    clock   function
+================ ===== ====== ======= ===============================================
+clk              1     in             core clock, 115 MHz
+rst_n            1     in             core reset, active low, asynchronous assertion
+coef_valid       1     in     clk     coefficient beat valid
+coef_ready       1     out    clk     coefficient beat accepted when both are high
+coef_data        64    in     clk     four 16-bit coefficients, slot 0 in 15:0
+coef_band        5     in     clk     component in 4:3, band code in 2:0
+coef_pos         10    in     clk     band position of slot 0
+coef_sof         1     in     clk     first beat of a frame
+vid_tvalid       1     out    clk     AXI4-Stream valid
+vid_tready       1     in     clk     AXI4-Stream ready
+vid_tdata        64    out    clk     two pixels
+vid_tuser        1     out    clk     first beat of a frame
+vid_tlast        1     out    clk     last beat of a line
+pclk             1     in             APB clock, 50 MHz, asynchronous to clk
+presetn          1     in             APB reset, active low, asynchronous assertion
+apb_psel         1     in     pclk    APB3 select
+apb_penable      1     in     pclk    APB3 enable
+apb_pwrite       1     in     pclk    APB3 write
+apb_paddr        12    in     pclk    byte address
+apb_pwdata       32    in     pclk    write data
+apb_prdata       32    out    pclk    read data
+apb_pready       1     out    pclk    transfer done
+apb_pslverr      1     out    pclk    transfer error
+irq              1     out    pclk    level interrupt, high while an enabled IRQ_STATUS bit is set
+scan_en          1     in             scan shift enable, 0 in functional mode
+scan_in          8     in             scan chain inputs
+scan_out         8     out            scan chain outputs
+test_mode        1     in             bypasses the reset synchronizers, 0 in functional mode
+================ ===== ====== ======= ===============================================
+
+coef_ready, apb_prdata, apb_pready, apb_pslverr, irq and every vid output come
+straight from registers. The coef inputs go straight into a register.
+
+Coefficient stream
+------------------
+
+A beat moves when coef_valid and coef_ready are both high. coef_valid must
+not fall and the beat must not change until it is accepted. The beats of a
+frame follow the synthesis order of the specification for the latched width
+and height, precinct by precinct. The first beat of a frame has coef_sof
+set.
+
+Raster stream
+-------------
+
+Each beat holds two pixels, pixel ``2i`` in bits 29:0 and pixel ``2i+1`` in
+bits 61:32. A pixel has Y in its low 10 bits, then Cb, then Cr. Bits 31:30
+and 63:62 are zero. An 8-bit sample is placed in the upper 8 bits of its
+10-bit field, with zeros below. A line is ``width/2`` beats, the last with
+vid_tlast set. vid_tuser marks the first beat of line 0 of a frame. Once a
+line has started, its beats follow on consecutive cycles while vid_tready is
+high. The raster unit issues a line request when a complete line is in the
+strip buffer and its output FIFO has room for every beat in flight, and the
+first beat of the line is valid at the port at most 8 cycles after the
+request.
+
+Registers
+---------
+
+Every register is 32 bits wide in the pclk domain. Unused bits read 0 and
+ignore writes. An access to any other offset completes with apb_pslverr
+high, returns 0 and changes nothing.
+
+====== =========== ====== ==================================================
+offset register    access contents
+====== =========== ====== ==================================================
+0x00   ID          RO     31:16 block code 0x4944, 15:8 version 0x01, 7:0 LANES
+0x04   CTRL        RW     0 enable
+0x08   SIZE        RW     10:0 width, 27:16 height
+0x0C   FORMAT      RW     0 8-bit samples, 1 chroma repetition
+0x10   STATUS      RO     0 busy, 1 core in reset, 2 snapshot pending,
+                          31:16 frame count
+0x14   IRQ_STATUS  RW1C   0 frame done, 1 order error, 2 size error
+0x18   IRQ_ENABLE  RW     bits as IRQ_STATUS
+====== =========== ====== ==================================================
+
+Reset values are 0. Width must be even, 64 to 1920; height even, 2 to 4094.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writing SIZE or FORMAT changes only the register. A write to CTRL commits
+CTRL, SIZE and FORMAT together as one snapshot and sets STATUS.pending. The
+snapshot is carried to the core through a request and acknowledge handshake
+and is latched by the next start-of-frame beat that the core accepts, which
+clears STATUS.pending. A frame uses the snapshot latched at its
+start-of-frame beat from its first beat to its last output line, so frames
+of different sizes and formats follow each other without a gap. The core
+accepts a start-of-frame beat only while its snapshot has enable set.
+
+Interrupts and status
+~~~~~~~~~~~~~~~~~~~~~
+
+frame done is set when the last beat of a frame's last line leaves the
+port. order error is set when a beat's tags differ from the expected order.
+size error is set when a start-of-frame beat is accepted with a snapshot
+whose width or height is out of range. STATUS.frame_count counts frame done
+events since presetn, modulo 65536. STATUS.busy is high while any unit holds
+part of a frame. STATUS.core_in_reset is high while the core logic is held
+in reset.
+
+Errors and aborts
+~~~~~~~~~~~~~~~~~
+
+A beat whose tags differ from the expected order sets order error and is
+dropped. The frame in progress is aborted: an abort marker follows its last
+good data through every unit, so all earlier frames, including their last
+lines, complete first. hsynth then clears its contexts, vlift abandons its
+pass and frees its strip slots, and the raster sends the lines of the
+aborted frame that are complete, discards the others and starts its line
+count again, so that the next frame's first beat carries vid_tuser. Frame
+done is not set for an aborted frame. Beats are then accepted and dropped
+until a start-of-frame beat. A start-of-frame beat that arrives inside a
+frame sets order error, aborts that frame the same way and starts the new
+frame; it is not dropped. A beat without coef_sof while no frame is in
+progress sets order error and is dropped.
+
+A start-of-frame beat accepted with an out-of-range size sets size error;
+that beat and the frame's later beats are dropped until the next
+start-of-frame beat.
+
+Resets
+------
+
+rst_n alone resets the core: hsynth, vlift, strip, chroma and raster lose
+their frame, coef_ready and vid_tvalid are low from the assertion until the
+core holds a configuration snapshot again, and the register block keeps its
+contents. While the core is in reset STATUS.core_in_reset reads 1. After the
+core leaves reset it requests a snapshot and holds that request until it is
+served, so a reset of any length is followed by the current CTRL, SIZE and
+FORMAT. Events in flight from the core are lost and no event is reported for
+them.
+
+presetn alone resets the register block: registers return to their reset
+values, IRQ_STATUS and the frame count clear, and apb_pready is low until the
+block leaves reset. The reset values are then sent to the core as a new
+snapshot, which takes effect at the next start-of-frame beat, so a frame in
+progress completes and later frames are refused until software enables the
+block again. No event that the core raised before the APB logic left reset
+is reported.
+
+An APB access never waits on clk. An access that the APB logic first sees in
+its access phase, as happens right after reset, is served with one wait
+state. Every other access completes with no wait state.
