@@ -72,6 +72,18 @@ picture line ``2k+1``. With ``K = height/2`` precincts, ``H_(-1) = H_0`` and
 Output samples are ``clamp(x + 2^(B-1), 0, 2^B - 1)``, where ``B`` is 10, or
 8 when FORMAT selects 8-bit samples.
 
+Chroma interpolation
+~~~~~~~~~~~~~~~~~~~~
+
+Chroma is co-sited. With ``Wc = width/2`` chroma samples a line (``Wc`` may
+be odd), even pixel ``2m`` takes ``C[m]`` and odd pixel ``2m+1`` takes::
+
+    C'[2m+1] = clamp((-C[m-1] + 9*C[m] + 9*C[m+1] - C[m+2] + 8) >> 4, 0, 2^B - 1)
+
+on the level-shifted, clamped ``B``-bit samples, with ``C[-1] = C[0]`` and
+``C[m] = C[Wc-1]`` for ``m >= Wc``. When FORMAT selects chroma repetition,
+odd pixels take ``C[m]``.
+
 The forward transform used by the reference model inverts these steps
 exactly: ``H[n] = x[2n+1] - ((x[2n] + x[2n+2]) >>> 1)`` and
 ``L[n] = x[2n] + ((H[n-1] + H[n] + 2) >>> 2)`` with the same extensions,
