@@ -13,9 +13,13 @@ foreach inst [$block getInsts] {
 }
 set first [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] 0]
 set second [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] 1]
+$first setPlacementStatus PLACED
 $first setOrient R90
+$second setPlacementStatus PLACED
 lassign [$first getLocation] x y
 $second setLocation [expr {$x + 1000}] [expr {$y + 1000}]
+$first setPlacementStatus FIRM
+$second setPlacementStatus FIRM
 
 # a cell without its supply
 foreach inst [$block getInsts] {

@@ -1,0 +1,134 @@
+FLOW_TOP ?= neenah_idwt
+FLOW_BUILD ?= build/flow
+FLOW_HASH = $(FLOW_BUILD)/hash
+FLOW_LOGS = $(FLOW_BUILD)/logs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SKY130_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
+
+export FLOW_THREADS PLATFORM_DIR FLOW_TOP SDC_SOURCE_DIR
+
+# content stamps: a stage reruns when the sum of an input changes, not its date
+flow_hash = $(patsubst %,$(FLOW_HASH)/%.sha256,$(1))
+
+$(FLOW_HASH)/%.sha256: % FLOW_FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/%.vars: FLOW_FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FLOW_VARS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FLOW_FORCE
+.PRECIOUS: $(FLOW_BUILD)/%.vars $(FLOW_HASH)/%.sha256
+
+# ihp synthesis
+FLOW_SOURCES ?= $(wildcard rtl/ihp/*.sv) $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+IHP_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+IHP_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib
+IHP_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef
+IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp* sg13g2_dl* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+FLOW_VARS_synth = "$(FLOW_SOURCES)" "$(IHP_SYNTH_LIBS)" "$(IHP_SYNTH_LEFS)" "$(IHP_DONT_USE)" "$(SYNTHESIS_RUN)" "$(FLOW_THREADS)"
+
+$(FLOW_BUILD)/1_synth.v: $(call flow_hash,$(FLOW_SOURCES) tools/synth.tcl constraints/func.sdc $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS) $(FLOW_BUILD)/synth.vars)
+	@mkdir -p $(FLOW_LOGS)
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(FLOW_SOURCES)" SYNTH_LIBS="$(IHP_SYNTH_LIBS)" SYNTH_LEFS="$(IHP_SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_SDC=constraints/func.sdc SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_OUT=$(FLOW_BUILD)/1_synth \
+	$(SYNTHESIS_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/1_synth.log
+
+# sky130 reference synthesis, two 512x32 macros for each bank
+SKY130_SOURCES ?= $(wildcard rtl/sky130/*.sv) $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SKY130_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_SYNTH_LIBS = $(SKY130_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SKY130_DIR)/sky130_sram_macros/lib/$(SKY130_MACRO)_TT_1p8V_25C.lib
+SKY130_SYNTH_LEFS = $(SKY130_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(SKY130_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SKY130_DIR)/sky130_sram_macros/lef/$(SKY130_MACRO).lef
+SKY130_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_*
+FLOW_VARS_sky130/synth = "$(SKY130_SOURCES)" "$(SKY130_SYNTH_LIBS)" "$(SKY130_SYNTH_LEFS)" "$(SKY130_DONT_USE)" "$(SYNTHESIS_RUN)" "$(FLOW_THREADS)"
+
+# the port driver of the constraints is an ihp cell, so the reference build gets a copy that names its sky130 twin
+$(FLOW_BUILD)/sky130/func.sdc: $(call flow_hash,constraints/func.sdc)
+	@mkdir -p $(@D)
+	sed 's/sg13g2_buf_2/sky130_fd_sc_hd__buf_2/' constraints/func.sdc > $@
+
+$(FLOW_BUILD)/sky130/synth.v: $(call flow_hash,$(SKY130_SOURCES) tools/synth.tcl $(FLOW_BUILD)/sky130/func.sdc $(SKY130_SYNTH_LIBS) $(SKY130_SYNTH_LEFS) $(FLOW_BUILD)/sky130/synth.vars)
+	@mkdir -p $(FLOW_LOGS)
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(SKY130_SOURCES)" SYNTH_LIBS="$(SKY130_SYNTH_LIBS)" SYNTH_LEFS="$(SKY130_SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SKY130_DONT_USE)" SYNTH_SDC=$(FLOW_BUILD)/sky130/func.sdc SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 SYNTH_OUT=$(FLOW_BUILD)/sky130/synth \
+	$(SYNTHESIS_RUN) > $(FLOW_LOGS)/sky130_synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/sky130_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/sky130_synth.log
+
+# layout stages, each from the database of the one before
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_BUILD)/layout.vars
+FLOW_VARS_layout = "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(FLOW_TOP)"
+
+flow_stage = mkdir -p $(FLOW_LOGS) && $(4) FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+
+$(FLOW_BUILD)/2_floorplan.odb: $(call flow_hash,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/1_synth.v)
+	$(call flow_stage,2_floorplan,,floorplan,FLOW_NETLIST=$(FLOW_BUILD)/1_synth.v)
+
+$(FLOW_BUILD)/3_scan_swap.odb: $(call flow_hash,flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/2_floorplan.odb)
+	$(call flow_stage,3_scan_swap,$(FLOW_BUILD)/2_floorplan.odb,scan_swap)
+
+$(FLOW_BUILD)/4_pdn.odb: $(call flow_hash,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_scan_swap.odb)
+	$(call flow_stage,4_pdn,$(FLOW_BUILD)/3_scan_swap.odb,pdn)
+
+$(FLOW_BUILD)/5_global_place.odb: $(call flow_hash,flow/global_place.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/4_pdn.odb)
+	$(call flow_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,global_place)
+
+$(FLOW_BUILD)/6_scan_stitch.odb: $(call flow_hash,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/5_global_place.odb)
+	$(call flow_stage,6_scan_stitch,$(FLOW_BUILD)/5_global_place.odb,scan_stitch)
+
+$(FLOW_BUILD)/7_detail_place.odb: $(call flow_hash,flow/detail_place.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/6_scan_stitch.odb)
+	$(call flow_stage,7_detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,detail_place)
+
+# timing at the slow corner and the checks that stop the flow, in both modes
+$(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/7_detail_place.odb)
+	$(call flow_stage,8_report_shift,$(FLOW_BUILD)/7_detail_place.odb,report,FLOW_MODE=shift)
+	$(call flow_stage,8_report_func,$(FLOW_BUILD)/7_detail_place.odb,report,FLOW_MODE=func)
+	@cat $(FLOW_BUILD)/8_report_func.summary
+	@touch $@
+
+$(FLOW_BUILD)/7_detail_place.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/7_detail_place.odb)
+	FLOW_IN=$(FLOW_BUILD)/7_detail_place.def FLOW_OUT=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# floorplan and scan targets held against the placed layout
+PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
+
+.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad flow-ci flow-clean
+synth: $(FLOW_BUILD)/1_synth.v
+synth-sky130: $(FLOW_BUILD)/sky130/synth.v
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+place: $(FLOW_BUILD)/7_detail_place.odb
+place-report: $(FLOW_BUILD)/8_report.done
+place-picture: $(FLOW_BUILD)/7_detail_place.png
+
+place-check: $(FLOW_BUILD)/7_detail_place.odb
+	$(PLACE_CHECK) --floorplan $(FLOW_BUILD)/3_scan_swap.def --placed $(FLOW_BUILD)/7_detail_place.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef
+
+place-check-bad:
+	@mkdir -p $(FLOW_LOGS)
+	@if $(PLACE_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef > $(FLOW_LOGS)/place_check_bad.log; then \
+	  echo "the floorplan check passed tests/cases/floorplan_bad.def"; exit 1; fi
+	@for fault in "orientation S" "keep-out" "on the east edge" "TopMetal2" "without a lockup latch" "chains traced"; do \
+	  grep -q "$$fault" $(FLOW_LOGS)/place_check_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
+	@echo "the floorplan check refused tests/cases/floorplan_bad.def as expected"
+
+# the report stage must refuse a layout and constraints with known faults
+$(FLOW_BUILD)/report_bad.odb: $(call flow_hash,tests/cases/report_bad.tcl $(FLOW_BUILD)/7_detail_place.odb)
+	mkdir -p $(FLOW_LOGS) && FLOW_LIBS="$(IHP_SYNTH_LIBS)" FLOW_IN=$(FLOW_BUILD)/7_detail_place.odb FLOW_OUT=$(FLOW_BUILD)/report_bad \
+	$(LAYOUT_RUN) tests/cases/report_bad.tcl > $(FLOW_LOGS)/report_bad.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/report_bad.log; exit 1; }
+
+place-report-bad: $(FLOW_BUILD)/report_bad.odb
+	@if FLOW_SDC=tests/cases/report_bad.sdc FLOW_MODE=func FLOW_IN=$(FLOW_BUILD)/report_bad.odb FLOW_OUT=$(FLOW_BUILD)/8_report_bad \
+	  $(LAYOUT_RUN) flow/report.tcl > $(FLOW_LOGS)/8_report_bad.log 2>&1; then \
+	  echo "the report passed a faulty layout"; exit 1; fi
+	@for fault in "matches nothing" "unconstrained" "orientation" "overlaps" "is not connected"; do \
+	  grep -q "$$fault" $(FLOW_BUILD)/8_report_bad.summary || { echo "the report missed: $$fault"; exit 1; }; done
+	@echo "the report refused the faulty layout as expected"
+
+flow-ci: place-report place-report-bad place-check place-check-bad
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/*report_bad* $(FLOW_BUILD)/hash $(FLOW_BUILD)/logs $(FLOW_BUILD)/*.vars $(FLOW_BUILD)/sky130

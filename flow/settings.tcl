@@ -1,0 +1,72 @@
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lef $platform_dir/lef/$macro_master.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib]
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# floorplan
+set target_utilization 0.52
+set utilization_tolerance 0.015
+set aspect_ratio 1.5
+set core_margin 15.12
+set macro_channel 80.0
+set macro_edge_gap 20.0
+set macro_halo 10.0
+set mouth_depth 25.0
+set linemem_pattern *linemem*
+set strip_pattern *strip*
+set west_band_share 0.42
+set middle_band_share 0.33
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_pins {coef_*}
+set east_pins {vid_*}
+set north_pins {apb_* pclk presetn irq}
+set south_pins {scan_* test_mode}
+set corner_pins {clk rst_n}
+set corner_pin_span 60.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# routing layers
+set signal_layers Metal1-TopMetal1
+set top_signal_layer TopMetal1
+set forbidden_layers {TopMetal2 TopVia2}
+
+# scan
+set scan_pairs {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_enable_fanout 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clocks {clk pclk}
+set lockup_master sg13g2_dllrq_1
+set scan_out_buffer sg13g2_buf_2
+set synchronizer_first_stage *sync*stage1*
+set scan_band_height 75.6
+
+# power grid
+set rail_width 0.44
+set stripe_layer TopMetal1
+set stripe_width 2.2
+set stripe_pitch 75.6
+set stripe_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 3.0
+set macro_strap_pitch 30.0
+
+# placement
+set place_density 0.62
+set place_timing_driven 1
+set place_routability_driven 0
+set place_repair_timing 1
+
+# report
+set report_corner slow
