@@ -119,18 +119,103 @@ A beat whose tags differ from the expected order sets order error and is
 dropped. The frame in progress is aborted: an abort marker follows its last
 good data through every unit, so all earlier frames, including their last
 lines, complete first. hsynth then clears its contexts, vlift abandons its
-pass and frees its strip slots, and the raster sends the lines of the
-aborted frame that are complete, discards the others and starts its line
-count again, so that the next frame's first beat carries vid_tuser. Frame
-done is not set for an aborted frame. Beats are then accepted and dropped
-until a start-of-frame beat. A start-of-frame beat that arrives inside a
-frame sets order error, aborts that frame the same way and starts the new
-frame; it is not dropped. A beat without coef_sof while no frame is in
+pass, and the strip frees the slots of the open pass, which discards its
+lines. The lines of the aborted frame that are complete are still sent.
+vid_tuser travels with line 0 of each frame, so the next frame's first beat
+carries it. Frame done is not set for an aborted frame. Beats are then
+accepted and dropped until a start-of-frame beat. A start-of-frame beat
+that arrives inside a frame sets order error, aborts that frame the same
+way and starts the new frame; it is not dropped. A beat without coef_sof while no frame is in
 progress sets order error and is dropped.
 
 A start-of-frame beat accepted with an out-of-range size sets size error;
 that beat and the frame's later beats are dropped until the next
 start-of-frame beat.
+
+Simultaneous requests
+---------------------
+
+Requests that meet on one address or resource are resolved as follows.
+Where the order is free, either outcome is correct and the testbench must
+accept both.
+
+================================================ ==============================================
+requests                                         outcome
+================================================ ==============================================
+line-memory bank read and write in one cycle     The read wins. The write waits in the bank's
+                                                 queue and goes in at the first cycle without a
+                                                 read of that bank.
+strip bank read and a queued write               The read wins, and the write goes in a cycle
+                                                 later. Around the start of a line a bank can be
+                                                 read in two consecutive cycles, and a write to
+                                                 it then waits two cycles.
+write to a strip word not yet read               The item waits until the reader has issued the
+                                                 beat that reads the word.
+two words of one item for one strip bank         Both are queued in one cycle. They lie in
+                                                 different slots, so their order is free.
+IRQ_STATUS write-one-to-clear and a new event    The event wins and the bit stays set.
+of that bit in one pclk cycle
+events of different kinds in one clk cycle       Both bits are set in the same pclk cycle.
+events of one kind while the event channel is    They merge into one bit, and the frame count
+busy                                             counts one frame done.
+CTRL write and a snapshot latched event in one   The commit wins and STATUS.pending stays set.
+pclk cycle
+APB read while the register changes              apb_prdata holds the value at the end of the
+                                                 setup phase.
+SIZE or FORMAT write during a frame              Only the register changes.
+CTRL write during a frame                        The snapshot is sent and the next start-of-frame
+                                                 beat latches it. The running frame keeps its
+                                                 configuration to its last output line.
+two commits before a start-of-frame beat         The newest is sent and latched. STATUS.pending
+                                                 clears only when the newest is latched.
+APB access while the core is in reset            Served normally, with no wait on clk.
+                                                 STATUS.core_in_reset reads 1, and a commit is
+                                                 delivered once the core leaves reset.
+start-of-frame beat inside a frame               Order error and abort, then the beat starts the
+                                                 next frame once hsynth holds no frame.
+start-of-frame beat while hsynth still holds     The beat waits in the input buffer until the
+the previous frame                               previous frame has drained.
+beat with wrong tags inside a frame              Order error and abort, and the beat is dropped.
+start-of-frame beat with tags other than LL5     The snapshot is latched, order error is set and
+beat 0 of Y                                      beats are dropped until a start-of-frame beat.
+beat without coef_sof outside a frame            Order error, and the beat is dropped. After an
+                                                 error, beats are dropped without an event.
+event raised during presetn or within about      The event is dropped.
+90 ns after the APB logic leaves reset
+================================================ ==============================================
+
+A commit with enable 0 is never latched, because the core then accepts no
+start-of-frame beat. STATUS.pending therefore stays set after such a commit
+until a later commit with enable 1 has been latched by a start-of-frame
+beat.
+
+hsynth holds one frame configuration, so it takes a start-of-frame beat
+only when it holds no frame. That is once vlift has taken the previous
+frame's last column pair or abort marker, about 20 cycles after the
+previous frame's last beat at full rate.
+
+Latencies
+~~~~~~~~~
+
+The figures below are for an idle crossing and hold to within a cycle of
+the synchronizer phase. The APB logic leaves reset two pclk cycles after
+presetn rises.
+
+=========================================== ===========================================
+path                                        latency
+=========================================== ===========================================
+CTRL write to snapshot held in the core     about 1 pclk + 3 clk, plus up to about 25 clk
+                                            while an event word is in flight
+delivery handshake, before the next commit  about 10 pclk
+can be sent
+event in the core to IRQ_STATUS and frame   about 2 clk + 3 to 4 pclk, plus one event
+count                                       handshake (about 200 ns) when the channel is busy
+IRQ_STATUS bit to irq                       1 pclk
+start-of-frame beat to STATUS.pending clear as an event
+unit busy to STATUS.busy                    1 clk + 2 to 3 pclk
+rst_n to STATUS.core_in_reset               2 to 3 pclk
+line request to first beat at vid           7 clk
+=========================================== ===========================================
 
 Resets
 ------
@@ -149,8 +234,8 @@ values, IRQ_STATUS and the frame count clear, and apb_pready is low until the
 block leaves reset. The reset values are then sent to the core as a new
 snapshot, which takes effect at the next start-of-frame beat, so a frame in
 progress completes and later frames are refused until software enables the
-block again. No event that the core raised before the APB logic left reset
-is reported.
+block again. No event that the core raised before the APB logic left reset,
+or within about 90 ns after, is reported.
 
 An APB access never waits on clk. An access that the APB logic first sees in
 its access phase, as happens right after reset, is served with one wait

@@ -150,6 +150,253 @@ hsynth checks the tags, latches the frame's configuration at the
 start-of-frame beat, and sends the rebuilt columns to vlift in column order,
 both lines together.
 
+Pipeline
+~~~~~~~~
+
+A beat reaches the first hv item that it completes six cycles after its
+handshake. At three lanes a gearbox register, which splits each beat into
+ops of three samples, adds one cycle.
+
+===== ==================================================================
+cycle work
+===== ==================================================================
+0     beat taken into the two-entry input buffer
+1     tags checked, op loaded into the held-op register
+2     op issued, low samples read, lane input registers loaded
+3     even step
+4     odd step, results written to the next level's buffer or a column queue
+5     column pair loaded into the hv output register
+6     item valid at hv
+===== ==================================================================
+
+coef_ready is a register and falls a cycle late, which the second entry of
+the input buffer absorbs. After a start-of-frame beat is accepted, issue
+waits one cycle while the level sizes are computed from the latched width.
+The order generator computes the expected beats into a four-entry queue. It needs five cycles to start
+each component and one at its end, and the queue hides part of this.
+
+Buffers
+~~~~~~~
+
+========================================= ============= ======= =======
+buffer, 16-bit samples                    written by    LANES 4 LANES 3
+========================================= ============= ======= =======
+low samples of levels 1 to 4, one each    level below   32      30
+LL5                                       LL5 beats     16      24
+high-line L1                              L1 beats      8       12
+column queue, one per line                level 1       40      24
+========================================= ============= ======= =======
+
+Each buffer has one writer. Low samples are read at issue, and a level's
+sample count is cleared only by the last op that reads it. The low-sample
+buffers have no flow control, so their sizes rest on the planned order.
+The column queues are guarded by a room check. A filter context is written
+in the even step and read by the next op of its level.
+
+Stalls
+~~~~~~
+
+The held op waits while any of the following holds:
+
+* its low samples are not all present,
+* it is a level-1 op that would overrun its column queue,
+* it is op 0 of a level-1 band while the output side is still on the
+  previous component,
+* a tail op issues in that cycle (tail ops go first, deepest level first
+  and the high line last),
+* it is the first LL5 beat of a component while tail ops are pending,
+* the level sizes are being computed after a start-of-frame beat.
+
+The input buffer is not popped while the held op waits or while no expected
+beat is queued, so each tail op costs one input cycle. A start-of-frame beat
+stays in the buffer until the core's snapshot has enable set and hsynth
+holds no frame. hv_ready low holds level-1 ops through the room check and so
+reaches the input.
+
+At three lanes the planned order can place the last high-line L1 beat after
+the high-line op that needs it, for some odd chroma widths. A high-line L1
+beat may therefore pass a held high-line op.
+
+Errors and aborts
+~~~~~~~~~~~~~~~~~
+
+A frame ends in hsynth when its last beat is taken. A later beat without
+coef_sof raises order error and is dropped without an abort marker. While
+hsynth drops beats after an error it raises no further error. A
+start-of-frame beat with a bad size raises size error, and one whose tags
+are not those of LL5 beat 0 of Y raises order error. Both latch the
+snapshot (snapshot latched event) before their beats are dropped.
+
+On an order error inside a frame, the held op and pending tail ops are
+discarded and the order generator stops. Ops already issued finish, and
+complete column pairs still leave. Half-filled pairs are discarded, and the
+marker follows once the lanes are empty. hsynth holds the frame until vlift
+takes the marker. When a component width is odd, the ``x+1`` half of its
+last item is zero.
+
+Rate
+~~~~
+
+At four lanes a level of length ``N`` has a tail op when ``N mod 8`` is 0
+or 1. At 1920 this holds for all six luma contexts and five of the six of
+each chroma component. The rest of the time is order-generator start-up
+that the queue does not hide, about 15 cycles a precinct.
+
+===== ================= ======== ================= ==============
+width beats a precinct  tail ops cycles a precinct cycles a line
+===== ================= ======== ================= ==============
+1920  1,922             16       1,953             976.5
+1280  1,280             18       1,313             656.5
+===== ================= ======== ================= ==============
+
+The testbench measured 977 cycles a line at 1920, against the input bound
+of 961. Between frames, hsynth takes the next start-of-frame beat only when
+it holds no frame, about 20 cycles after the last beat. The new frame's
+first items then wait for vlift's flush pass (960 cycles at 1920), and the
+input stalls once hsynth's queues are full.
+
+Vertical lifting (vlift)
+------------------------
+
+vlift is a pipeline of six register stages that moves as a whole when its
+output register is empty or taken. hv_ready is that condition, held low
+during the flush pass and in the first cycle after reset. An item leaves six
+cycles after it is taken.
+
+===== ==================================================================
+cycle work
+===== ==================================================================
+0     item taken, line-memory read request loaded into its bank
+1     SRAM access (stage A)
+2     read data captured (stage B)
+3     word select (stage C)
+4     even step (stage D)
+5     write-back issued, odd step, level shift and clamp (stage E)
+6     item valid at vs
+===== ==================================================================
+
+A write trails its read by five items, so at full rate a read and a write
+never meet in a bank. With gaps in the input they can, and then the read is
+taken and the write waits in the bank's one-entry queue. The queue holds
+the row, and the data waits in the bank's write-data register. The queued
+write goes in at the first cycle in which the bank has neither a new read
+nor a held one. A bank is read at most every second cycle and written at
+most every third, so the queue cannot overflow, and an assertion checks
+this. While vlift stalls, the SRAM repeats the read and the data is captured
+when the pipeline moves.
+
+vlift latches the configuration from the frame's first item and carries it
+with every item, so vs_width, vs_height and vs_format are valid on every
+item. Pass 0 reads nothing, and its vs_odd holds a value computed from
+stale data under vs_has_odd low. The zero half of an odd component width is
+processed like data and comes out as ``2^(B-1)``. busy is a register and
+lags by one cycle.
+
+The flush pass starts in the cycle after the last item of the last pass is
+taken. Each flush item reads words ``a`` and ``a+1``, which lie in two banks,
+and writes nothing. A component with an odd number of pairs ends on an item
+that reads one word. The trailing writes of the last pass drain during the
+flush before it reads their words, which holds for a picture of 12
+line-memory words or more (64 at the minimum width).
+
+vlift takes an abort marker like an item, but never during a flush. The
+marker reads and writes nothing and leaves six cycles later with vs_abort
+set and vs_has_odd and vs_has_even low. A marker that follows a frame's
+last item therefore leaves after that frame's flush. At 1920 a pass takes
+1,920 cycles with no gap between passes, and the flush takes 960.
+
+Strip buffer control (strip)
+----------------------------
+
+The strip takes vlift's items into a two-entry input buffer, with vs_ready
+from a register. Each line of a pass is packed in its own 40-bit
+accumulator, since the three planes arrive one after another. A flush item
+packs four samples.
+
+A pass starts at its first item. Each line that the pass needs takes a free
+slot, lowest number first. A slot is free when no pass writes it, no queued
+line is in it and the reader is not reading it. A second line, or a single
+line when no slot is free, takes the slot that the reader is reading, if no
+pass writes it and no queued line is in it. Otherwise the item waits. A slot
+being read becomes free in the cycle after its last beat is issued.
+
+In the cycle after a pass's last Cr item is taken, its lines enter a
+four-entry line queue, line ``2k-1`` first. Each entry carries the slot,
+width and format and the flags for line 0 (vid_tuser) and for the frame's
+last line (frame done). Every queued write carries a one-bit pass tag. A
+line can be requested only once no write of its pass remains queued, and
+the last item of a pass waits while the previous pass still has writes
+queued.
+
+Each bank has a two-entry write queue that takes up to two pushes and gives
+one write a cycle. The two lines of a pass always hit the same bank, because
+640 is a multiple of 5. The head of a queue is written in the next cycle
+unless the reader uses that bank, in which case the read wins and the write
+waits. A bank is never read and written in one cycle.
+
+Before a word enters a queue, the writer checks whether its slot is the one
+being read and whether the reader has issued the beat that reads the word.
+If not, the item waits. That beat is ``3p`` for luma word ``p`` of the line,
+and for the chroma words of group ``g`` it is 0 when ``g = 0`` and ``6g-5``
+otherwise. A queued write does not check the reader again. The input buffer
+therefore holds an item while its pass cannot get slots, while a queue lacks
+room for its words, while one of its words is unread, or while it ends a
+pass and the previous pass still has writes queued.
+
+The reader issues beat 0 in the request cycle, then one beat a cycle while
+read_stop is low. A 12-pixel group ``g`` takes six beats. With ``b`` the bank
+of word ``4g``, it reads as follows, and reads in one cycle always hit
+different banks.
+
+===== ========== ======================================================== ==============
+phase beat       words read                                               banks
+===== ========== ======================================================== ==============
+0     ``6g``     ``4g``, and words 2 and 3 when ``g = 0``                 ``b``, 2, 3
+1     ``6g+1``   ``4g+6`` and ``4g+7`` when the line has a group ``g+1``  ``b+1``, ``b+2``
+3     ``6g+3``   ``4g+1``                                                 ``b+1``
+===== ========== ======================================================== ==============
+
+An abort marker with a pass open frees that pass's slots and resets the
+packing in one cycle. Writes already queued still complete and do no harm,
+complete lines are still sent, and the frame gives no frame done. A marker
+with no pass open changes nothing.
+
+Chroma and raster
+-----------------
+
+The chroma unit repeats edge samples from flags that travel with each beat.
+The first beat of a line takes ``C[m-1] = C[m]``, the last
+``C[m+1] = C[m+2] = C[m]`` and the second-to-last ``C[m+2] = C[m+1]``. Its
+first stage forms the tap sums, and its second applies
+``(9s - t + 8) >> 4`` with the clamp, or chroma repetition.
+
+The raster unit holds a seven-entry FIFO ahead of the port register. It
+sets read_stop when the FIFO count plus the beats in flight reaches 7, and
+requests a line when one is ready and that sum is below 7. A beat that
+arrives while the FIFO is empty and the port register is free goes straight
+to the port register. vid_tready enables the port load and the FIFO pop but
+does not select the data. The raster keeps no line count. vid_tuser and
+frame done come from flags that travel with each line, so after an abort the
+next frame's line 0 still carries vid_tuser.
+
+The first beat of a line is valid 7 cycles after the request, one inside
+the limit of 8.
+
+===== ==================================================================
+cycle work
+===== ==================================================================
+0     request, beat-0 addresses formed and loaded into the banks
+1     address and read enable at the SRAM
+2     SRAM read, data captured
+3     bank select and unpack
+4     edge repetition and tap sums
+5     filter and clamp
+6     8-bit placement, FIFO or port register loaded
+7     valid at vid
+===== ==================================================================
+
+A line is 960 beats at 1920, so the output keeps up with hsynth.
+
 Unit contracts
 --------------
 
@@ -204,7 +451,11 @@ vs_abort           1     marker item: abandon the current frame
 vs_odd             20    line ``2k-1``, column ``x`` in 9:0 and ``x+1`` in 19:10
 vs_even            20    line ``2k``, columns as above
 vs_has_odd         1     the pass emits line ``2k-1`` (every pass but the first)
-vs_has_even        1     the pass emits line ``2k`` (every pass but the flush)
+vs_has_even        1     the pass emits line ``2k`` (every pass but the flush);
+                         in a flush item, whether column ``x+2`` exists
+vs_flush           1     flush item: four columns ``x`` to ``x+3`` of line
+                         ``2K-1``, ``x`` a multiple of 4, ``x`` and ``x+1`` in
+                         vs_odd and ``x+2`` and ``x+3`` in vs_even
 vs_comp            2     component
 vs_first           1     ``x = 0``
 vs_last            1     last pair of the component line
@@ -226,3 +477,403 @@ Each unit gives a one-cycle pulse in ``clk`` for its events (order error and
 size error from hsynth, snapshot latched from hsynth, frame done from the
 raster) and a ``busy`` level while it holds any part of a frame. The
 register block carries them to ``pclk`` as the interface document states.
+
+Memories
+--------
+
+All nine memories are the kit's single-port macro
+RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper ``sram_512x64``. The wrapper has a clock, a 9-bit address,
+read and write enables and 64-bit data in and out, with a read latency of one
+cycle. No memory is written partially.
+
+The macro's LEF abstract gives a size of 784.48 x 191.34 um, which is
+0.1501 mm2 a macro and 1.351 mm2 for nine. All 348 signal pins are on
+Metal2 along one long edge (the south edge in R0), between x = 3.3 um and
+x = 780.9 um, with A_CLK near the middle at x = 386.4 um. The macro blocks
+Metal1 to Metal4. Its supply pins run north to south on Metal4. VSS! covers
+the full height, VDD! only the 38.8 um band at the pin edge, and VDDARRAY!
+the array above it.
+
+The block uses 141 of the pins (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN
+and A_DOUT). The wrapper ties the other 207.
+
+===================== ======= =================================================
+pins                  tied to reason
+===================== ======= =================================================
+A_DLY                 1       the setting that the kit's datasheet recommends
+A_BM[63:0]            1       writes are full words
+A_BIST_EN             0       selects the functional pins
+other ``A_BIST_*``    0       BIST is not used (A_BIST_CLK included)
+===================== ======= =================================================
+
+The strip banks also tie A_DIN[63:60] low, since those bits are unused.
+
+================================ =================================== ===== ============== ==============
+instance                         contents                            banks words at 1920  words at 1280
+================================ =================================== ===== ============== ==============
+``u_vlift.u_linemem.bank[0..3]`` H and even of the previous precinct 4     1,920 of 2,048 1,280 of 2,048
+``u_strip.bank[0..4]``           four output lines                   5     2,560 of 2,560 1,712 of 2,560
+================================ =================================== ===== ============== ==============
+
+Line memory
+~~~~~~~~~~~
+
+A line-memory word holds one column pair ``x, x+1`` of one component, with
+``H_(k-1)[x]`` in bits 15:0, ``H_(k-1)[x+1]`` in 31:16, ``even_(k-1)[x]`` in
+47:32 and ``even_(k-1)[x+1]`` in 63:48. Words are numbered from 0 with the Y
+pairs first, then the Cb pairs, then the Cr pairs, so a picture of width
+``W`` takes ``W/2 + 2*ceil(W/4)`` words. That is 960 + 480 + 480 = 1,920
+words at 1920 wide and 640 + 320 + 320 = 1,280 at 1280, of the 4 x 512 =
+2,048 in the four banks. Word ``a`` is in bank ``a mod 4`` at row
+``floor(a/4)``.
+
+A pass reads one word and writes one word a cycle. Reads run through the
+addresses in order, one bank after the next, and each write goes to the
+address that was read a fixed number of pipeline stages before. A bank takes
+one access a cycle, and a read goes first. A write that meets a read in its bank
+waits in that bank's one-entry queue and goes in the next cycle, when the
+read stream has moved to the next bank. While vlift stalls, a read that has
+not been let through holds its bank. A read does not overtake a write to the
+same word, and an assertion checks this. The flush pass writes nothing and
+reads two consecutive words a cycle, which always lie in two banks.
+
+Strip buffer
+~~~~~~~~~~~~
+
+The strip buffer holds four line slots of 640 words, which fill the 2,560
+words of its five banks. A line is stored in groups of four words, each group
+covering 12 pixels. Words ``4g`` and ``4g+1`` hold Y samples ``12g`` to
+``12g+5`` and ``12g+6`` to ``12g+11``, and words ``4g+2`` and ``4g+3`` hold
+Cb and Cr samples ``6g`` to ``6g+5``. Sample ``i`` of a word is in bits
+``10i+9:10i``, and bits 63:60 are zero. A line of width ``W`` takes
+``4*ceil(W/12)`` words, which is 640 at 1920 and 428 at 1280. Word ``w`` of
+slot ``s`` has address ``640s + w`` and is in bank ``(640s + w) mod 5`` at
+row ``128s + floor(w/5)``, so any four consecutive words lie in four banks.
+
+At 1920 wide a pass writes two lines of 640 words in two line times of 961
+cycles, which is 1,280 / 1,922 = 2/3 word a cycle. The raster reads 640
+words in the 960 beats of a line, also 2/3 word a cycle. On average each bank
+takes 2/15 of a write and 2/15 of a read a cycle. Reads have a fixed latency
+and always win their bank. Writes wait in a two-entry queue
+per bank. vlift stalls when a queue that it must write is full, and for the
+strip's other reasons given under its unit.
+
+Read and hold budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Read data goes from A_DOUT straight into a capture register placed at the
+pin edge. Figures marked (L) rest on the kit's Liberty model of the macro at
+the slow corner (1.08 V, 125 C) or the fast corner (1.32 V, -55 C).
+
+The slow model gives A_CLK to A_DOUT of 6.42 ns to 6.73 ns over its table.
+At a clock slew of 0.19 ns and a load of 10 fF it gives 6.50 ns rising and
+6.38 ns falling, and at 0.35 ns and 34 fF it gives 6.58 ns rising. The
+budget of 6.6 ns covers clock slews up to 0.35 ns and loads up to 34 fF. The kit's datasheet for the macro (section Timing Characteristics)
+gives 6.48 ns at its worst-case corner. A scan flop (sg13g2_sdfrbpq_1) has a
+setup time of 0.32 ns rising and 0.34 ns falling at the slow corner.
+
+========================================================== =======
+read path at the slow corner                               ns
+========================================================== =======
+clock period                                               8.695
+A_CLK to A_DOUT (L)                                        -6.60
+OCV, 5% of the access and of the clock paths that differ   -0.35
+capture register setup                                     -0.33
+setup uncertainty                                          -0.26
+left for the A_DOUT wire and clock skew                    1.15
+========================================================== =======
+
+A_DIN has the largest hold requirement of the macro inputs. At a clock slew
+of 0.11 ns and a data slew of 0.06 ns the slow model gives 1.03 ns rising
+and 0.91 ns falling (A_ADDR 0.89 ns). At a clock slew of 0.07 ns and a data
+slew of 0.03 ns the fast model gives 0.40 ns. A register (sg13g2_sdfrbpq_1,
+0.32 ns clock to output at the slow corner and 0.13 ns at the fast corner)
+and one delay cell (sg13g2_dlygate4sd3_1, 0.54 ns and 0.24 ns) fall short, so two delay cells a pin are budgeted, and each
+macro's A_CLK is scheduled 0.2 ns to 0.3 ns ahead of the registers in its
+channel (finding R8 of the design review). Arrivals are derated by 0.95.
+
+============================================== ============= =============
+hold at A_DIN                                  slow (ns)     fast (ns)
+============================================== ============= =============
+hold time (L) and 0.05 ns uncertainty          1.08          0.45
+register and one delay cell, derated           0.82          0.35
+register and two delay cells, derated          1.33          0.58
+slack with two cells at zero skew              +0.25         +0.13
+slack with two cells and A_CLK early           +0.45 to 0.55 above +0.13
+============================================== ============= =============
+
+The offset is set at the slow corner and shrinks with the tree delay at the
+fast corner. The early A_CLK also adds 0.2 ns to 0.3 ns to the read margin
+above. It costs the same on the setup of the macro inputs, whose setup times
+are negative in the slow model, so that cost does not matter.
+
+Clocks, resets and modes
+------------------------
+
+===== ================== ======== ================================
+clock period in func     in shift source
+===== ================== ======== ================================
+clk   8.695 ns (115 MHz) 40 ns    chip clock pad, southwest corner
+pclk  20 ns (50 MHz)     40 ns    APB clock, north edge
+===== ================== ======== ================================
+
+In shift both clocks come from one tester source on the same edge. Both
+clocks carry a setup uncertainty of 0.26 ns and a hold uncertainty of
+0.05 ns in both modes, and cell and net delays are derated by 5% early and
+late. The constraints hold scan_en and test_mode at 0 in func and at 1 in
+shift.
+
+In func, clk and pclk are asynchronous. Every path between them goes through
+a ``sync_2ff`` synchronizer or a request and acknowledge handshake. Each such
+path is bounded by set_max_delay of 8 ns with clock latency ignored, and
+set_false_path -hold removes its hold check. 8 ns is less than the shorter
+period, so a crossing value is stable at the synchronizer within one cycle
+of either clock. No clock group is declared, because a clock group would
+also remove the 8 ns bound.
+
+rst_n and presetn assert asynchronously and are released through
+``reset_sync``, a two-stage ``sync_2ff`` in their own domain. When test_mode
+is high, ``reset_sync`` passes the reset port straight to the registers, so
+the tester controls reset in shift and capture. Paths from the reset ports
+are bounded by set_max_delay of 8 ns, without a hold check.
+
+Every register bank with an enable is clocked through the wrapper
+``clock_gate`` (sg13g2_slgcp_1) with scan_en on its test enable, so all
+flops are clocked in shift. All flops are scan flops. The layout flow swaps
+and stitches them into eight chains whose lengths differ by at most one
+flop, since the longest chain sets the shift time. With about 7,000 flops a
+chain is about 875 flops long and shifts in 875 x 40 ns = 35 us. A chain
+crosses between clk and pclk at most once, through a lockup latch
+(sg13g2_dllrq_1), because the two trees are not balanced against each other
+in shift. No chain ends on the first stage of a synchronizer, because that
+stage samples the other domain in capture and the tester could not predict
+its value. The SRAM wrapper holds A_MEN, A_WEN and A_REN low while scan_en
+is high, so shift does not read or write a macro.
+
+The block is implemented as one level, so there is no hierarchy across which
+flat timing would have to be checked.
+
+Clock distribution
+------------------
+
+The clk pin is on the west edge within 60 um of the south end. The tree root
+is placed near the centroid of the clk sinks, which is expected in the gap
+between the two macro columns at mid-height. A buffered trunk with double
+width and double spacing runs from the pin to the root, east on Metal5 along
+the south band below the line-memory column and then north on TopMetal1 in
+the gap. pclk has a separate small tree from the north edge to the
+register block.
+
+In the floorplan below (core 2,428 x 1,609 um, measured from its southwest
+corner) the gap is centered at x = 309 + 784 + 120 = 1,213 um and the root
+is near y = 805 um. The pin is near y = 30 um, so the trunk is about
+1,213 + 775 = 2.0 mm long, 1.2 mm on Metal5 and 0.8 mm on TopMetal1. At
+double width the technology LEF gives 0.26 ohm/um and about 0.09 fF/um on
+Metal5 and 0.006 ohm/um and 0.12 fF/um on TopMetal1. The Metal5 leg then has
+a wire delay of about 0.5 x 310 ohm x 0.11 pF = 17 ps, so the trunk delay is
+that of its repeaters. An sg13g2_buf_8 with a 0.1 ns input slew drives
+0.1 pF in about 0.19 ns at the slow corner, and two or three stages fit the
+trunk budget.
+
+Insertion delay at the slow corner is budgeted at 0.6 ns for the trunk and
+1.8 ns from the root to the sinks, clock gates included. The total of 2.4 ns
+is 0.3 ns under the limit of 2.7 ns.
+
+Skew is counted over every clk sink, the nine A_CLK pins included, against
+0.6 ns. The A_CLK pins are scheduled 0.2 ns to 0.3 ns ahead of the
+registers in their channels, which leaves 0.3 ns to 0.4 ns for the spread
+of all other sinks.
+
+Floorplan
+---------
+
+The die is a rectangle of 3:2, width to height, sized for a starting
+utilization of 52%, counted as cell and macro area over core area after
+scan insertion. The first estimate follows. Each figure is replaced by the
+first synthesis, and the floorplan script computes the final outline from
+the synthesized netlist, counting each flop at the area of its scan
+equivalent. The outline is fixed at RTL freeze.
+
+=================== ================================ ==========
+quantity            arithmetic                       value
+=================== ================================ ==========
+macros              9 x 784.48 x 191.34 um           1.351 mm2
+scan flops          7,000 x 63.5 um2                 0.445 mm2
+other cells         23,600 x 10 um2                  0.236 mm2
+total               1.351 + 0.445 + 0.236            2.032 mm2
+core area           2.032 / 0.52                     3.907 mm2
+die                 3:2, core margin 15.12 um        2,459 x 1,639 um
+core                die less the margins             2,428 x 1,609 um
+=================== ================================ ==========
+
+63.5 um2 is the smallest scan flop (sg13g2_sdfrbpq_1), so the flop area is
+a lower bound. With 25,000 other cells the core grows to about
+2,437 x 1,614 um.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The line memory stands in a column in the center-west and the strip buffer
+in a column in the center-east. The macros are placed in R0 (pins south) or
+MX (pins north) only, and each pair faces across a pin channel of at least
+80 um. Edges without pins stand 20 um apart, and since rows are cut 10 um
+around each macro, that gap holds no cells.
+
+====== ========================== ========================== ============
+column banks, south to north      spaces, south to north     height
+====== ========================== ========================== ============
+line   0 MX, 1 R0, 2 MX, 3 R0     channel, gap, channel      945.4 um
+strip  0 R0, 1 MX, 2 R0, 3 MX,    channel below 0, gap,      1,236.7 um
+       4 R0                       channel, gap, channel
+====== ========================== ========================== ============
+
+The heights are 4 x 191.34 + 2 x 80 + 20 = 945.4 um and 5 x 191.34 +
+3 x 80 + 2 x 20 = 1,236.7 um. The strip column leaves 372 um of the
+1,609 um core height, about 186 um above and below it.
+
+The width of a channel is set by the cells that it holds and the wires that
+run along it. Pin access does not limit it, because the 348 pins of a macro
+take 348 of the 1,634 Metal2 tracks (pitch 0.48 um) along its edge. Each
+channel holds the registers at the pins of its two macros (write data,
+address, enables and read capture), two hold cells for each driven input,
+and one tie cell for every eight tied pins. A scan flop is 16.8 um long in a
+row of 3.78 um, a delay cell 4.32 um and a tie cell 1.92 um.
+
+============================================ ================ ================
+one channel, two macros                      line memory      strip
+============================================ ================ ================
+registers at the pins                        2 x 150          2 x 140
+hold cells                                   2 x 152          2 x 144
+tie cells                                    2 x 26           2 x 27
+row length of these cells                    6,450 um         6,050 um
+full rows of 784 um                          8.2              7.7
+rows in 80 um, less two 10 um halos          15               15
+wires along the channel                      about 210        about 280
+Metal3 and Metal5 tracks in 80 um            2 x 190          2 x 190
+============================================ ================ ================
+
+The cells fill about half of the rows, which leaves room for repair buffers
+at the 62% placement density. The second entry of each strip write queue does
+not drive the macro and is not counted, since it can sit west of the column.
+Wires that do not fit along a channel cross over the macros on Metal5.
+
+The line-memory channels open to the east, toward vlift, for both write and
+read data. The strip channels take write data from the west and send read
+data east. Soft blockages 25 um deep on each side of each channel mouth
+keep repair buffers out of the way of these buses.
+
+Pins are placed by edge as the integration notes state, on Metal3 on the
+west and east edges and on Metal2 on the north and south edges. The west
+edge holds 84 pins (clk and rst_n at its south end, then 82 ``coef_*``
+pins), the east edge 68, the north edge 84 and the south edge 18. Signals
+are routed on Metal1 to TopMetal1. TopMetal2 belongs to the chip, and the
+flow draws nothing on it.
+
+Placement bands
+~~~~~~~~~~~~~~~
+
+The width left beside the two columns, 2,428 - 2 x 784.5 = 859 um, is split
+0.36, 0.28 and 0.36 into a west band of 309 um, a gap of 241 um between the
+columns and an east band of 309 um.
+
+=================================================== ===================== ===========================
+unit                                                band                  next to
+=================================================== ===================== ===========================
+hsynth                                              west band             ``coef_*`` pins
+vlift, strip write path                             gap between columns   line-memory channel mouths,
+                                                                          strip write mouths
+strip read and bank select, chroma, raster and FIFO east band             strip read mouths, ``vid_*``
+regs                                                north, above columns  ``apb_*`` pins
+=================================================== ===================== ===========================
+
+The placer is given no hard regions. The pins and the channel mouths draw
+each unit into its band, and the placed layout picture is checked against
+this table.
+
+Power grid
+----------
+
+The block's supply pins are TopMetal1 stripes of VDD and VSS, 2.2 um wide,
+running north to south at a pitch of 75.6 um (20 rows), which gives 32
+stripes of each net across the core. The Metal1 rails of the rows, 0.44 um
+wide, join each stripe that they cross through a via stack from Metal1 to
+TopMetal1. Metal1 and Metal5 both run east to west, so Metal5 stripes could
+not reach the rails (finding R9 of the design review).
+
+Metal5 straps 3.0 um wide at a pitch of 30 um run over each macro and join
+its Metal4 pins VDD!, VDDARRAY! and VSS! up to the TopMetal1 stripes that
+cross it. VDD! and VDDARRAY! both connect to VDD. VDD! covers only the
+38.8 um band at the pin edge, so the strap pitch must stay below 38.8 um for
+a VDD strap to cross it on each macro.
+
+Static IR drop is limited to 2.5% per rail, which is 30 mV at the 1.2 V
+nominal supply. The drops of the block and of the chip's grid add. The
+block's share is 1.0% (12 mV) on each rail, measured by the sign-off IR run
+with ideal supplies at the block's TopMetal1 pins and the activity of the
+workload run. That leaves 1.5% (18 mV) for the chip's grid from its supply
+pads to those pins. The run records give the measured drop of each routed
+run against this share.
+
+The macros' part of the current can be estimated from their slow model (L),
+which gives 55.9 pJ a read and 66.3 pJ a write. At full rate the line memory
+makes one read and one write a cycle, 122 pJ x 115 MHz = 14.1 mW, and the
+strip buffer 2/3 of each, 9.4 mW. That is 23.4 mW, or about 22 mA at 1.08 V.
+The current of the logic comes from the sign-off power run.
+
+Timing budgets
+--------------
+
+Port budgets are measured from the mean clock arrival at the port registers.
+The margin is what remains of the period after the outside delay, the setup
+uncertainty and, for inputs, a setup time of 0.33 ns.
+
+=============================== ================================ ==========================
+path                            budget at the slow corner        margin left
+=============================== ================================ ==========================
+SRAM read to capture register   6.6 ns access, 0.35 ns OCV,      1.15 ns for wire and skew,
+                                0.33 ns setup, 0.26 ns           0.2 ns to 0.3 ns more with
+                                uncertainty (L)                  A_CLK early
+SRAM hold at A_DIN              1.08 ns (L)                      +0.25 ns with two delay
+                                                                 cells, +0.45 ns to 0.55 ns
+                                                                 with A_CLK early
+lifting stage                   two 18-bit additions and a       from the first synthesis
+                                saturation
+``coef_*`` inputs               3.5 ns outside                   4.60 ns to the register
+coef_ready                      3.5 ns outside                   4.94 ns from the register
+vid_tready                      4.4 ns outside                   3.71 ns to the register
+``vid_*`` outputs               4.4 ns outside                   4.04 ns from the register
+``apb_*`` inputs                9 ns outside                     10.41 ns to the register
+``apb_*`` outputs, irq          9 ns outside                     10.74 ns from the register
+clk and pclk crossings          8 ns set_max_delay               about 7 ns, since a crossing
+                                                                 is one register output and
+                                                                 a wire of at most 2 mm
+=============================== ================================ ==========================
+
+The first placed netlist, with scan flops, clock gates, 5% OCV and the
+uncertainty, must reach a worst setup slack of -0.43 ns or better at the
+slow corner. That is 5% of the period (0.05 x 8.695 ns), the part that
+repair after placement is expected to recover. A path that misses it is cut
+in the RTL.
+
+Size
+----
+
+LANES (3 or 4) sets the size. The estimate at four lanes follows.
+
+=================================== ============ ===========================================
+part                                cells        basis
+=================================== ============ ===========================================
+hsynth                              10,000
+vlift and line-memory control       5,500
+strip                               6,000
+chroma                              1,500
+raster                              3,000
+regs and crossings                  1,000
+SRAM hold cells                     1,350        4 x 76 x 2 + 5 x 72 x 2 = 1,328
+tie cells                           250          (4 x 207 + 5 x 211) / 8 = 235
+clock, scan_en and reset trees      2,000        buffers at a fanout of 8
+total                               30,600       about 7,000 of them flops
+=================================== ============ ===========================================
+
+The synthesized counts replace these figures and are recorded in the run
+records. LANES is set to the value whose logic count comes nearest 31,000.

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+with the reviewers working concrete cases through it. A second review of the
+plan followed (cases S1 to S4). Every finding changed the plan or the
+specification, and each is covered by a bench run, an RTL assertion, a flow
+check or a sign-off item. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With four strip slots and a pass that waits for two free slots, pass
+       k+1 waits until both lines of pass k-1 are read, so line_cycles reads
+       643 to 646 at 1280 wide and 964 to 971 at 1920.
+     - high
+     - A pass starts when one slot is free and the raster has begun the last
+       line of the older pass, and writes its second line behind the reader.
+       A write waits while its word is unread.
+     - test=workload and test=rate1280 held to the input bound plus 4%;
+       strip assertion that no word is written before it is read
+   * - R2
+     - A beat carries one band and the chroma LL5 and H5 bands are 30 long at
+       1920, so a precinct needs 1,922 beats and no design reaches a mean of
+       960 cycles a line.
+     - medium
+     - The specification states the input bound, the sum over bands of
+       ceil(length/4) beats, and the workload is held to it.
+     - test=workload (line_cycles), gapless-line check in every run
+   * - R3
+     - A flush pass that reads one word a cycle takes two line times for the
+       last line and lifts the mean of a short frame.
+     - medium
+     - The flush pass writes nothing back, reads two words a cycle and emits
+       four columns an item.
+     - test=workload, line_cycles over the steady-state lines
+   * - R4
+     - A wrong tag mid-pass left partial strip lines that were never freed,
+       or spliced the next frame without vid_tuser; an early start-of-frame
+       beat was dropped.
+     - high
+     - An abort marker reaches every unit in order; incomplete lines are
+       discarded, complete ones sent, and the line count restarts. An early
+       start-of-frame beat aborts the old frame and starts the new one.
+     - test=errors
+   * - R5
+     - Toggle synchronizers reset on one side raise false events, and after
+       rst_n alone the core held enable 0 while CTRL read 1.
+     - medium
+     - Events cross through handshakes that either reset returns to idle
+       without an event. The core requests a snapshot after every reset and
+       holds the request until it is served.
+     - test=core_reset, test=apb_reset
+   * - R6
+     - The first APB access after presetn could miss its setup phase and
+       hang with a registered apb_pready.
+     - medium
+     - apb_pready is low in reset, and an access first seen in its access
+       phase gets one wait state.
+     - test=apb_reset
+   * - R7
+     - A snapshot taken between frames had no safe instant, since the flush
+       and the last lines of frame N run after its last beat.
+     - medium
+     - The configuration is latched at the start-of-frame beat and travels
+       with the frame. The flush of a frame runs before the next frame's
+       first pass.
+     - test=formats (back-to-back frames that change size and format)
+   * - R8
+     - One delay cell a pin does not meet SRAM input hold at the slow
+       corner (slack -0.1 to -0.25 ns at zero skew).
+     - medium
+     - SRAM clock pins scheduled 0.2 to 0.3 ns ahead of their channel
+       registers, two delay cells a pin budgeted.
+     - hold slack at slow and fast in the first routed sign-off run, with
+       the hold cell count recorded in runs/
+   * - R9
+     - Metal5 stripes run parallel to the Metal1 rails and cannot feed them.
+     - medium
+     - TopMetal1 stripes north to south feed the rails through via stacks;
+       Metal5 straps only the SRAM supply pins.
+     - sign-off grid and ir on the routed layout
+   * - R10
+     - The area estimate left 6.6 um2 for each non-scan cell and omitted
+       ties, trees and hold cells.
+     - medium
+     - Estimate revised by part; the outline is computed from the first
+       synthesis and fixed at RTL freeze.
+     - cell counts of the first synthesis at LANES 3 and 4 in runs/
+   * - R11
+     - Line-memory write registers at the west end of their channels, away
+       from vlift, would run two 64-bit buses along the channels and back.
+     - medium
+     - Line-memory channels open east toward vlift; strip channels take
+       write data from the west and send read data east.
+     - floorplan check script (macro orientation, pin sides) and the placed
+       layout picture
+   * - S1
+     - An abort raised by frame N+1 while frame N is still in its flush pass
+       destroyed frame N's last line, although frame N was complete.
+     - high
+     - The abort travels as a marker behind the last good item, so every
+       unit finishes all earlier frames, flush included, first.
+     - test=errors (error in the window after a complete frame, and a stray
+       beat after a frame)
+   * - S2
+     - SIZE and FORMAT were sent as separate snapshots, so a frame could
+       start with the new size and the old format, and software could not
+       tell which settings were latched.
+     - medium
+     - A CTRL write commits CTRL, SIZE and FORMAT as one snapshot;
+       STATUS.pending stays set until a start-of-frame beat latches it.
+     - test=formats, test=registers
+   * - S3
+     - After rst_n alone a frame could be accepted before the configuration
+       returned, and a core reset shorter than a pclk period could be missed.
+     - medium
+     - coef_ready stays low until a snapshot arrives; the core holds its
+       request until served.
+     - test=core_reset (beat offered in the first cycle after reset, short
+       reset)
+   * - S4
+     - The effect of presetn alone on the running core was undefined, and a
+       snapshot in flight could be captured half cleared.
+     - medium
+     - After presetn the reset values are sent as a new snapshot, effective
+       at the next start of frame; snapshot data is held in registers that
+       presetn does not clear, stable until acknowledged.
+     - test=apb_reset
