@@ -1,0 +1,33 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include flow/flow.mk
+
+CONFIG = signoff/neenah_idwt.toml
+SIGNOFF_RUN = signoff run $(CONFIG)
+
+.PHONY: test ci cases model-test bench early signoff clean
+
+# reference model and its vectors
+cases:
+	python3 -m model.gen_cases
+
+model-test:
+	python3 -m model.selftest
+	python3 -m model.gen_cases --check
+
+# testbench on the rtl
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/bench
+
+# constraints on the placed layout
+early: $(FLOW_BUILD)/7_detail_place.odb
+	$(SIGNOFF_RUN) --early $(FLOW_BUILD)/7_detail_place.def --out build/signoff/early
+
+ci: model-test bench flow-ci early
+
+test: ci
+
+clean: flow-clean
+	rm -rf build/signoff
