@@ -1,0 +1,192 @@
+include tools/checks.mk
+
+CHECKS = build/checks
+CHECK_SEED ?= 1
+IHP_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+IHP_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(IHP_MACRO).v)
+CHECK_SCRIPTS = scripts/netlist.py
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+# scan shift through every chain of the stitched netlist
+SCAN_DATABASE ?= $(FLOW_BUILD)/7_detail_place.odb
+SCAN_NETLIST ?= $(FLOW_BUILD)/7_detail_place.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/6_scan_stitch.chains
+SCAN_SOURCES = $(SCAN_DATABASE) $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py scripts/cells/sg13g2_slgcp_1.v $(CHECK_SCRIPTS)
+
+# $(1) folder, holding netlist.v and chains beforehand
+define scan_shift_sim
+	python3 scripts/scan_shift.py prepare --netlist $(1)/netlist.v --chains $(1)/chains --liberty $(IHP_STDCELL_LIB) --out $(1)
+	$(call liberty_models,$(IHP_STDCELL_LIB),$(1)/cells.v)
+	$(call gate_sim_build,scan_shift_tb,$(1)/obj,$(GATE_SIM_IHP_DEFINES) $(1)/cells.v scripts/cells/sg13g2_slgcp_1.v \
+	  $(IHP_SRAM_MODELS) $(1)/netlist.v $(1)/scan_shift_tb.sv) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+	$(call gate_sim_run,$(1)/obj/scan_shift_tb,$(CHECK_SEED)) > $(1)/shift.log 2>&1 || { tail -n 30 $(1)/shift.log; exit 1; }
+endef
+
+$(CHECKS)/scan/shift.log: $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	cp $(SCAN_NETLIST) $(@D)/netlist.v
+	cp $(SCAN_CHAINS) $(@D)/chains
+	$(call scan_shift_sim,$(@D))
+
+scan-shift: $(CHECKS)/scan/shift.log
+	python3 scripts/scan_shift.py judge --expected $(CHECKS)/scan/expected.json --log $<
+
+# two flops of chains 1 and 5 trade scan inputs, and chain 3 is listed one flop long
+$(CHECKS)/scan_bad/shift.log: $(SCAN_SOURCES)
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py swap --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --liberty $(IHP_STDCELL_LIB) \
+	  --out $(@D)/netlist.v --out-chains $(@D)/chains
+	$(call scan_shift_sim,$(@D))
+
+scan-shift-bad: $(CHECKS)/scan_bad/shift.log
+	@if python3 scripts/scan_shift.py judge --expected $(CHECKS)/scan_bad/expected.json --log $< > $(CHECKS)/scan_bad/judge.log; then \
+	  cat $(CHECKS)/scan_bad/judge.log; echo "the scan shift check passed a netlist with swapped scan inputs"; exit 1; fi
+	@cat $(CHECKS)/scan_bad/judge.log
+	@for fault in "scan_out\[1\] shows scan_in\[5\]" "scan_out\[5\] shows scan_in\[1\]" "chain 3 shifts in" "chains differ by"; do \
+	  grep -q "$$fault" $(CHECKS)/scan_bad/judge.log || { echo "the scan shift check missed: $$fault"; exit 1; }; done
+	@echo "the scan shift check refused the swapped netlist as expected"
+
+# no control output unknown after reset, four-state
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+FOUR_STATE_MODELS = $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v $(IHP_SRAM_MODELS)
+FOUR_STATE_BAD_FILE = rtl/raster.sv
+FOUR_STATE_BAD_REGISTER = port_tlast
+
+$(CHECKS)/four_state/four_state_tb.sv: rtl/neenah_idwt.sv scripts/four_state.py
+	python3 scripts/four_state.py bench --top $< --out $@
+
+four-state: $(CHECKS)/four_state/four_state_tb.sv $(FLOW_SOURCES) $(FOUR_STATE_NETLIST)
+	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(FLOW_SOURCES) $<) > $(CHECKS)/four_state/rtl.log 2>&1 || true
+	python3 scripts/four_state.py judge --log $(CHECKS)/four_state/rtl.log --label rtl
+	cp $(FOUR_STATE_NETLIST) $(CHECKS)/four_state/netlist.v
+	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(CHECKS)/four_state/netlist.v $<) \
+	  > $(CHECKS)/four_state/netlist.log 2>&1 || true
+	python3 scripts/four_state.py judge --log $(CHECKS)/four_state/netlist.log --label netlist
+
+# the same bench on an rtl copy whose output register keeps no reset
+$(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE)): $(FOUR_STATE_BAD_FILE) scripts/four_state.py
+	python3 scripts/four_state.py unreset --source $< --register $(FOUR_STATE_BAD_REGISTER) --out $@
+
+four-state-bad: $(CHECKS)/four_state/four_state_tb.sv $(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE))
+	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(filter-out $(FOUR_STATE_BAD_FILE),$(FLOW_SOURCES)) \
+	  $(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE)) $<) > $(CHECKS)/four_state_bad/rtl.log 2>&1 || true
+	@if python3 scripts/four_state.py judge --log $(CHECKS)/four_state_bad/rtl.log --label bad-rtl > $(CHECKS)/four_state_bad/judge.log; then \
+	  cat $(CHECKS)/four_state_bad/judge.log; echo "the four-state check passed rtl without the reset of $(FOUR_STATE_BAD_REGISTER)"; exit 1; fi
+	@cat $(CHECKS)/four_state_bad/judge.log
+	@grep -q "vid_tlast is" $(CHECKS)/four_state_bad/judge.log || { echo "the four-state check missed vid_tlast"; exit 1; }
+	@echo "the four-state check refused the rtl copy as expected"
+
+# clock insertion delay and skew of the newest clock-tree layout, slow and fast
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/*route*.odb) $(wildcard $(FLOW_BUILD)/*cts*.odb) $(FLOW_BUILD)/7_detail_place.odb)
+CLOCK_SPEF ?=
+CLOCK_LEFS = $(IHP_SYNTH_LEFS)
+CLOCK_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib
+CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_fast_1p32V_m55C.lib
+CLOCK_LIMITS = --limits signoff/neenah_idwt.limits.toml --spec doc/specification.rst
+
+# $(1) corner, $(2) folder
+define clock_corner
+	@mkdir -p $(2)
+	CLOCK_CORNER=$(1) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
+	CLOCK_SDC=constraints/func.sdc CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_MACRO=$(IHP_MACRO) CLOCK_MACRO_PIN=A_CLK \
+	CLOCK_OUT=$(2)/sinks_$(1).tsv $(call timing_run,scripts/clock_check.tcl) > $(2)/clock_$(1).log 2>&1 || { tail -n 30 $(2)/clock_$(1).log; exit 1; }
+endef
+
+.PHONY: clock-check clock-check-bad
+
+clock-check: $(CLOCK_LAYOUT) scripts/clock_check.tcl scripts/clock_limits.py
+	@echo "clock check on $(CLOCK_LAYOUT)"
+	$(call clock_corner,slow,$(CHECKS)/clock)
+	$(call clock_corner,fast,$(CHECKS)/clock)
+	python3 scripts/clock_limits.py $(CLOCK_LIMITS) --log $(CHECKS)/clock/clock_slow.log --log $(CHECKS)/clock/clock_fast.log
+
+# a skew limit of 0.01 ns, which no tree meets
+clock-check-bad: $(CLOCK_LAYOUT) scripts/clock_check.tcl scripts/clock_limits.py
+	$(call clock_corner,slow,$(CHECKS)/clock_bad)
+	@if python3 scripts/clock_limits.py $(CLOCK_LIMITS) --skew-limit 0.01 --log $(CHECKS)/clock_bad/clock_slow.log > $(CHECKS)/clock_bad/judge.log; then \
+	  cat $(CHECKS)/clock_bad/judge.log; echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
+	@cat $(CHECKS)/clock_bad/judge.log
+	@grep -q "skew .* is over 0.01 ns" $(CHECKS)/clock_bad/judge.log || { echo "the clock check missed the skew"; exit 1; }
+	@echo "the clock check refused a skew limit of 0.01 ns as expected"
+
+# sky130 reference netlist under the top-level testbench, two-state from a random start
+SKY130_NETLIST ?= $(FLOW_BUILD)/sky130/synth.v
+SKY130_CELL_MODELS = $(addprefix $(SKY130_DIR)/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+SKY130_SRAM_MODEL = $(SKY130_DIR)/sky130_sram_macros/verilog/$(SKY130_MACRO).v
+SKY130_RUNS ?= registers apb_reset core_reset errors sizes formats
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+
+# the kit's memory model prints every access, so it runs from a quiet copy
+$(CHECKS)/sky130_sim/sram.v: $(SKY130_SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+$(CHECKS)/sky130_sim/obj/$(BENCH_TOP): $(SKY130_NETLIST) $(CHECKS)/sky130_sim/sram.v $(BENCH_FILES)
+	@mkdir -p $(@D)
+	cp $(SKY130_NETLIST) $(CHECKS)/sky130_sim/netlist.v
+	$(call gate_sim_build,$(BENCH_TOP),$(@D),$(GATE_SIM_SKY130_DEFINES) $(SKY130_CELL_MODELS) $(CHECKS)/sky130_sim/sram.v \
+	  $(CHECKS)/sky130_sim/netlist.v $(BENCH_FILES)) > $(CHECKS)/sky130_sim/build.log 2>&1 || { tail -n 30 $(CHECKS)/sky130_sim/build.log; exit 1; }
+
+.PHONY: sky130-bench
+sky130-bench: $(CHECKS)/sky130_sim/obj/$(BENCH_TOP)
+	python3 scripts/bench_runs.py --binary $< --runs "$(SKY130_RUNS)" --period 8.695 --out $(CHECKS)/sky130_sim \
+	  --command '$(call gate_sim_run,{binary},{seed},{plusargs})'
+
+# a run that the testbench does not know must fail
+.PHONY: sky130-bench-bad
+sky130-bench-bad: $(CHECKS)/sky130_sim/obj/$(BENCH_TOP)
+	@if python3 scripts/bench_runs.py --binary $< --runs "no_such_test" --period 8.695 --out $(CHECKS)/sky130_sim_bad \
+	  --command '$(call gate_sim_run,{binary},{seed},{plusargs})' > $(CHECKS)/sky130_sim_bad.log; then \
+	  cat $(CHECKS)/sky130_sim_bad.log; echo "the bench runner passed an unknown test"; exit 1; fi
+	@cat $(CHECKS)/sky130_sim_bad.log
+	@echo "the bench runner refused an unknown test as expected"
+
+# registers of the two gate netlists, matched by name outside the wrappers
+IHP_REGISTER_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+SKY130_STDCELL_LIB = $(SKY130_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+REGISTER_COMPARE = python3 scripts/register_compare.py --ihp-liberty $(IHP_STDCELL_LIB) --sky130-liberty $(SKY130_STDCELL_LIB) \
+  --explained doc/reference_build.rst
+
+.PHONY: register-compare register-compare-bad
+register-compare: $(IHP_REGISTER_NETLIST) $(SKY130_NETLIST) scripts/register_compare.py $(CHECK_SCRIPTS)
+	$(REGISTER_COMPARE) --ihp $(IHP_REGISTER_NETLIST) --sky130 $(SKY130_NETLIST) --out $(CHECKS)/registers
+
+# the sky130 netlist with one flop renamed
+$(CHECKS)/registers_bad/synth.v: $(SKY130_NETLIST)
+	@mkdir -p $(@D)
+	sed '0,/\\u_regs\.u_snapshot\.pending\$$/s//\\u_regs.u_snapshot.pending_renamed$$/' $< > $@
+	@grep -q 'pending_renamed' $@ || { echo "no flop was renamed in $@"; exit 1; }
+
+register-compare-bad: $(IHP_REGISTER_NETLIST) $(CHECKS)/registers_bad/synth.v
+	@if $(REGISTER_COMPARE) --ihp $(IHP_REGISTER_NETLIST) --sky130 $(CHECKS)/registers_bad/synth.v --out $(CHECKS)/registers_bad \
+	  > $(CHECKS)/registers_bad/judge.log; then cat $(CHECKS)/registers_bad/judge.log; echo "the register comparison passed a renamed flop"; exit 1; fi
+	@cat $(CHECKS)/registers_bad/judge.log
+	@grep -q "u_regs.u_snapshot.pending .* is only in the IHP netlist" $(CHECKS)/registers_bad/judge.log || { echo "the comparison missed the IHP flop"; exit 1; }
+	@grep -q "u_regs.u_snapshot.pending_renamed .* is only in the sky130 netlist" $(CHECKS)/registers_bad/judge.log || { echo "the comparison missed the sky130 flop"; exit 1; }
+	@echo "the register comparison refused the renamed flop as expected"
+
+# utilization after scan insertion against the starting figure, and on the newest layout
+UTILIZATION_DATABASE ?= $(FLOW_BUILD)/3_scan_swap.odb
+UTILIZATION_START ?= $(FLOW_BUILD)/3_scan_swap.def
+UTILIZATION_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/*route*.def) $(wildcard $(FLOW_BUILD)/*cts*.def) $(FLOW_BUILD)/7_detail_place.def)
+UTILIZATION = python3 scripts/utilization.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef --settings flow/settings.tcl
+
+.PHONY: utilization utilization-bad
+utilization: $(UTILIZATION_DATABASE) $(UTILIZATION_START) $(UTILIZATION_LAYOUT) scripts/utilization.py
+	$(UTILIZATION) --def $(UTILIZATION_START) --label start --check
+	$(UTILIZATION) --def $(UTILIZATION_LAYOUT) --label layout
+
+# a starting figure of 40%, which the floorplan was not sized for
+utilization-bad: $(UTILIZATION_DATABASE) $(UTILIZATION_START) scripts/utilization.py
+	@mkdir -p $(CHECKS)
+	@if $(UTILIZATION) --def $(UTILIZATION_START) --label start --check --target 0.40 > $(CHECKS)/utilization_bad.log; then \
+	  cat $(CHECKS)/utilization_bad.log; echo "the utilization check passed a target of 40%"; exit 1; fi
+	@cat $(CHECKS)/utilization_bad.log
+	@echo "the utilization check refused a target of 40% as expected"
+
+.PHONY: checks checks-bad
+checks: scan-shift four-state clock-check utilization register-compare sky130-bench
+checks-bad: scan-shift-bad four-state-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad
