@@ -20,7 +20,7 @@ read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SYNTH_SDC)
 # clock gates that are always enabled would otherwise go
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_CLOCK_GATE)"]
 
-synthesize
+synthesize -stages $::env(SYNTH_OUT)_stages
 report_results
 report_cell_usage -flat > $::env(SYNTH_OUT).stat
 report_design_area >> $::env(SYNTH_OUT).stat
