@@ -3,12 +3,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
 include scripts/checks.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
 
-.PHONY: test ci cases model-test bench early signoff clean
+.PHONY: test ci cases model-test bench early equiv equiv-bad signoff clean
 
 # reference model and its vectors
 cases:
@@ -26,7 +27,11 @@ bench:
 early: $(FLOW_BUILD)/7_detail_place.odb
 	$(SIGNOFF_RUN) --early $(FLOW_BUILD)/7_detail_place.def --out build/signoff/early
 
-ci: model-test bench flow-ci early
+# placed netlist against the rtl, and a faulty copy that must be refused
+equiv: $(EQUIV_BUILD)/net.pass
+equiv-bad: $(EQUIV_BUILD)/bad.refused
+
+ci: model-test bench flow-ci early equiv
 
 test: ci
 
