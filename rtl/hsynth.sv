@@ -17,6 +17,7 @@ module hsynth #(
   input  logic [10:0] cfg_width,
   input  logic [11:0] cfg_height,
   input  logic [1:0]  cfg_format,
+  input  logic        cfg_seq,
 
   output logic        hv_valid,
   input  logic        hv_ready,
@@ -33,6 +34,7 @@ module hsynth #(
   output logic [1:0]  hv_format,
 
   output logic        sof_accepted,
+  output logic        frame_seq,
   output logic        order_error,
   output logic        size_error,
   output logic        busy
@@ -224,10 +226,12 @@ module hsynth #(
       hv_width  <= '0;
       hv_height <= '0;
       hv_format <= '0;
+      frame_seq <= 1'b0;
     end else begin
       hv_width  <= cfg_width;
       hv_height <= cfg_height;
       hv_format <= cfg_format;
+      frame_seq <= cfg_seq;
     end
   end
 

@@ -43,6 +43,8 @@ module neenah_idwt #(
   logic [10:0] cfg_width;
   logic [11:0] cfg_height;
   logic [1:0]  cfg_format;
+  logic        cfg_seq;
+  logic        frame_seq;
 
   logic sof_accepted;
   logic order_error;
@@ -150,7 +152,9 @@ module neenah_idwt #(
     .cfg_width    (cfg_width),
     .cfg_height   (cfg_height),
     .cfg_format   (cfg_format),
+    .cfg_seq      (cfg_seq),
     .sof_accepted (sof_accepted),
+    .frame_seq    (frame_seq),
     .order_error  (order_error),
     .size_error   (size_error),
     .frame_done   (frame_done),
@@ -177,6 +181,7 @@ module neenah_idwt #(
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
     .cfg_format        (cfg_format),
+    .cfg_seq           (cfg_seq),
     .hv_valid          (hv_valid),
     .hv_ready          (hv_ready),
     .hv_abort          (hv_abort),
@@ -191,6 +196,7 @@ module neenah_idwt #(
     .hv_height         (hv_height),
     .hv_format         (hv_format),
     .sof_accepted      (sof_accepted),
+    .frame_seq         (frame_seq),
     .order_error       (order_error),
     .size_error        (size_error),
     .busy              (hsynth_busy)

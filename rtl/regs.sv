@@ -22,8 +22,10 @@ module regs #(
   output logic [10:0] cfg_width,
   output logic [11:0] cfg_height,
   output logic [1:0]  cfg_format,
+  output logic        cfg_seq,
 
   input  logic        sof_accepted,
+  input  logic        frame_seq,
   input  logic        order_error,
   input  logic        size_error,
   input  logic        frame_done,
@@ -73,7 +75,6 @@ module regs #(
   logic [1:0]  snapshot_format;
   logic        snapshot_seq;
   logic        core_ack;
-  logic        cfg_seq;
 
   logic        flush_request;
   logic        flush_ack;
@@ -349,7 +350,7 @@ module regs #(
     .size_error    (size_error),
     .frame_done    (frame_done),
     .busy          (busy),
-    .config_seq    (cfg_seq),
+    .config_seq    (frame_seq),
     .flush_request (flush_request),
     .pclk_ack      (event_ack),
     .flush_ack     (flush_ack),
