@@ -5,7 +5,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SKY130_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
 
-export FLOW_THREADS PLATFORM_DIR FLOW_TOP SDC_SOURCE_DIR
+export FLOW_THREADS PLATFORM_DIR FLOW_TOP SDC_SOURCE_DIR FLOW_CTS_ARGS FLOW_HOOKS
 
 # content stamps: a stage reruns when the sum of an input changes, not its date
 flow_hash = $(patsubst %,$(FLOW_HASH)/%.sha256,$(1))
@@ -82,6 +82,51 @@ $(FLOW_BUILD)/6_scan_stitch.odb: $(call flow_hash,flow/scan_stitch.tcl $(FLOW_SE
 $(FLOW_BUILD)/7_detail_place.odb: $(call flow_hash,flow/detail_place.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/6_scan_stitch.odb)
 	$(call flow_stage,7_detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,detail_place)
 
+# clock trunk and trees, then timing repair at both corners
+FLOW_VARS_cts = "$(FLOW_CTS_ARGS)"
+
+$(FLOW_BUILD)/9_cts.odb: $(call flow_hash,flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl flow/shift_hold.tcl tools/hooks/trunk_layers.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/cts.vars $(FLOW_BUILD)/7_detail_place.odb)
+	$(call flow_stage,9_cts_tree,$(FLOW_BUILD)/7_detail_place.odb,cts)
+	$(call flow_stage,9_cts,$(FLOW_BUILD)/9_cts_tree.odb,shift_hold)
+	@cat $(FLOW_BUILD)/9_cts_tree.summary $(FLOW_BUILD)/9_cts_tree.clock_tree_repaired
+
+# global route, antennas, fillers and detailed route
+$(FLOW_BUILD)/10_route.odb: $(call flow_hash,flow/route.tcl flow/hold.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/9_cts.odb)
+	$(call flow_stage,10_route,$(FLOW_BUILD)/9_cts.odb,route)
+
+# final database, DEF and netlist, timed on extracted wires
+$(FLOW_BUILD)/11_final.def: $(call flow_hash,flow/final.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/10_route.odb)
+	$(call flow_stage,11_final,$(FLOW_BUILD)/10_route.odb,final)
+	@cat $(FLOW_BUILD)/11_final.summary $(FLOW_BUILD)/11_final.clock_tree
+
+# cells streamed in from their own layouts
+GDS_LEFS = $(IHP_SYNTH_LEFS)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(IHP_MACRO).gds
+FLOW_VARS_gds = "$(GDS_LEFS)" "$(GDS_CELLS)" "$(GDS_RUN)"
+
+$(FLOW_BUILD)/12_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(FLOW_BUILD)/11_final.def)
+	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \
+	FLOW_DEF=$(FLOW_BUILD)/11_final.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
+	$(GDS_RUN) flow/gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/12_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/12_gds.log
+
+# the merge must refuse a layout whose macro has no cell layout
+gds-bad: $(FLOW_BUILD)/11_final.def
+	@mkdir -p $(FLOW_LOGS)
+	@if FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" \
+	  FLOW_CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds" FLOW_DEF=$(FLOW_BUILD)/11_final.def FLOW_GDS=$(FLOW_BUILD)/gds_bad.gds \
+	  FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 $(GDS_RUN) flow/gds.py > $(FLOW_LOGS)/gds_bad.log 2>&1; then \
+	  echo "the merge passed a layout without the macro's cells"; exit 1; fi
+	@grep -q "cell $(IHP_MACRO) has no layout" $(FLOW_LOGS)/gds_bad.log || { echo "the merge missed the macro"; exit 1; }
+	@echo "the merge refused the layout without the macro's cells as expected"
+
+# routed picture for the documents, cut to 32 colours so that it is small enough to commit
+$(FLOW_BUILD)/11_final.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/11_final.def)
+	FLOW_IN=$(FLOW_BUILD)/11_final.def FLOW_OUT=$@ FLOW_PICTURE_WIDTH=640 $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture_final.log; exit 1; }
+
+doc/layout.png: $(FLOW_BUILD)/11_final.png
+	$(IMAGE_RUN) $< -colors 32 PNG8:$@
+
 # timing at the slow corner and the checks that stop the flow, in both modes
 $(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/7_detail_place.odb)
 	$(call flow_stage,8_report_shift,$(FLOW_BUILD)/7_detail_place.odb,report,FLOW_MODE=shift)
@@ -92,16 +137,25 @@ $(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) c
 $(FLOW_BUILD)/7_detail_place.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/7_detail_place.odb)
 	FLOW_IN=$(FLOW_BUILD)/7_detail_place.def FLOW_OUT=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture.log; exit 1; }
 
+# every sign-off check on the final layout, from the synthesized netlist on
+signoff: $(FLOW_BUILD)/11_final.def $(FLOW_BUILD)/12_final.gds
+	$(SIGNOFF_RUN) --out build/signoff/neenah_idwt
+
 # floorplan and scan targets held against the placed layout
 PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad flow-ci flow-clean
+.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final gds gds-bad picture signoff flow-ci flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 synth-sky130: $(FLOW_BUILD)/sky130/synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
 place-report: $(FLOW_BUILD)/8_report.done
 place-picture: $(FLOW_BUILD)/7_detail_place.png
+cts: $(FLOW_BUILD)/9_cts.odb
+route: $(FLOW_BUILD)/10_route.odb
+final: $(FLOW_BUILD)/11_final.def
+gds: $(FLOW_BUILD)/12_final.gds
+picture: doc/layout.png
 
 place-check: $(FLOW_BUILD)/7_detail_place.odb
 	$(PLACE_CHECK) --floorplan $(FLOW_BUILD)/3_scan_swap.def --placed $(FLOW_BUILD)/7_detail_place.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef
@@ -131,4 +185,4 @@ place-report-bad: $(FLOW_BUILD)/report_bad.odb
 flow-ci: place-report place-report-bad place-check place-check-bad
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/*report_bad* $(FLOW_BUILD)/hash $(FLOW_BUILD)/logs $(FLOW_BUILD)/*.vars $(FLOW_BUILD)/sky130
+	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/[0-9][0-9]_* $(FLOW_BUILD)/*report_bad* $(FLOW_BUILD)/gds_bad* $(FLOW_BUILD)/hash $(FLOW_BUILD)/logs $(FLOW_BUILD)/*.vars $(FLOW_BUILD)/sky130

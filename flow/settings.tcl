@@ -5,6 +5,7 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_lef $platform_dir/lef/$macro_master.lef
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 set func_sdc constraints/func.sdc
@@ -67,6 +68,43 @@ set place_density 0.62
 set place_timing_driven 1
 set place_routability_driven 0
 set place_repair_timing 1
+set tie_fanout 8
+set tie_band_height 37.8
+set tie_span 40.0
+
+# clock tree
+set clock_gate sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set trunk_pin_inset 20.0
+set trunk_gap_inset 40.0
+set trunk_layers Metal5-TopMetal1
+set trunk_width_rule *2
+set trunk_spacing_rule *2
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_fanout 8
+set macro_clock_lead 0.25
+set macro_clock_lead_max 0.3
+set clock_trim_buffer sg13g2_buf_1
+
+# timing repair
+set design_slew_margin 20
+set design_cap_margin 20
+set setup_margin 0.05
+set hold_margin 0.03
+set macro_hold_margin 0.1
+set shift_hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_congestion_iterations 100
+set route_end_iteration 64
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# final
+set extraction_rules rcx_patterns.rules
 
 # report
 set report_corner slow
