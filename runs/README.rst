@@ -1,0 +1,26 @@
+Layout runs
+===========
+
+Each row is a run of the layout flow from synthesis. Slacks are in ns, the
+worst over modes and corners that the run timed. The flow's own figures come
+from its report files, with ideal clocks before the clock tree and with
+extracted wires after routing, and sign-off's from its report. Overflow counts
+gcell edges over their real capacity after global routing, and the DRC count
+is the router's and the kit's deck's markers. Cell area leaves out macros and
+fillers. ``runs/signoff.csv`` holds the figures of the last recorded sign-off
+run.
+
+========================== ============ ======== ======== ========= ======== ===== ========== ==========================
+run                        stage        WNS      TNS      hold WNS  overflow DRC   cell area  record
+                                                                                   (um2)
+========================== ============ ======== ======== ========= ======== ===== ========== ==========================
+placement as received      placement    +1.068   0        -0.687    -        -     809,282
+first tree, gated nets     clock tree   -        -        -         -        -     -          ``clock_tree.rst``
+first route                final        +1.079   0        -0.097    0        0     867,581    ``route_hold.rst``
+repair at global route     final        +1.226   0        +0.016    0        0     873,735    ``route_hold.rst``
+sign-off 1                 sign-off     +1.025   0        -0.885    0        0     867,731    ``signoff.rst``
+sign-off 2                 sign-off     +0.595   0        +0.031    0        0     875,669    ``signoff.rst``
+sign-off 3, trim at route  sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
+========================== ============ ======== ======== ========= ======== ===== ========== ==========================
+
+Tie cells are recorded in ``tie_cells.rst``.

@@ -1,0 +1,91 @@
+Sign-off runs
+=============
+
+All three runs are whole runs of ``signoff run signoff/neenah_idwt.toml`` on
+the routed layout, with the kit's extra DRC rules left out (``[decks]
+extra_rules = false``), as a design of over 10,000 cells allows. Each took
+16 to 18 minutes.
+
+First run
+---------
+
+The layout passed placement, grid, antenna, routing, DRC, LVS, equiv, power,
+IR, clocks and the constraint checks. It failed slack in shift mode and the
+port buffers::
+
+    FAIL  electrical   18 of 19 items passed, 185 s
+            fail port_buffers: 70 ports meet logic with no buffer or pad between: apb_paddr[0], apb_paddr[10], apb_paddr[11], apb_paddr[1], apb_paddr[2] and 65 more
+    FAIL  slack        33 of 36 items passed, 190 s
+            fail hold/shift/slow_1p08V_125C: -0.8847 ns (at least 0), u_regs.u_snapshot.snapshot_width[1]$_DFF_P_/Q to u_regs.u_holder.cfg_width[1]$_DFF_PP0_/D; 30 of 18657 endpoints miss, by 25.89 ns in all
+
+The cause and the fixes are in ``route_hold.rst``: hold repair in shift mode
+after the tree, ``buffer_ports`` before the repairs of the placement step, and
+``repair_design`` after the tree and on the global routes. ``rtl`` also
+failed, on one register of the event sender (u_regs.u_events.flags_seq),
+because the RTL had changed after this layout was synthesized. The flow was
+rerun from synthesis for the second run.
+
+Second run
+----------
+
+All layout, timing and logic checks passed::
+
+    PASS  electrical   19 of 19 items passed, 213 s
+    PASS  slack        36 of 36 items passed, 229 s
+    PASS  routing      6 of 6 items passed, 701 s
+    PASS  rtl          7 of 7 items passed, 832 s
+    PASS  lvs          10 of 10 items passed, 1010 s
+    PASS  drc          3 of 3 items passed, 1074 s
+    SIGNOFF FAIL neenah_idwt (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+The four failures come from two bench tests that fail on the RTL itself
+(``core_reset`` and ``apb_reset``) and from the workload test, which fails on
+the RTL as Yosys reads it. They are listed in ``signoff/pending``.
+
+Third run
+---------
+
+The routing stage now measures the macro clock leads on the global routes
+and trims them again (``clock_tree.rst``), which added one buffer. The run
+checked that layout with the pending list in place and recorded its figures
+in ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 184 s
+    PASS  drc          3 of 3 items passed, 940 s
+    SIGNOFF OPEN neenah_idwt (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+======================================= ============ ============ ============
+figure                                  first run    second run   third run
+======================================= ============ ============ ============
+setup slack, worst (func, slow), ns     +1.025       +0.595       +0.583
+hold slack, worst, ns                   -0.885       +0.031       +0.034
+clock latency (clk, slow), ns           2.14         2.04         2.03
+clock skew, ns                          0.247        0.277        0.286
+router and deck markers                 0            0            0
+IR drop, %                              0.16         0.09         0.09
+power, mW                               45.8         46.5         46.5
+placed cells                            37,261       38,013       38,020
+cell area, um2                          867,731      875,669      875,664
+utilization, %                          52.9         53.1         53.1
+======================================= ============ ============ ============
+
+Slack of the third run by mode and corner, in ns:
+
+====== ========== ======= =======
+mode   corner     setup   hold
+====== ========== ======= =======
+func   slow       +0.583  +0.200
+func   typical    +2.281  +0.101
+func   fast       +2.902  +0.034
+shift  slow       +2.724  +0.281
+shift  typical    +4.751  +0.173
+shift  fast       +5.910  +0.083
+====== ========== ======= =======
+
+Every slack is positive, so the total negative slack is 0 in each mode and
+corner. Power is 46.5 mW on the workload, of which 8.6 mW is the clock and
+7.9 mW the macros. The static drop is 1.09 mV (0.09%) with ideal supplies at
+the TopMetal1 pins, against the block's share of 1.0%.
+
+Not checked: the kit's extra DRC rules, metal density (no fill is drawn), and
+the inside of the SRAM macros, which drc and lvs take as black boxes.
