@@ -15,6 +15,8 @@ GATE_SIM_SKY130_DEFINES = -DFUNCTIONAL -DUNIT_DELAY=
 
 # four-state simulation
 FOUR_STATE = poppy
+# the reference netlist under the testbench, four-state with the kit's cell models
+reference_sim_run = $(FOUR_STATE) sim --top $(1) --seed $(2) --timescale 1ns/1ps -nospecify $(3)
 four_state_run = $(FOUR_STATE) sim --top $(1) --seed $(2) --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(3)
 
 # timing of a layout database; openroad read the DEF's clock nets without wire load
