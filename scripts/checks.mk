@@ -111,36 +111,35 @@ clock-check-bad: $(CLOCK_LAYOUT) scripts/clock_check.tcl scripts/clock_limits.py
 	@grep -q "skew .* is over 0.01 ns" $(CHECKS)/clock_bad/judge.log || { echo "the clock check missed the skew"; exit 1; }
 	@echo "the clock check refused a skew limit of 0.01 ns as expected"
 
-# sky130 reference netlist under the top-level testbench, two-state from a random start
+# sky130 reference netlist under the top-level testbench, four-state from reset
 SKY130_NETLIST ?= $(FLOW_BUILD)/sky130/synth.v
 SKY130_CELL_MODELS = $(addprefix $(SKY130_DIR)/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SKY130_SRAM_MODEL = $(SKY130_DIR)/sky130_sram_macros/verilog/$(SKY130_MACRO).v
-SKY130_RUNS ?= registers apb_reset core_reset errors sizes formats
+SKY130_RUNS ?= workload rate1280 stalls sizes formats errors backpressure core_reset apb_reset registers
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+SKY130_SIM_FILES = $(SKY130_CELL_MODELS) $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v $(BENCH_FILES)
 
 # the kit's memory model prints every access, so it runs from a quiet copy
 $(CHECKS)/sky130_sim/sram.v: $(SKY130_SRAM_MODEL)
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
-$(CHECKS)/sky130_sim/obj/$(BENCH_TOP): $(SKY130_NETLIST) $(CHECKS)/sky130_sim/sram.v $(BENCH_FILES)
+$(CHECKS)/sky130_sim/netlist.v: $(SKY130_NETLIST)
 	@mkdir -p $(@D)
-	cp $(SKY130_NETLIST) $(CHECKS)/sky130_sim/netlist.v
-	$(call gate_sim_build,$(BENCH_TOP),$(@D),$(GATE_SIM_SKY130_DEFINES) $(SKY130_CELL_MODELS) $(CHECKS)/sky130_sim/sram.v \
-	  $(CHECKS)/sky130_sim/netlist.v $(BENCH_FILES)) > $(CHECKS)/sky130_sim/build.log 2>&1 || { tail -n 30 $(CHECKS)/sky130_sim/build.log; exit 1; }
+	cp $< $@
 
 .PHONY: sky130-bench
-sky130-bench: $(CHECKS)/sky130_sim/obj/$(BENCH_TOP)
-	python3 scripts/bench_runs.py --binary $< --runs "$(SKY130_RUNS)" --period 8.695 --out $(CHECKS)/sky130_sim \
-	  --command '$(call gate_sim_run,{binary},{seed},{plusargs})'
+sky130-bench: $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v
+	python3 scripts/bench_runs.py --binary none --runs "$(SKY130_RUNS)" --period 8.695 --out $(CHECKS)/sky130_sim \
+	  --command '$(call reference_sim_run,$(BENCH_TOP),{seed},$(GATE_SIM_SKY130_DEFINES) $(SKY130_SIM_FILES) {plusargs})'
 
 # a run that the testbench does not know must fail
 .PHONY: sky130-bench-bad
-sky130-bench-bad: $(CHECKS)/sky130_sim/obj/$(BENCH_TOP)
-	@if python3 scripts/bench_runs.py --binary $< --runs "no_such_test" --period 8.695 --out $(CHECKS)/sky130_sim_bad \
-	  --command '$(call gate_sim_run,{binary},{seed},{plusargs})' > $(CHECKS)/sky130_sim_bad.log; then \
-	  cat $(CHECKS)/sky130_sim_bad.log; echo "the bench runner passed an unknown test"; exit 1; fi
+sky130-bench-bad: $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v
+	@if python3 scripts/bench_runs.py --binary none --runs "no_such_test" --period 8.695 --out $(CHECKS)/sky130_sim_bad \
+	  --command '$(call reference_sim_run,$(BENCH_TOP),{seed},$(GATE_SIM_SKY130_DEFINES) $(SKY130_SIM_FILES) {plusargs})' \
+	  > $(CHECKS)/sky130_sim_bad.log; then cat $(CHECKS)/sky130_sim_bad.log; echo "the bench runner passed an unknown test"; exit 1; fi
 	@cat $(CHECKS)/sky130_sim_bad.log
 	@echo "the bench runner refused an unknown test as expected"
 
