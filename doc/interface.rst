@@ -53,6 +53,14 @@ frame follow the synthesis order of the specification for the latched width
 and height, precinct by precinct. The first beat of a frame has coef_sof
 set.
 
+coef_ready comes from a register and the beats enter a two-entry input
+buffer, so while the last beats of a frame are taken, the next frame's
+start-of-frame beat and at most one more beat can enter the buffer before
+the block has seen the frame end. A start-of-frame beat starts its frame only
+while the core's snapshot has enable set. With enable low it waits in the
+buffer, coef_ready stays low, and the frame starts when a snapshot with
+enable set arrives. Between frames, with enable low, coef_ready is low.
+
 Raster stream
 -------------
 
@@ -99,7 +107,7 @@ and is latched by the next start-of-frame beat that the core accepts, which
 clears STATUS.pending. A frame uses the snapshot latched at its
 start-of-frame beat from its first beat to its last output line, so frames
 of different sizes and formats follow each other without a gap. The core
-accepts a start-of-frame beat only while its snapshot has enable set.
+starts a frame only while its snapshot has enable set.
 
 Interrupts and status
 ~~~~~~~~~~~~~~~~~~~~~

@@ -14,6 +14,8 @@ run.
 run                        stage        WNS      TNS      hold WNS  overflow DRC   cell area  record
                                                                                    (um2)
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
+first synthesis, LANES 4   synthesis    -        -        -         -        -     -          ``synthesis.rst``
+first synthesis, LANES 3   synthesis    -        -        -         -        -     -          ``synthesis.rst``
 placement as received      placement    +1.068   0        -0.687    -        -     809,282
 first tree, gated nets     clock tree   -        -        -         -        -     -          ``clock_tree.rst``
 first route                final        +1.079   0        -0.097    0        0     867,581    ``route_hold.rst``
