@@ -97,9 +97,13 @@ module strip_read (
     if (read_issue) begin
       case (phase_now)
         3'd0: begin
-          luma_select[bank_now]     = 1'b1;
-          read_next[bank_now]       = 1'b1;
-          read_row[9*bank_now +: 9] = {slot_now, row_now};
+          luma_select[bank_now] = 1'b1;
+          read_next[bank_now]   = 1'b1;
+          for (int b = 0; b < 5; b++) begin
+            if (bank_now == 3'(b)) begin
+              read_row[9*b +: 9] = {slot_now, row_now};
+            end
+          end
           if (group_zero_now) begin
             chroma_select[2]  = 1'b1;
             read_next[2]      = 1'b1;
@@ -111,17 +115,27 @@ module strip_read (
         // chroma words of the next group, for the filter's two-sample lookahead
         3'd1: begin
           if (lookahead) begin
-            chroma_select[bank_plus_1]   = 1'b1;
-            read_next[bank_plus_1]       = 1'b1;
-            read_next[bank_plus_2]       = 1'b1;
-            read_row[9*bank_plus_1 +: 9] = {slot_now, row_chroma_b};
-            read_row[9*bank_plus_2 +: 9] = {slot_now, row_chroma_r};
+            chroma_select[bank_plus_1] = 1'b1;
+            read_next[bank_plus_1]     = 1'b1;
+            read_next[bank_plus_2]     = 1'b1;
+            for (int b = 0; b < 5; b++) begin
+              if (bank_plus_1 == 3'(b)) begin
+                read_row[9*b +: 9] = {slot_now, row_chroma_b};
+              end
+              if (bank_plus_2 == 3'(b)) begin
+                read_row[9*b +: 9] = {slot_now, row_chroma_r};
+              end
+            end
           end
         end
         3'd3: begin
-          luma_select[bank_plus_1]     = 1'b1;
-          read_next[bank_plus_1]       = 1'b1;
-          read_row[9*bank_plus_1 +: 9] = {slot_now, row_luma_1};
+          luma_select[bank_plus_1] = 1'b1;
+          read_next[bank_plus_1]   = 1'b1;
+          for (int b = 0; b < 5; b++) begin
+            if (bank_plus_1 == 3'(b)) begin
+              read_row[9*b +: 9] = {slot_now, row_luma_1};
+            end
+          end
         end
         default: begin
         end
