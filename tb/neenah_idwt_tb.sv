@@ -3,7 +3,7 @@ module neenah_idwt_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_SLOTS  = 12;
+  localparam int MAX_SLOTS  = 10;
   localparam int MAX_BEATS  = 16384;
   localparam int MAX_LINE   = 1024;
   localparam int MAX_FRAMES = 64;
@@ -212,20 +212,15 @@ module neenah_idwt_tb;
   localparam logic [79:0] COEF_EMPTY = {80{1'b1}};
   localparam logic [65:0] VID_EMPTY  = {66{1'b1}};
 
-  task automatic load_case(input string name, output int slot);
+  task automatic load_file(input string name);
     string path;
     int    file;
     int    width;
     int    height;
     int    coef_beats;
     int    vid_beats;
+    int    slot;
 
-    for (int s = 0; s < case_count; s++) begin
-      if (case_name[s] == name) begin
-        slot = s;
-        return;
-      end
-    end
     if (case_count >= MAX_SLOTS) begin
       fail($sformatf("too many cases loaded for %0s", name));
       finish_run();
@@ -293,6 +288,21 @@ module neenah_idwt_tb;
     end
   endtask
 
+  // every case is loaded once at time 0 and looked up by name
+  task automatic load_case(input string name, output int slot);
+    slot = 0;
+    for (int s = 0; s < case_count; s++) begin
+      if (case_name[s] == name) begin
+        slot = s;
+        return;
+      end
+    end
+    fail($sformatf("bench: case %0s is not in the case list", name));
+  endtask
+
+  string case_list [MAX_SLOTS] = '{"w1920_h16", "w1280_h8", "w64_h2", "w66_h4", "w130_h6", "w194_h4_fmt8",
+                                   "w96_h4_rep", "w128_h4_full", "w256_h2", "w640_h4_fmt8rep"};
+
   // coefficient driver
   logic [79:0] coef_queue [$];
   bit          driver_flush = 1'b0;
@@ -305,6 +315,7 @@ module neenah_idwt_tb;
   longint      coef_refused = 0;
   longint      sof_queued = 0;
   longint      sof_accepted = 0;
+  longint      sof_accepted_at = 0;
   int          coef_block_cycles = 0;
 
   initial begin : coef_driver
@@ -362,10 +373,11 @@ module neenah_idwt_tb;
       coef_refused++;
     end
     if (coef_taken) begin
-      coef_accepted++;
       if (coef_sof) begin
         sof_accepted++;
+        sof_accepted_at = coef_accepted;
       end
+      coef_accepted++;
     end
   end
 
@@ -693,8 +705,47 @@ module neenah_idwt_tb;
   // apb master
   int apb_waits = 0;
 
+  // One process runs every APB transfer, for the same reason as the
+  // services below: inlined at each call site, the transfers alone made the
+  // bench take over twenty minutes to build.
+  bit          apb_call = 1'b0;
+  bit          apb_call_write = 1'b0;
+  logic [11:0] apb_call_address = '0;
+  logic [31:0] apb_call_wdata = '0;
+  int          apb_call_max_waits = 0;
+  logic [31:0] apb_call_rdata = '0;
+  logic        apb_call_error = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input int max_waits, output logic [31:0] rdata, output logic error);
+    apb_call_write     = write;
+    apb_call_address   = address;
+    apb_call_wdata     = wdata;
+    apb_call_max_waits = max_waits;
+    apb_call           = 1'b1;
+    wait (apb_call == 1'b0);
+    rdata = apb_call_rdata;
+    error = apb_call_error;
+  endtask
+
+  initial begin : apb_service
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    int          max_waits;
+    forever begin
+      wait (apb_call == 1'b1);
+      write     = apb_call_write;
+      address   = apb_call_address;
+      wdata     = apb_call_wdata;
+      max_waits = apb_call_max_waits;
+      apb_transfer(write, address, wdata, max_waits, apb_call_rdata, apb_call_error);
+      apb_call = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input int max_waits, output logic [31:0] rdata, output logic error);
     @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -747,7 +798,7 @@ module neenah_idwt_tb;
     end
   endtask
 
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+  task automatic expect_body(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                             input string what);
     logic [31:0] data;
     apb_read(address, data);
@@ -768,7 +819,7 @@ module neenah_idwt_tb;
     end
   endtask
 
-  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+  task automatic poll_body(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                       input int timeout_pclk, input string what);
     logic [31:0] data;
     int          start;
@@ -803,12 +854,17 @@ module neenah_idwt_tb;
   endtask
 
   // Events cross from clk, so the expected bits are waited for, then the
-  // whole register must match.
-  task automatic expect_irq_status(input logic [31:0] expected, input string what);
-    if (expected != 0) begin
-      poll(ADDR_IRQ_STATUS, expected, expected, 400, what);
+  // whole register must match. Frame done can still be set by an earlier
+  // frame, so the frame count is waited for first, and a clear that follows
+  // never comes before the event of the last frame out.
+  task automatic irq_status_body(input logic [31:0] expected, input string what);
+    if ((expected & IRQ_FRAME_DONE) != 0) begin
+      poll_body(ADDR_STATUS, STATUS_COUNT, frames_since_presetn << 16, 400, what);
     end
-    apb_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, expected, what);
+    if (expected != 0) begin
+      poll_body(ADDR_IRQ_STATUS, expected, expected, 400, what);
+    end
+    expect_body(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, expected, what);
     expect_irq(expected, what);
   endtask
 
@@ -837,9 +893,8 @@ module neenah_idwt_tb;
 
   // Program the frame's snapshot once the previous one has been latched,
   // then queue its beats behind whatever the driver still holds.
-  task automatic send_frame(input string name, input int kind = EXACT, input int corrupt_index = -1,
-                            input int corrupt_kind = CORRUPT_POS, input int stop_index = -1,
-                            input bit configure = 1'b1);
+  task automatic frame_body(input string name, input int kind, input int corrupt_index,
+                            input int corrupt_kind, input int stop_index, input bit configure);
     int slot;
     int count;
     int error_index;
@@ -863,7 +918,7 @@ module neenah_idwt_tb;
     void'(sb_expect(slot, kind, max_lines));
   endtask
 
-  task automatic wait_output(input longint timeout_cycles, input string what);
+  task automatic wait_output_body(input longint timeout_cycles, input string what);
     longint start;
     start = cycle;
     while (coef_queue.size() > 0 || coef_valid || sb_exact_pending() || line_length != 0) begin
@@ -945,8 +1000,96 @@ module neenah_idwt_tb;
     return real'(tlast_cycle[last] - tlast_cycle[first]) / real'(last - first);
   endfunction
 
+  // services
+  // The sign-off simulator inlines every task at each call, and waits in
+  // inlined tasks multiply the generated code, so the checks that wait run
+  // in processes of their own and the tests only post requests to them.
+  localparam int CHECK_EXPECT     = 1;
+  localparam int CHECK_POLL       = 2;
+  localparam int CHECK_IRQ_STATUS = 3;
+  localparam int CHECK_OUTPUT     = 4;
+
+  int          check_call = 0;
+  logic [11:0] check_address = '0;
+  logic [31:0] check_mask = '0;
+  logic [31:0] check_expected = '0;
+  longint      check_timeout = 0;
+  string       check_what = "";
+
+  task automatic run_check(input int command, input logic [11:0] address, input logic [31:0] mask,
+                           input logic [31:0] expected, input longint timeout, input string what);
+    check_address  = address;
+    check_mask     = mask;
+    check_expected = expected;
+    check_timeout  = timeout;
+    check_what     = what;
+    check_call     = command;
+    wait (check_call == 0);
+  endtask
+
+  initial begin : check_service
+    forever begin
+      wait (check_call != 0);
+      case (check_call)
+        CHECK_EXPECT:     expect_body(check_address, check_mask, check_expected, check_what);
+        CHECK_POLL:       poll_body(check_address, check_mask, check_expected, int'(check_timeout), check_what);
+        CHECK_IRQ_STATUS: irq_status_body(check_expected, check_what);
+        default:          wait_output_body(check_timeout, check_what);
+      endcase
+      check_call = 0;
+    end
+  end
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    run_check(CHECK_EXPECT, address, mask, expected, 0, what);
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                      input int timeout_pclk, input string what);
+    run_check(CHECK_POLL, address, mask, expected, longint'(timeout_pclk), what);
+  endtask
+
+  task automatic expect_irq_status(input logic [31:0] expected, input string what);
+    run_check(CHECK_IRQ_STATUS, 12'h0, 32'h0, expected, 0, what);
+  endtask
+
+  task automatic wait_output(input longint timeout_cycles, input string what);
+    run_check(CHECK_OUTPUT, 12'h0, 32'h0, 32'h0, timeout_cycles, what);
+  endtask
+
+  bit          frame_call = 1'b0;
+  string       frame_name = "";
+  int          frame_kind = EXACT;
+  int          frame_corrupt_index = -1;
+  int          frame_corrupt_kind = CORRUPT_POS;
+  int          frame_stop_index = -1;
+  bit          frame_configure = 1'b1;
+
+  task automatic send_frame(input string name, input int kind = EXACT, input int corrupt_index = -1,
+                            input int corrupt_kind = CORRUPT_POS, input int stop_index = -1,
+                            input bit configure = 1'b1);
+    frame_name          = name;
+    frame_kind          = kind;
+    frame_corrupt_index = corrupt_index;
+    frame_corrupt_kind  = corrupt_kind;
+    frame_stop_index    = stop_index;
+    frame_configure     = configure;
+    frame_call          = 1'b1;
+    wait (frame_call == 1'b0);
+  endtask
+
+  initial begin : frame_service
+    forever begin
+      wait (frame_call == 1'b1);
+      frame_body(frame_name, frame_kind, frame_corrupt_index, frame_corrupt_kind, frame_stop_index, frame_configure);
+      frame_call = 1'b0;
+    end
+  end
+
   // tests
   task automatic test_workload();
+    longint flush_cycles;
     real line_cycles;
     real limit;
     int  slot;
@@ -963,6 +1106,13 @@ module neenah_idwt_tb;
     $display("FIGURE frame_end_ns %0d", $rtoi(frame_last_ns));
     if (line_cycles > limit) begin
       fail($sformatf("1920-wide line time %0.2f cycles exceeds %0.2f", line_cycles, limit));
+    end
+
+    // the flush pass reads two words a cycle, so the last line takes about one line time
+    flush_cycles = tlast_cycle[case_height[slot] - 1] - tlast_cycle[case_height[slot] - 2];
+    note($sformatf("last line %0d cycles after the one before", flush_cycles));
+    if (real'(flush_cycles) > 1.25 * 961.0 * 4.0 / real'(lanes)) begin
+      fail($sformatf("the flush pass line took %0d cycles, more than 1.25 line times", flush_cycles));
     end
     expect_irq_status(IRQ_FRAME_DONE, "frame done after the workload");
   endtask
@@ -1189,6 +1339,7 @@ module neenah_idwt_tb;
     // three frames done behind a reset pulse shorter than a clk period
     send_frame("w130_h6");
     wait_output(20000, "frame before the short reset");
+    expect_irq_status(IRQ_FRAME_DONE, "frame done before the short reset");
     clear_irq_status(IRQ_FRAME_DONE);
     base = coef_accepted;
     send_frame("w640_h4_fmt8rep", ABORTED, -1, CORRUPT_POS, -1, 1'b1);
@@ -1215,6 +1366,10 @@ module neenah_idwt_tb;
     int          waits;
     longint      base;
     longint      accepted;
+    longint      sof_count;
+    longint      output_beats;
+    longint      waiting;
+    bit          ready_seen;
     logic [31:0] data;
     logic        error;
     bring_up();
@@ -1255,6 +1410,8 @@ module neenah_idwt_tb;
     @(negedge pclk);
 
     // access starting in the first pclk cycle after presetn rises
+    // The reset synchronizer still holds the APB logic for two pclk cycles,
+    // with apb_pready low, so this access may take more than one wait state.
     presetn     = 1'b1;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -1294,30 +1451,53 @@ module neenah_idwt_tb;
     repeat (30) @(negedge pclk);
     expect_irq_status(32'h0, "no stale event after presetn");
 
-    // the frame in flight completes, the next one waits for enable
+    // the frame in flight completes, and the next one waits for enable
     load_case("w66_h4", slot);
+    sof_count = sof_accepted;
     push_beats(slot, case_coef_beats[slot], -1, CORRUPT_POS);
     void'(sb_expect(slot, EXACT, case_height[slot]));
     base = cycle;
-    while (sb_exact_pending() && sb_frame < sb_count - 1 && cycle - base < 20000) begin
+    while (sb_frame < sb_count - 1 && cycle - base < 20000) begin
       @(negedge clk);
     end
     if (sb_frame != sb_count - 1) begin
       fail("the frame in flight at presetn did not complete");
     end
-    if (!(coef_valid && coef_sof && coef_queue.size() == case_coef_beats[slot] - 1)) begin
-      fail("a start-of-frame beat was accepted after presetn before enable was written again");
-    end
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL while the next frame waits");
+    poll(ADDR_STATUS, STATUS_BUSY | STATUS_CORE_RESET, 32'h0, 400, "STATUS.busy while the next frame waits for enable");
+
+    // coef_ready is registered, so the start-of-frame beat and one more can
+    // enter the input buffer while the last beats of the frame before are taken
     accepted = coef_accepted;
-    repeat (400) @(negedge clk);
-    if (coef_accepted != accepted) begin
-      fail("a start-of-frame beat was accepted after presetn before enable was written again");
+    output_beats = vid_beats;
+    ready_seen = 1'b0;
+    repeat (400) begin
+      @(negedge clk);
+      ready_seen |= coef_ready !== 1'b0 || vid_tvalid !== 1'b0;
     end
+    waiting = sof_accepted == sof_count ? 0 : coef_accepted - sof_accepted_at;
+    note($sformatf("%0d beats of the next frame taken with enable low", waiting));
+    if (sof_accepted > sof_count + 1 || waiting > 2) begin
+      fail($sformatf("%0d beats of the next frame were taken after presetn before enable was written again, at most 2 allowed",
+                     waiting));
+    end
+    if (coef_accepted != accepted || ready_seen) begin
+      fail("coef_ready or vid_tvalid rose while a frame waited for enable after presetn");
+    end
+    if (vid_beats != output_beats) begin
+      fail("the frame waiting for enable after presetn sent output");
+    end
+    apb_expect(ADDR_STATUS, STATUS_BUSY | STATUS_CORE_RESET, 32'h0, "STATUS while the next frame waits for enable");
     expect_irq_status(IRQ_FRAME_DONE, "frame done of the frame that ran through presetn");
-    expect_frame_count(1, "frame count after presetn");
+    clear_irq_status(IRQ_FRAME_DONE);
+    expect_irq_status(32'h0, "frame done cleared after presetn");
+
+    // enable starts the waiting frame with the new snapshot
     program_slot(slot);
+    poll(ADDR_STATUS, STATUS_PENDING, 32'h0, 200, "STATUS.pending once the waiting frame starts");
     wait_output(20000, "frame enabled again after presetn");
     expect_irq_status(IRQ_FRAME_DONE, "frame done after enable");
+    expect_frame_count(2, "frame count after enable");
   endtask
 
   task automatic test_registers();
@@ -1455,6 +1635,7 @@ module neenah_idwt_tb;
     repeat (200) @(negedge clk);
     send_frame("w64_h2");
     wait_output(5000, "good frame after size errors");
+    expect_irq_status(IRQ_FRAME_DONE, "frame done after size errors");
     clear_irq_status(IRQ_FRAME_DONE);
 
     // busy, and register writes during a frame
@@ -1498,6 +1679,9 @@ module neenah_idwt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     note($sformatf("clk period %0.3f ns, seed %0d", clk_period_ns, seed));
+    foreach (case_list[i]) begin
+      load_file(case_list[i]);
+    end
     case (test_name)
       "workload":     test_workload();
       "rate1280":     test_rate1280();
