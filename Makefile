@@ -21,7 +21,7 @@ model-test:
 
 # testbench on the rtl
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints on the placed layout
 early: $(FLOW_BUILD)/7_detail_place.odb
@@ -30,6 +30,10 @@ early: $(FLOW_BUILD)/7_detail_place.odb
 # placed netlist against the rtl, and a faulty copy that must be refused
 equiv: $(EQUIV_BUILD)/net.pass
 equiv-bad: $(EQUIV_BUILD)/bad.refused
+
+# the whole sign-off from a clean checkout, then the project's own checks on the routed layout
+signoff: signoff-run
+	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_final.v SCAN_DATABASE=$(FLOW_BUILD)/11_final.odb
 
 ci: model-test bench flow-ci early equiv
 

@@ -138,13 +138,13 @@ $(FLOW_BUILD)/7_detail_place.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD
 	FLOW_IN=$(FLOW_BUILD)/7_detail_place.def FLOW_OUT=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # every sign-off check on the final layout, from the synthesized netlist on
-signoff: $(FLOW_BUILD)/11_final.def $(FLOW_BUILD)/12_final.gds
+signoff-run: $(FLOW_BUILD)/11_final.def $(FLOW_BUILD)/12_final.gds
 	$(SIGNOFF_RUN) --out build/signoff/neenah_idwt
 
 # floorplan and scan targets held against the placed layout
 PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final gds gds-bad picture signoff flow-ci flow-clean
+.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final gds gds-bad picture signoff-run flow-ci flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 synth-sky130: $(FLOW_BUILD)/sky130/synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
