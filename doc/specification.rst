@@ -710,6 +710,27 @@ core                die less the margins             2,428 x 1,609 um
 a lower bound. With 25,000 other cells the core grows to about
 2,437 x 1,614 um.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at four lanes gave 26,642 cells, 9,360 of them flops,
+and 0.622 mm2 of standard cells. The floorplan script adds the growth of
+every flop to its scan equivalent and the tie cells, and sizes the core for
+52% with the macros. The RTL was frozen with this outline:
+
+================= ============================
+quantity          value
+================= ============================
+die               2,545.92 x 1,697.22 um
+core              2,515.20 x 1,666.98 um
+die area          4,320,986 um2
+core area         4,192,788 um2
+utilization       52.06% after scan insertion
+================= ============================
+
+From RTL freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, named in its commit.
+
 Macro columns
 ~~~~~~~~~~~~~
 
