@@ -3,7 +3,7 @@ module neenah_idwt_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_SLOTS  = 10;
+  localparam int MAX_SLOTS  = 11;
   localparam int MAX_BEATS  = 16384;
   localparam int MAX_LINE   = 1024;
   localparam int MAX_FRAMES = 64;
@@ -43,6 +43,9 @@ module neenah_idwt_tb;
 
   // the snapshot crosses to clk through a handshake whose latency no port shows
   localparam int SNAPSHOT_MARGIN_PCLK = 16;
+
+  // from presetn rising to a wrong beat that raises its event well inside the drop window
+  localparam real LATE_EVENT_NS = 70.0;
 
   // ports
   logic        clk = 1'b0;
@@ -301,7 +304,8 @@ module neenah_idwt_tb;
   endtask
 
   string case_list [MAX_SLOTS] = '{"w1920_h16", "w1280_h8", "w64_h2", "w66_h4", "w130_h6", "w194_h4_fmt8",
-                                   "w96_h4_rep", "w128_h4_full", "w256_h2", "w640_h4_fmt8rep"};
+                                   "w96_h4_rep", "w128_h4_full", "w256_h2", "w640_h4_fmt8rep",
+                                   "w64_h4_sat"};
 
   // coefficient driver
   logic [79:0] coef_queue [$];
@@ -394,6 +398,15 @@ module neenah_idwt_tb;
       end
       coef_queue.push_back(beat);
       if (beat[79]) begin
+        sof_queued++;
+      end
+    end
+  endtask
+
+  task automatic push_range(input int slot, input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      coef_queue.push_back(coef_store[slot][i]);
+      if (coef_store[slot][i][79]) begin
         sof_queued++;
       end
     end
@@ -1187,6 +1200,7 @@ module neenah_idwt_tb;
     send_frame("w66_h4");
     send_frame("w130_h6");
     send_frame("w194_h4_fmt8");
+    send_frame("w64_h4_sat");
     send_frame("w64_h2");
     send_frame("w64_h2", EXACT, -1, CORRUPT_POS, -1, 1'b0);
     send_frame("w66_h4");
@@ -1300,6 +1314,7 @@ module neenah_idwt_tb;
   task automatic test_core_reset();
     int     slot;
     longint base;
+    longint sof_count;
     bring_up();
     set_irq_enable(IRQ_FRAME_DONE | IRQ_ORDER | IRQ_SIZE);
 
@@ -1359,6 +1374,40 @@ module neenah_idwt_tb;
     wait_output(20000, "frame after the short core reset");
     expect_irq_status(IRQ_FRAME_DONE, "frame done after the short core reset");
     expect_frame_count(4, "frame count after the short core reset");
+    clear_irq_status(IRQ_FRAME_DONE);
+
+    // reset straight from rst_n, within the cycle that raises the latched event
+    // test_mode bypasses the reset synchronizer, so the pulse lasts less than a
+    // clk period and catches the start-of-frame event still in the core.
+    load_case("w64_h2", slot);
+    program_slot(slot);
+    repeat (SNAPSHOT_MARGIN_PCLK) @(negedge pclk);
+    sof_count = sof_accepted;
+    push_beats(slot, case_coef_beats[slot], -1, CORRUPT_POS);
+    void'(sb_expect(slot, ABORTED, 0));
+    wait (sof_accepted != sof_count);
+    @(posedge clk);
+    #(clk_period_ns * 0.2);
+    test_mode = 1'b1;
+    rst_n     = 1'b0;
+    core_reset_cut();
+    flush_driver();
+    #(clk_period_ns * 0.1);
+    rst_n = 1'b1;
+    coef_block_cycles = 4;
+
+    // test_mode falls only once the synchronizer has let go, or it would hold the reset on
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (100) @(negedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_PENDING | STATUS_CORE_RESET, STATUS_PENDING,
+               "STATUS.pending after a reset that caught the start-of-frame event");
+    expect_irq_status(32'h0, "no event from the reset within the start-of-frame cycle");
+    send_frame("w64_h2", EXACT, -1, CORRUPT_POS, -1, 1'b0);
+    wait_pending_clear("STATUS.pending once a frame after the reset is latched");
+    wait_output(5000, "frame after the reset within the start-of-frame cycle");
+    expect_irq_status(IRQ_FRAME_DONE, "frame done after the reset within the start-of-frame cycle");
+    expect_frame_count(5, "frame count after the reset within the start-of-frame cycle");
   endtask
 
   task automatic test_apb_reset();
@@ -1498,12 +1547,40 @@ module neenah_idwt_tb;
     wait_output(20000, "frame enabled again after presetn");
     expect_irq_status(IRQ_FRAME_DONE, "frame done after enable");
     expect_frame_count(2, "frame count after enable");
+
+    // order error raised about 65 ns after the APB logic leaves reset is dropped
+    // The frame is held mid-pass so coef_ready stays high through presetn, and
+    // a beat with a wrong tag then raises the event at a known clk edge.
+    load_case("w640_h4_fmt8rep", slot);
+    program_slot(slot);
+    repeat (SNAPSHOT_MARGIN_PCLK) @(negedge pclk);
+    base = coef_accepted;
+    push_beats(slot, 40, -1, CORRUPT_POS);
+    void'(sb_expect(slot, ABORTED, 0));
+    wait_accepted(base + 40);
+    repeat (40) @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    #(LATE_EVENT_NS);
+    coef_queue.push_back(coef_store[slot][40] ^ (80'd1 << 66));
+    frames_since_presetn = 0;
+    irq_enable_shadow    = '0;
+    repeat (60) @(negedge pclk);
+    expect_irq_status(32'h0, "order error raised just after presetn");
+    expect_frame_count(0, "frame count after the second presetn");
+    send_frame("w66_h4");
+    wait_output(20000, "frame after the second presetn");
+    expect_irq_status(IRQ_FRAME_DONE, "frame done after the second presetn");
+    expect_frame_count(1, "frame count after the second presetn");
   endtask
 
   task automatic test_registers();
     int          slot;
     logic [31:0] data;
     bit          busy_seen;
+    longint      base;
+    longint      sof_count;
 
     // reset values with the core still in reset
     bring_up(1'b0);
@@ -1655,6 +1732,50 @@ module neenah_idwt_tb;
     void'(sb_expect(slot, EXACT, case_height[slot]));
     wait_output(20000, "frames around SIZE and FORMAT writes");
     poll(ADDR_STATUS, STATUS_BUSY, 32'h0, 100, "STATUS.busy with nothing in flight");
+
+    // busy while hsynth alone holds a frame
+    // The first beats of a frame are LL5 beats, which only fill a buffer, so
+    // with the rest withheld no unit past hsynth has seen the frame.
+    load_case("w640_h4_fmt8rep", slot);
+    base = coef_accepted;
+    send_frame("w640_h4_fmt8rep", EXACT, -1, CORRUPT_POS, 4);
+    wait_accepted(base + 4);
+    repeat (12) @(negedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY, "STATUS.busy with a frame held at its fourth beat");
+    if (vid_tvalid !== 1'b0) begin
+      fail("vid_tvalid rose while the frame was held at its fourth beat");
+    end
+    push_range(slot, 4, case_coef_beats[slot]);
+    wait_output(20000, "frame held at its fourth beat");
+
+    // commit just after a start-of-frame beat whose event waits behind an order error
+    // The frame's latched event names the older delivery, so it must leave
+    // STATUS.pending set until the next start-of-frame beat latches the commit.
+    load_case("w64_h2", slot);
+    program_slot(slot);
+    repeat (SNAPSHOT_MARGIN_PCLK) @(negedge pclk);
+    load_case("w96_h4_rep", slot);
+    program_size_format(case_width[slot], case_height[slot], case_format[slot]);
+    load_case("w64_h2", slot);
+    sof_count = sof_accepted;
+    push_stray_beat(slot);
+    push_beats(slot, case_coef_beats[slot], -1, CORRUPT_POS);
+    void'(sb_expect(slot, EXACT, case_height[slot]));
+    while (sof_accepted == sof_count) begin
+      @(posedge clk);
+    end
+    apb_write(ADDR_CTRL, 32'h1);
+    repeat (40) @(negedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING, "STATUS.pending after a commit behind the start-of-frame beat");
+    wait_output(5000, "frame ahead of the commit");
+    repeat (40) @(negedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING, "STATUS.pending with the commit not yet latched");
+    send_frame("w96_h4_rep", EXACT, -1, CORRUPT_POS, -1, 1'b0);
+    wait_pending_clear("STATUS.pending once the commit is latched");
+    wait_output(5000, "frame of the commit behind the start-of-frame beat");
+    expect_irq_status(IRQ_FRAME_DONE | IRQ_ORDER, "frame done and the stray beat ahead of the commit");
+    clear_irq_status(IRQ_FRAME_DONE | IRQ_ORDER);
+    program_size_format(64, 2, 0);
 
     // SIZE and FORMAT written apart take effect together at CTRL
     apb_write(ADDR_CTRL, 32'h1);
