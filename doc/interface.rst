@@ -2,8 +2,7 @@ NEENAH-IDWT interface
 =====================
 
 This document specifies what is seen at the ports and registers of
-``neenah_idwt``. The transform, the synthesis order and the band codes are
-given in the specification.
+``neenah_idwt``. The transform and the units are given in the specification.
 
 Ports
 -----
@@ -49,7 +48,7 @@ Coefficient stream
 
 A beat moves when coef_valid and coef_ready are both high. coef_valid must
 not fall and the beat must not change until it is accepted. The beats of a
-frame follow the synthesis order of the specification for the latched width
+frame follow the synthesis order below for the latched width
 and height, precinct by precinct. The first beat of a frame has coef_sof
 set.
 
@@ -60,6 +59,79 @@ the block has seen the frame end. A start-of-frame beat starts its frame only
 while the core's snapshot has enable set. With enable low it waits in the
 buffer, coef_ready stays low, and the frame starts when a snapshot with
 enable set arrives. Between frames, with enable low, coef_ready is low.
+
+Coefficient order
+-----------------
+
+Band lengths
+~~~~~~~~~~~~
+
+For a component line of width ``N1`` (the picture width for Y, half of it for
+Cb and Cr), level ``j`` splits a signal of length ``Nj`` into a low band of
+``lj = ceil(Nj/2)`` samples and a high band of ``hj = floor(Nj/2)`` samples,
+and ``N(j+1) = lj``. The vertical-low line carries the bands LL5 (``l5``
+samples), H5, H4, H3, H2 and H1 (``h5`` to ``h1``). The vertical-high line
+carries L1 (``l1``) and H1 (``h1``). A band of length ``n`` takes
+``ceil(n/4)`` beats.
+
+Band codes (``coef_band[2:0]``):
+
+===== ================================ ==========
+code  band                             line
+===== ================================ ==========
+0     LL5                              vertical-low
+1     H5                               vertical-low
+2     H4                               vertical-low
+3     H3                               vertical-low
+4     H2                               vertical-low
+5     H1                               vertical-low
+6     L1                               vertical-high
+7     H1                               vertical-high
+===== ================================ ==========
+
+``coef_band[4:3]`` is the component (0 Y, 1 Cb, 2 Cr; 3 is never valid).
+
+Synthesis order
+~~~~~~~~~~~~~~~
+
+The dequantizer sends each precinct component by component (Y, Cb, Cr), and
+each component as a sequence of beats whose order is fixed by the procedure
+below. The block computes the same sequence and checks every beat's tags
+against it. A beat carries four coefficients of one band at consecutive
+positions: slot ``i`` (``coef_data[16i+15:16i]``) holds position
+``coef_pos + i``, and ``coef_pos`` is four times the beat's index in its
+band. Slots past the band's end are zero and are not used.
+
+For the current component, ``c[b]`` counts the beats of band ``b`` sent so
+far and ``B[b]`` is the band's beat count. Before each beat, the target
+counts of the vertical-low bands are::
+
+    t[H1]  = min(c[H1] + 1, B[H1])
+    t[Hj+1] = B[Hj+1]                          if t[Hj] = B[Hj]
+            = min(floor(t[Hj]/2) + 2, B[Hj+1])  otherwise          j = 1 .. 4
+    t[LL5] = B[LL5]                            if t[H5] = B[H5]
+           = min(t[H5] + 1, B[LL5])             otherwise
+
+The next beat is the first band in the list LL5, H5, H4, H3, H2 whose count
+is below its target. If there is none, the level-1 bands take turns in
+rounds, round ``m`` sending high-line L1 beat ``m``, then low-line H1 beat
+``m``, then high-line H1 beat ``m``, each only where the band has a beat
+``m``. The component ends when every count has reached its beat count. The
+first beat of a frame (precinct 0, component Y, which is always LL5 beat 0)
+carries ``coef_sof``; no other beat does.
+
+The targets give every high-band beat its low-band samples at least one op
+ahead, counting the one-sample lag of the odd output, so horizontal
+synthesis never waits for data in the planned order. ``model/order.py``
+generates the order and the beat count of a precinct for any width.
+
+Input bound
+~~~~~~~~~~~
+
+A precinct takes the sum over all bands of both lines and all three
+components of ``ceil(length/4)`` beats. At 1920 wide this is 1,922 beats for
+two lines, or 961 cycles a line at one beat a cycle; at 1280 it is 1,280
+beats, 640 a line.
 
 Raster stream
 -------------

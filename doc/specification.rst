@@ -19,33 +19,8 @@ line, decomposed once. Chroma lines are half the picture width and use the
 same five levels. The forward transform is the vertical 5/3 lifting step over
 the whole picture height, followed by the horizontal steps of each line.
 
-Band lengths
-~~~~~~~~~~~~
-
-For a component line of width ``N1`` (the picture width for Y, half of it for
-Cb and Cr), level ``j`` splits a signal of length ``Nj`` into a low band of
-``lj = ceil(Nj/2)`` samples and a high band of ``hj = floor(Nj/2)`` samples,
-and ``N(j+1) = lj``. The vertical-low line carries the bands LL5 (``l5``
-samples), H5, H4, H3, H2 and H1 (``h5`` to ``h1``). The vertical-high line
-carries L1 (``l1``) and H1 (``h1``). A band of length ``n`` takes
-``ceil(n/4)`` beats.
-
-Band codes (``coef_band[2:0]``):
-
-===== ================================ ==========
-code  band                             line
-===== ================================ ==========
-0     LL5                              vertical-low
-1     H5                               vertical-low
-2     H4                               vertical-low
-3     H3                               vertical-low
-4     H2                               vertical-low
-5     H1                               vertical-low
-6     L1                               vertical-high
-7     H1                               vertical-high
-===== ================================ ==========
-
-``coef_band[4:3]`` is the component (0 Y, 1 Cb, 2 Cr; 3 is never valid).
+The band lengths, the band codes, the synthesis order and the input bound
+are specified in the interface document, section Coefficient order.
 
 Inverse lifting
 ~~~~~~~~~~~~~~~
@@ -88,48 +63,6 @@ The forward transform used by the reference model inverts these steps
 exactly: ``H[n] = x[2n+1] - ((x[2n] + x[2n+2]) >>> 1)`` and
 ``L[n] = x[2n] + ((H[n-1] + H[n] + 2) >>> 2)`` with the same extensions,
 applied to ``pixel - 2^(B-1)``.
-
-Synthesis order
----------------
-
-The dequantizer sends each precinct component by component (Y, Cb, Cr), and
-each component as a sequence of beats whose order is fixed by the procedure
-below. The block computes the same sequence and checks every beat's tags
-against it. A beat carries four coefficients of one band at consecutive
-positions: slot ``i`` (``coef_data[16i+15:16i]``) holds position
-``coef_pos + i``, and ``coef_pos`` is four times the beat's index in its
-band. Slots past the band's end are zero and are not used.
-
-For the current component, ``c[b]`` counts the beats of band ``b`` sent so
-far and ``B[b]`` is the band's beat count. Before each beat, the target
-counts of the vertical-low bands are::
-
-    t[H1]  = min(c[H1] + 1, B[H1])
-    t[Hj+1] = B[Hj+1]                          if t[Hj] = B[Hj]
-            = min(floor(t[Hj]/2) + 2, B[Hj+1])  otherwise          j = 1 .. 4
-    t[LL5] = B[LL5]                            if t[H5] = B[H5]
-           = min(t[H5] + 1, B[LL5])             otherwise
-
-The next beat is the first band in the list LL5, H5, H4, H3, H2 whose count
-is below its target. If there is none, the level-1 bands take turns in
-rounds, round ``m`` sending high-line L1 beat ``m``, then low-line H1 beat
-``m``, then high-line H1 beat ``m``, each only where the band has a beat
-``m``. The component ends when every count has reached its beat count. The
-first beat of a frame (precinct 0, component Y, which is always LL5 beat 0)
-carries ``coef_sof``; no other beat does.
-
-The targets give every high-band beat its low-band samples at least one op
-ahead, counting the one-sample lag of the odd output, so horizontal
-synthesis never waits for data in the planned order. ``model/order.py``
-generates the order and the beat count of a precinct for any width.
-
-Input bound
-~~~~~~~~~~~
-
-A precinct takes the sum over all bands of both lines and all three
-components of ``ceil(length/4)`` beats. At 1920 wide this is 1,922 beats for
-two lines, or 961 cycles a line at one beat a cycle; at 1280 it is 1,280
-beats, 640 a line.
 
 Horizontal synthesis (hsynth)
 -----------------------------
