@@ -22,3 +22,7 @@ IMAGE = convert
 IMAGE_RUN = $(IMAGE)
 
 SDC_SOURCE_DIR = /opt/signoff
+
+# liberty reader of the hand-off check
+LIBERTY_TIMER = sta
+STA_RUN = $(LIBERTY_TIMER) -no_splash -exit
