@@ -23,6 +23,8 @@ repair at global route     final        +1.226   0        +0.016    0        0  
 sign-off 1                 sign-off     +1.025   0        -0.885    0        0     867,731    ``signoff.rst``
 sign-off 2                 sign-off     +0.595   0        +0.031    0        0     875,669    ``signoff.rst``
 sign-off 3, trim at route  sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
+sign-off 4                 sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
+sign-off 5, clean checkout sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Tie cells are recorded in ``tie_cells.rst``.

@@ -89,3 +89,55 @@ the TopMetal1 pins, against the block's share of 1.0%.
 
 Not checked: the kit's extra DRC rules, metal density (no fill is drawn), and
 the inside of the SRAM macros, which drc and lvs take as black boxes.
+
+Fourth run
+----------
+
+The fourth run checked the same layout after the RTL and testbench fixes of
+the strip read rows, the snapshot sequence bit and the two reset runs. The
+strip read change gave a netlist equal to the previous one, so the layout
+was unchanged. Every check passed but two::
+
+    FAIL  gatesim      22 of 24 items passed, 393 s
+            fail pending/*/test=core_reset: nothing fails under the pending row neenah_idwt:gatesim:*/test=core_reset: remove the row
+    FAIL  mutants      ...
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The gate-simulation rows were stale and were removed. Four directed checks
+were added to the testbench for the survivors (STATUS.busy while only the
+input side holds a frame, STATUS.pending across a commit while the event
+channel is busy, a start-of-frame event lost to a short core reset, and an
+event inside the drop window after presetn).
+
+Fifth run, from a clean checkout
+--------------------------------
+
+``make signoff`` in a fresh clone of commit 1f54884, with an empty HOME,
+rebuilt the flow from synthesis to GDS (same DEF as run 3), ran the whole
+sign-off and then the project's own checks. It took 25 minutes on six
+threads::
+
+    PASS  mutants      2 of 2 items passed, 388 s
+    PASS  drc          3 of 3 items passed, 1235 s
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone with no locked copy beside it; in the
+working tree it passes. The own checks on the routed layout all passed:
+
+==================================== ====================================
+check                                result
+==================================== ====================================
+scan shift, routed netlist           8 chains of 1,170 flops, spread 0
+four-state, RTL and netlist          no control output unknown after reset
+clock insertion, slow and fast       2.248 and 1.132 ns (limit 2.7)
+clock skew, slow and fast            0.312 and 0.215 ns (limit 0.6)
+utilization after scan insertion     52.06%
+register comparison                  9,360 flops in each, 4 kinds of difference, all explained
+sky130 netlist under the testbench   10 of 10 runs pass
+==================================== ====================================
+
+Mutants caught: 26 of 30 over all modules and 18 of 20 in control logic.
+Coverage: 99.6% of lines and 99.7% of branches. What the sign-off left out
+is printed in its notes: the kit's extra DRC rules (``extra_rules = false``),
+metal density, the inside of the SRAMs, glitch power, and six compare points
+of the RTL check that rest on random cycles.
