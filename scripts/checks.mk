@@ -78,6 +78,29 @@ four-state-bad: $(CHECKS)/four_state/four_state_tb.sv $(CHECKS)/four_state_bad/$
 	@grep -q "vid_tlast is" $(CHECKS)/four_state_bad/judge.log || { echo "the four-state check missed vid_tlast"; exit 1; }
 	@echo "the four-state check refused the rtl copy as expected"
 
+# raster line request to the first beat of its line at the port, rtl, four-state
+LINE_LATENCY_SOURCES = $(IHP_SRAM_MODELS) scripts/cells/sg13g2_slgcp_1.v $(FLOW_SOURCES) scripts/line_latency_tb.sv
+LINE_LATENCY_LIMIT ?= 8
+
+# $(1) limit in clk cycles
+line_latency_sim = $(call four_state_run,line_latency_tb,$(CHECK_SEED),$(LINE_LATENCY_SOURCES) +cases=tests/cases +limit=$(1))
+
+.PHONY: line-latency line-latency-bad
+line-latency: $(LINE_LATENCY_SOURCES)
+	@mkdir -p $(CHECKS)/line_latency
+	$(call line_latency_sim,$(LINE_LATENCY_LIMIT)) > $(CHECKS)/line_latency/run.log 2>&1 || { tail -n 30 $(CHECKS)/line_latency/run.log; exit 1; }
+	@grep -E "^(FIGURE|PASS|FAIL)" $(CHECKS)/line_latency/run.log
+	@grep -q "^PASS line-latency" $(CHECKS)/line_latency/run.log || { echo "the line latency check gave no verdict"; exit 1; }
+
+# a limit of 6 cycles, one less than the raster pipeline takes
+line-latency-bad: $(LINE_LATENCY_SOURCES)
+	@mkdir -p $(CHECKS)/line_latency_bad
+	@if $(call line_latency_sim,6) > $(CHECKS)/line_latency_bad/run.log 2>&1; then \
+	  grep -E "^(FIGURE|PASS)" $(CHECKS)/line_latency_bad/run.log; echo "the line latency check passed a limit of 6 cycles"; exit 1; fi
+	@grep -E "^(FIGURE|FAIL line-latency: [0-9]+ failed)" $(CHECKS)/line_latency_bad/run.log || { tail -n 30 $(CHECKS)/line_latency_bad/run.log; exit 1; }
+	@grep -q "over the limit of 6" $(CHECKS)/line_latency_bad/run.log || { echo "the line latency check missed the late lines"; exit 1; }
+	@echo "the line latency check refused a limit of 6 cycles as expected"
+
 # clock insertion delay and skew of the newest clock-tree layout, slow and fast
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/*route*.odb) $(wildcard $(FLOW_BUILD)/*cts*.odb) $(FLOW_BUILD)/7_detail_place.odb)
 CLOCK_SPEF ?=
@@ -187,5 +210,5 @@ utilization-bad: $(UTILIZATION_DATABASE) $(UTILIZATION_START) scripts/utilizatio
 	@echo "the utilization check refused a target of 40% as expected"
 
 .PHONY: checks checks-bad
-checks: scan-shift four-state clock-check utilization register-compare sky130-bench
-checks-bad: scan-shift-bad four-state-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad
+checks: scan-shift four-state line-latency clock-check utilization register-compare sky130-bench
+checks-bad: scan-shift-bad four-state-bad line-latency-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad
