@@ -29,7 +29,7 @@ hand-off scripts only.
 | DRC, LVS, antennas | none | none | sign-off run 5 |
 | sustained rate at 1920 wide | 961 cycles a line + 4% | 977 cycles a line (3,908 lane cycles, limit 4,000) | bench `test=workload` |
 | 1080p60 line time | 1,703 cycles | 977 cycles | bench `test=workload` |
-| raster line latency | 8 cycles | 7 cycles | RTL assertion in every bench run |
+| raster line latency | 8 cycles | 7 cycles on every one of 24 lines | `make line-latency`; RTL assertion in every bench run |
 | outline | 3:2, 52% starting utilization | 2,545.92 x 1,697.22 um die, 52.06% after scan insertion | `make utilization`, run 5 |
 | cells | about 31,000 | 26,633 synthesized, 38,020 placed | sign-off run 5 |
 | power | none stated | 46.5 mW on the workload, typical corner | sign-off run 5 |
@@ -40,7 +40,8 @@ hand-off scripts only.
 `signoff run signoff/neenah_idwt.toml` gave **SIGNOFF PASS** on the one level
 of the design, and the project's own checks (scan shift, four-state, clock,
 utilization, register comparison, sky130 netlist under the testbench) passed
-in the same `make signoff`. `signoff/pending` is empty. The RTL is frozen with
+in the same `make signoff`; the line latency check was added after that run
+and passes on the same RTL. `signoff/pending` is empty. The RTL is frozen with
 the outline above; an RTL change now needs a reason from a report, a review or
 a failing test.
 
