@@ -67,7 +67,8 @@ belongs to the chip; the block draws nothing on TopMetal2. The SRAM array
 supply VDDARRAY! is joined to VDD inside the block. The static IR-drop limit
 of 2.5% per rail is shared between the block and the chip's grid, so the
 block's own drop, measured from its TopMetal1 pins, must leave the rest to
-the chip.
+the chip. The specification gives the block 1.0% of the 2.5% and leaves 1.5%
+to the chip; sign-off run 5 measured 0.09% on the workload.
 
 Hand-off views
 --------------
