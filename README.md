@@ -10,6 +10,8 @@ memory of the vertical step, five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
+The picture is generated from the final DEF by `make picture`.
+
 ## Targets and results
 
 Figures are from sign-off run 5 (`runs/signoff.rst`), a `make signoff` from a
