@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; the ceiling is twice that
-cells = 62000
+# planned size, corrected to the first synthesis at four lanes (26,633 cells); the ceiling is about twice that
+cells = 54000
 
 [limits]
 ir_drop_pct = 2.5
@@ -87,3 +87,9 @@ max = 4000
 [[goal]]
 figure = "bench_line_cycles"
 max = 1703
+
+# outline fixed at RTL freeze: 3:2 die of 2,545.92 x 1,697.22 um, sized for 52% utilization after scan insertion
+[[goal]]
+figure = "die_area_um2"
+min = 4320000
+max = 4322000
