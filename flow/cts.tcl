@@ -151,7 +151,7 @@ clock_report $::env(FLOW_OUT).clock_tree $macro_clocks
 # setup, then hold
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-lassign [repair_hold] general_hold macro_hold
+lassign [repair_hold $hold_margin] general_hold macro_hold
 puts "hold cells: $general_hold at the margin of $hold_margin ns, $macro_hold more at the macro inputs"
 
 detailed_placement

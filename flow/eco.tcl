@@ -3,45 +3,18 @@ set_thread_count $::env(FLOW_THREADS)
 set in $::env(FLOW_IN)
 set out $::env(FLOW_OUT)
 
-# the kit's SRAM views quote their output load limit, which the timer reads as zero, so the
-# macro views come from run-time copies in FLOW_LIB_DIR that give it as a number
-proc run_time_views {libs} {
-  global macro_master
-  lmap lib $libs {
-    expr {[string match *$macro_master* $lib] ? [file join $::env(FLOW_LIB_DIR) [file tail $lib]] : $lib}
-  }
-}
-set slow_libs [run_time_views $slow_libs]
-set fast_libs [run_time_views $fast_libs]
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $in.odb
 set block [ord::get_db_block]
 
-# parasitics: sign-off's own if they were extracted from this very layout, else extracted here
-proc load_parasitics {} {
-  global in out platform_dir extraction_rules
-  set spef_dir $::env(FLOW_SPEF_DIR)
-  if {$spef_dir ne "" && [catch {exec cmp -s $spef_dir/../layout/final.def $in.def}]} {
-    puts "the parasitics in $spef_dir belong to another layout"
-  } elseif {$spef_dir ne ""} {
-    foreach corner {slow fast} {
-      set spef [glob $spef_dir/${corner}_*.spef]
-      read_spef -name $corner $spef
-      puts "parasitics $corner: $spef"
-    }
-    return signoff
-  }
-  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-  write_spef $out.spef
-  foreach corner {slow fast} {
-    read_spef -name $corner $out.spef
-  }
-  puts "parasitics slow and fast: extracted here into $out.spef"
-  return extracted
+# parasitics extracted here, one model for both corners
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $out.before.spef
+foreach corner {slow fast} {
+  read_spef -name $corner $out.before.spef
 }
-set parasitics [load_parasitics]
 
 # both modes at both corners
 set ::clock_tree_built 1
@@ -62,7 +35,7 @@ foreach mode {func shift} {
 
 # violations of each scene, counted and reported into files named by the stage
 proc violations {stage} {
-  global out scenes
+  global out scenes eco_setup_margin eco_hold_margin
   set found {}
   foreach scene $scenes {
     foreach side {max min} check {setup hold} {
@@ -72,8 +45,9 @@ proc violations {stage} {
       }
       set worst [get_property $worst_path slack]
       set count 0
-      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        if {[get_property $path slack] < 0} {
+      set margin [set eco_${check}_margin]
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        if {[get_property $path slack] < $margin} {
           incr count
         }
       }
@@ -117,7 +91,7 @@ proc summary {found} {
   return $total
 }
 
-puts "violations before the eco, on $parasitics parasitics:"
+puts "violations before the eco, slack under $eco_setup_margin ns setup or $eco_hold_margin ns hold:"
 set before [violations before]
 set total [summary $before]
 
@@ -227,6 +201,6 @@ write_spef $out.spef
 foreach corner {slow fast} {
   read_spef -name $corner $out.spef
 }
-puts "violations after the eco, on parasitics extracted here:"
+puts "violations after the eco:"
 set after [summary [violations after]]
 puts "violations before $total, after $after"

@@ -5,7 +5,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SKY130_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
 
-export FLOW_THREADS PLATFORM_DIR FLOW_TOP SDC_SOURCE_DIR FLOW_CTS_ARGS FLOW_HOOKS
+export FLOW_THREADS PLATFORM_DIR FLOW_LIB_DIR FLOW_TOP SDC_SOURCE_DIR FLOW_CTS_ARGS FLOW_HOOKS
 
 # content stamps: a stage reruns when the sum of an input changes, not its date
 flow_hash = $(patsubst %,$(FLOW_HASH)/%.sha256,$(1))
@@ -23,10 +23,21 @@ $(FLOW_BUILD)/%.vars: FLOW_FORCE
 .PHONY: FLOW_FORCE
 .PRECIOUS: $(FLOW_BUILD)/%.vars $(FLOW_HASH)/%.sha256
 
+# run-time copies of the SRAM views, whose quoted output load limit the timer reads as zero,
+# so that no stage buffers the read data against a limit of nothing
+IHP_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+FLOW_LIB_DIR = $(FLOW_BUILD)/lib
+MACRO_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+MACRO_LIBS = $(foreach corner,$(MACRO_CORNERS),$(FLOW_LIB_DIR)/$(IHP_MACRO)_$(corner).lib)
+
+$(MACRO_LIBS): $(FLOW_LIB_DIR)/%.lib: $(FLOW_HASH)/$(PLATFORM_DIR)/lib/%.lib.sha256
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(PLATFORM_DIR)/lib/$*.lib > $@
+	@grep -q 'max_capacitance  : 0.064' $@ || { echo "$*.lib: no quoted load limit found"; rm -f $@; exit 1; }
+
 # ihp synthesis
 FLOW_SOURCES ?= $(wildcard rtl/ihp/*.sv) $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-IHP_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
-IHP_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib
+IHP_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib
 IHP_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef
 IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp* sg13g2_dl* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 FLOW_VARS_synth = "$(FLOW_SOURCES)" "$(IHP_SYNTH_LIBS)" "$(IHP_SYNTH_LEFS)" "$(IHP_DONT_USE)" "$(SYNTHESIS_RUN)" "$(FLOW_THREADS)"
@@ -59,7 +70,7 @@ $(FLOW_BUILD)/sky130/synth.v: $(call flow_hash,$(SKY130_SOURCES) tools/synth.tcl
 	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/sky130_synth.log
 
 # layout stages, each from the database of the one before
-FLOW_SETTINGS = flow/settings.tcl $(FLOW_BUILD)/layout.vars
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
 FLOW_VARS_layout = "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(FLOW_TOP)"
 
 flow_stage = mkdir -p $(FLOW_LOGS) && $(4) FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
@@ -104,9 +115,9 @@ GDS_LEFS = $(IHP_SYNTH_LEFS)
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(IHP_MACRO).gds
 FLOW_VARS_gds = "$(GDS_LEFS)" "$(GDS_CELLS)" "$(GDS_RUN)"
 
-$(FLOW_BUILD)/12_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(FLOW_BUILD)/11_final.def)
+$(FLOW_BUILD)/12_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(FLOW_BUILD)/11_eco.def)
 	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \
-	FLOW_DEF=$(FLOW_BUILD)/11_final.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
+	FLOW_DEF=$(FLOW_BUILD)/11_eco.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
 	$(GDS_RUN) flow/gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/12_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(FLOW_LOGS)/12_gds.log
 
@@ -121,32 +132,15 @@ gds-bad: $(FLOW_BUILD)/11_final.def
 	@echo "the merge refused the layout without the macro's cells as expected"
 
 # routed picture for the documents, cut to 32 colours so that it is small enough to commit
-$(FLOW_BUILD)/11_final.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/11_final.def)
-	FLOW_IN=$(FLOW_BUILD)/11_final.def FLOW_OUT=$@ FLOW_PICTURE_WIDTH=640 $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture_final.log; exit 1; }
+$(FLOW_BUILD)/11_eco.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/11_eco.def)
+	FLOW_IN=$(FLOW_BUILD)/11_eco.def FLOW_OUT=$@ FLOW_PICTURE_WIDTH=640 $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture_final.log; exit 1; }
 
-doc/layout.png: $(FLOW_BUILD)/11_final.png
+doc/layout.png: $(FLOW_BUILD)/11_eco.png
 	$(IMAGE_RUN) $< -colors 32 PNG8:$@
 
-# run-time copies of the SRAM views, whose quoted output load limit the timer reads as zero
-FLOW_LIB_DIR = $(FLOW_BUILD)/lib
-MACRO_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
-MACRO_LIBS = $(foreach corner,$(MACRO_CORNERS),$(FLOW_LIB_DIR)/$(IHP_MACRO)_$(corner).lib)
-
-$(MACRO_LIBS): $(FLOW_LIB_DIR)/%.lib: $(FLOW_HASH)/$(PLATFORM_DIR)/lib/%.lib.sha256
-	@mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(PLATFORM_DIR)/lib/$*.lib > $@
-	@grep -q 'max_capacitance  : 0.064' $@ || { echo "$*.lib: no quoted load limit found"; rm -f $@; exit 1; }
-
-# the newest complete sign-off run of this very layout, whose parasitics the eco and the hand-off reuse
-SIGNOFF_PARASITICS := $(shell for run in $$(ls -dt build/signoff/*/ 2>/dev/null); do [ -f $${run}report.json ] \
-  && ls $${run}parasitics/*.spef > /dev/null 2>&1 && cmp -s $${run}layout/final.def $(FLOW_BUILD)/11_final.def && { echo $${run}parasitics; break; }; done)
-SIGNOFF_SPEF = $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
-
-# eco on the routed layout, which copies a layout without violations unchanged
-FLOW_VARS_eco = "$(SIGNOFF_PARASITICS)" "$(LAYOUT_RUN)" "$(PLATFORM_DIR)"
-
-$(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(MACRO_LIBS) $(SIGNOFF_SPEF) $(FLOW_BUILD)/eco.vars $(FLOW_BUILD)/11_final.def)
-	$(call flow_stage,11_eco,$(FLOW_BUILD)/11_final,eco,FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS))
+# eco on the routed layout: the last violations are repaired here, and a layout without any passes as an exact copy
+$(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/11_final.def)
+	$(call flow_stage,11_eco,$(FLOW_BUILD)/11_final,eco)
 	@sed -n '/^violations before/,$$p' $(FLOW_LOGS)/11_eco.log | grep -v '^wrote '
 
 # the eco must find and repair the hold misses that a wider hold uncertainty brings
@@ -154,7 +148,7 @@ ECO_BAD = $(FLOW_BUILD)/eco_bad
 eco-bad: $(MACRO_LIBS) $(FLOW_BUILD)/11_final.def
 	@mkdir -p $(ECO_BAD) $(FLOW_LOGS)
 	sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 0.1/' constraints/func.sdc > $(ECO_BAD)/func.sdc
-	FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS) FLOW_SDC_FUNC=$(ECO_BAD)/func.sdc FLOW_IN=$(FLOW_BUILD)/11_final \
+	FLOW_SDC_FUNC=$(ECO_BAD)/func.sdc FLOW_IN=$(FLOW_BUILD)/11_final \
 	  FLOW_OUT=$(ECO_BAD)/11_eco $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_LOGS)/eco_bad.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_bad.log; exit 1; }
 	@grep -Eq '^violations before [1-9][0-9]*, after 0$$' $(FLOW_LOGS)/eco_bad.log || { sed -n '/^violations before the eco/,$$p' $(FLOW_LOGS)/eco_bad.log; echo "the eco left or missed the hold misses"; exit 1; }
 	@grep -E '^(violations before|cells changed)' $(FLOW_LOGS)/eco_bad.log
@@ -229,7 +223,7 @@ $(FLOW_BUILD)/7_detail_place.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD
 	FLOW_IN=$(FLOW_BUILD)/7_detail_place.def FLOW_OUT=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # every sign-off check on the final layout, from the synthesized netlist on
-signoff-run: $(FLOW_BUILD)/11_final.def $(FLOW_BUILD)/12_final.gds
+signoff-run: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	$(SIGNOFF_RUN) --out build/signoff/neenah_idwt
 
 # floorplan and scan targets held against the placed layout

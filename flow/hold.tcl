@@ -1,10 +1,10 @@
-# hold at the general margin everywhere, then at the macro inputs alone with their own margin,
+# hold at the given margin everywhere, then at the macro inputs alone with their own margin,
 # returning the cell counts of both passes
-proc repair_hold {} {
-  global hold_margin macro_hold_margin macro_master
+proc repair_hold {margin} {
+  global macro_hold_margin macro_master
   set block [ord::get_db_block]
   set start [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $margin
   set general [expr {[llength [$block getInsts]] - $start}]
 
   # the waiver stays in this session only, so every later report reads the constraints afresh

@@ -36,8 +36,8 @@ puts "macro clocks: [trim_macro_clocks $macro_clocks -global_routing] trim buffe
 clock_report $::env(FLOW_OUT).clock_tree $macro_clocks
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-lassign [repair_hold] general_hold macro_hold
-puts "hold cells at global route: $general_hold at the margin of $hold_margin ns, $macro_hold more at the macro inputs"
+lassign [repair_hold $route_hold_margin] general_hold macro_hold
+puts "hold cells at global route: $general_hold at the margin of $route_hold_margin ns, $macro_hold more at the macro inputs"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion_incremental.rpt
 

@@ -4,8 +4,10 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_lef $platform_dir/lef/$macro_master.lef
-set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/${macro_master}_slow_1p08V_125C.lib]
-set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib]
+# the SRAM views are run-time copies that give the read data's load limit as a number, which the kit quotes as a string
+set macro_lib_dir $::env(FLOW_LIB_DIR)
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $macro_lib_dir/${macro_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_lib_dir/${macro_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 set func_sdc constraints/func.sdc
@@ -92,6 +94,10 @@ set design_slew_margin 20
 set design_cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.03
+# global routes read up to 0.1 ns more clock skew than the extracted layout, so routing repairs
+# only real hold misses and the eco adds the margin on extracted wires; a margin of exactly zero
+# still pads every endpoint that meets hold narrowly (1,496 cells in one run), one just below does not
+set route_hold_margin -0.001
 set macro_hold_margin 0.1
 set shift_hold_margin 0.1
 
@@ -105,6 +111,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # final
 set extraction_rules rcx_patterns.rules
+
+# eco
+# the router's extraction reads up to 40 ps more slack than sign-off's, so a path within these margins is repaired
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
 
 # report
 set report_corner slow

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/11_final.def"
+def = "build/flow/11_eco.def"
 gds = "build/flow/12_final.gds"
 
 [[macro]]
