@@ -32,8 +32,11 @@ equiv: $(EQUIV_BUILD)/net.pass
 equiv-bad: $(EQUIV_BUILD)/bad.refused
 
 # the whole sign-off from a clean checkout, then the project's own checks on the routed layout
+SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
+
 signoff: signoff-run
-	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_final.v SCAN_DATABASE=$(FLOW_BUILD)/11_final.odb
+	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
+	  CLOCK_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef CLOCK_EXTRACTED=--extracted
 
 ci: model-test bench flow-ci early equiv
 

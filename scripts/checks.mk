@@ -101,38 +101,46 @@ line-latency-bad: $(LINE_LATENCY_SOURCES)
 	@grep -q "over the limit of 6" $(CHECKS)/line_latency_bad/run.log || { echo "the line latency check missed the late lines"; exit 1; }
 	@echo "the line latency check refused a limit of 6 cycles as expected"
 
-# clock insertion delay and skew of the newest clock-tree layout, slow and fast
+# clock insertion delay and skew, slow and fast: on the signed layout with sign-off's parasitics of each corner,
+# or on an earlier database with wires estimated from placement when no parasitics are given
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/*route*.odb) $(wildcard $(FLOW_BUILD)/*cts*.odb) $(FLOW_BUILD)/7_detail_place.odb)
-CLOCK_SPEF ?=
+CLOCK_SPEF_slow ?=
+CLOCK_SPEF_fast ?=
+CLOCK_EXTRACTED ?=
 CLOCK_LEFS = $(IHP_SYNTH_LEFS)
-CLOCK_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib
-CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(IHP_MACRO)_fast_1p32V_m55C.lib
+CLOCK_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib
+CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_fast_1p32V_m55C.lib
 CLOCK_LIMITS = --limits signoff/neenah_idwt.limits.toml --spec doc/specification.rst
 
-# $(1) corner, $(2) folder
+# $(1) corner, $(2) folder, $(3) parasitics or nothing
 define clock_corner
 	@mkdir -p $(2)
-	CLOCK_CORNER=$(1) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
+	CLOCK_CORNER=$(1) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF="$(3)" CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
 	CLOCK_SDC=constraints/func.sdc CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_MACRO=$(IHP_MACRO) CLOCK_MACRO_PIN=A_CLK \
 	CLOCK_OUT=$(2)/sinks_$(1).tsv $(call timing_run,scripts/clock_check.tcl) > $(2)/clock_$(1).log 2>&1 || { tail -n 30 $(2)/clock_$(1).log; exit 1; }
 endef
 
 .PHONY: clock-check clock-check-bad
 
-clock-check: $(CLOCK_LAYOUT) scripts/clock_check.tcl scripts/clock_limits.py
+clock-check: $(CLOCK_LAYOUT) $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast) scripts/clock_check.tcl scripts/clock_limits.py
 	@echo "clock check on $(CLOCK_LAYOUT)"
-	$(call clock_corner,slow,$(CHECKS)/clock)
-	$(call clock_corner,fast,$(CHECKS)/clock)
-	python3 scripts/clock_limits.py $(CLOCK_LIMITS) --log $(CHECKS)/clock/clock_slow.log --log $(CHECKS)/clock/clock_fast.log
+	$(call clock_corner,slow,$(CHECKS)/clock,$(CLOCK_SPEF_slow))
+	$(call clock_corner,fast,$(CHECKS)/clock,$(CLOCK_SPEF_fast))
+	python3 scripts/clock_limits.py $(CLOCK_LIMITS) $(CLOCK_EXTRACTED) --log $(CHECKS)/clock/clock_slow.log --log $(CHECKS)/clock/clock_fast.log
 
 # a skew limit of 0.01 ns, which no tree meets
-clock-check-bad: $(CLOCK_LAYOUT) scripts/clock_check.tcl scripts/clock_limits.py
-	$(call clock_corner,slow,$(CHECKS)/clock_bad)
+clock-check-bad: $(CLOCK_LAYOUT) $(CLOCK_SPEF_slow) scripts/clock_check.tcl scripts/clock_limits.py
+	$(call clock_corner,slow,$(CHECKS)/clock_bad,$(CLOCK_SPEF_slow))
+	$(call clock_corner,slow,$(CHECKS)/clock_bad/estimate,)
 	@if python3 scripts/clock_limits.py $(CLOCK_LIMITS) --skew-limit 0.01 --log $(CHECKS)/clock_bad/clock_slow.log > $(CHECKS)/clock_bad/judge.log; then \
 	  cat $(CHECKS)/clock_bad/judge.log; echo "the clock check passed a skew limit of 0.01 ns"; exit 1; fi
 	@cat $(CHECKS)/clock_bad/judge.log
 	@grep -q "skew .* is over 0.01 ns" $(CHECKS)/clock_bad/judge.log || { echo "the clock check missed the skew"; exit 1; }
 	@echo "the clock check refused a skew limit of 0.01 ns as expected"
+	@if python3 scripts/clock_limits.py $(CLOCK_LIMITS) --extracted --log $(CHECKS)/clock_bad/estimate/clock_slow.log > $(CHECKS)/clock_bad/judge_estimate.log; then \
+	  cat $(CHECKS)/clock_bad/judge_estimate.log; echo "the clock check took estimated wires for extracted ones"; exit 1; fi
+	@grep -q "not from extracted parasitics" $(CHECKS)/clock_bad/judge_estimate.log || { echo "the clock check missed the estimated wires"; exit 1; }
+	@echo "the clock check refused estimated wires as expected"
 
 # sky130 reference netlist under the top-level testbench, four-state from reset
 SKY130_NETLIST ?= $(FLOW_BUILD)/sky130/synth.v

@@ -8,7 +8,8 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 
-# a database of the layout tool keeps what its DEF leaves out, which moved the clock arrivals by 0.7 ns
+# the database keeps the trunk's routing layers, which DEF has no field for, and a placement estimate from the DEF
+# puts the trunk on low metal (0.7 ns later); extracted wires give the same arrivals from either
 set layout $::env(CLOCK_LAYOUT)
 if {[file extension $layout] eq ".odb"} {
   read_db $layout

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--log", action="append", required=True)
     parser.add_argument("--skew-limit", type=float)
     parser.add_argument("--insertion-limit", type=float)
+    parser.add_argument("--extracted", action="store_true", help="refuse figures from estimated wires")
     args = parser.parse_args()
 
     insertion, skew = toml_limits(args.limits)
@@ -65,6 +66,11 @@ def main():
         for line in text.splitlines():
             if line.startswith(("FIGURE clock_", "clock ")):
                 print(line)
+        wires = re.search(r"^clock \S+: .* wires from (.+)$", text, re.M)
+        if not wires:
+            failures.append(f"{log} does not say where its wires come from")
+        elif args.extracted and wires.group(1) != "spef":
+            failures.append(f"{log} has wires from {wires.group(1)}, not from extracted parasitics")
         for corner in corners:
             latest = float(figures[f"clock_insertion_max_ns_{corner}"])
             spread = float(figures[f"clock_skew_ns_{corner}"])
