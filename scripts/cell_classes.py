@@ -7,19 +7,20 @@ import sys
 
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 FLOP = re.compile(r"sg13g2_s?dfrbpq?_")
+LATCH = re.compile(r"sg13g2_dll")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
 # instance name prefixes that the layout stages give their cells
 ADDED = [
     ("hold", re.compile(r"^hold\d")),
     ("clock tree", re.compile(r"^(clkbuf|clock_trunk|clock_trim)")),
-    ("lockup latch", re.compile(r"^scan_cell_")),
+    ("scan buffer", re.compile(r"^scan_cell_")),
     ("antenna diode", re.compile(r"^ANTENNA_")),
     ("repair", re.compile(r"^(rebuffer|fanout|load_slew|input|output|max_cap|split|remap|wire)\d")),
 ]
 
 ORDER = ["flop", "clock gate", "synthesized logic", "macro", "tie (macro pins)", "tie (other pins)",
-         "hold", "clock tree", "lockup latch", "repair", "antenna diode"]
+         "hold", "clock tree", "lockup latch", "scan buffer", "repair", "antenna diode"]
 
 
 def statements(path, section):
@@ -91,6 +92,8 @@ def main():
             raise SystemExit(f"no LEF size for {master}")
         if master == args.macro:
             kind = "macro"
+        elif LATCH.match(master):
+            kind = "lockup latch"
         elif name in ties:
             kind = "tie (macro pins)" if name in macro_tie else "tie (other pins)"
         else:

@@ -219,4 +219,33 @@ utilization-bad: $(UTILIZATION_DATABASE) $(UTILIZATION_START) scripts/utilizatio
 
 .PHONY: checks checks-bad
 checks: scan-shift four-state line-latency clock-check utilization register-compare sky130-bench
-checks-bad: scan-shift-bad four-state-bad line-latency-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad
+checks-bad: scan-shift-bad four-state-bad line-latency-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad cell-classes-bad
+
+# cells of the signed layout by the class that added them
+CELL_CLASSES_DEF ?= $(FLOW_BUILD)/11_eco.def
+CELL_CLASSES = python3 scripts/cell_classes.py --macro $(IHP_MACRO) --clock-gate sg13g2_slgcp_1 --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: cell-classes cell-classes-bad macro-outputs
+
+cell-classes: $(CELL_CLASSES_DEF) scripts/cell_classes.py
+	@mkdir -p $(CHECKS)/cells
+	$(CELL_CLASSES) --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef --def $(CELL_CLASSES_DEF) | tee $(CHECKS)/cells/classes.txt
+
+# without the macro's LEF the macros have no size, which must stop the count
+cell-classes-bad: $(CELL_CLASSES_DEF) scripts/cell_classes.py
+	@mkdir -p $(CHECKS)/cells
+	@if $(CELL_CLASSES) --def $(CELL_CLASSES_DEF) > $(CHECKS)/cells/bad.txt 2>&1; then \
+	  cat $(CHECKS)/cells/bad.txt; echo "the cell count passed a layout whose macro has no size"; exit 1; fi
+	@grep -q "no LEF size for $(IHP_MACRO)" $(CHECKS)/cells/bad.txt || { cat $(CHECKS)/cells/bad.txt; echo "the cell count missed the macro"; exit 1; }
+	@echo "the cell count refused the layout without the macro's LEF as expected"
+
+# repeaters and read paths at the SRAM outputs, slow corner, on sign-off's parasitics
+MACRO_LAYOUT ?= $(FLOW_BUILD)/11_eco.odb
+MACRO_SPEF ?= build/signoff/neenah_idwt/parasitics/slow_1p08V_125C.spef
+
+macro-outputs: $(MACRO_LAYOUT) $(MACRO_SPEF) scripts/macro_outputs.tcl
+	@mkdir -p $(CHECKS)/macro
+	MACRO_LIBS="$(CLOCK_LIBS_slow)" MACRO_LAYOUT=$(MACRO_LAYOUT) MACRO_SPEF=$(MACRO_SPEF) MACRO_SDC=constraints/func.sdc \
+	MACRO_MASTER=$(IHP_MACRO) $(call timing_run,scripts/macro_outputs.tcl) > $(CHECKS)/macro/outputs.log 2>&1 \
+	  || { tail -n 30 $(CHECKS)/macro/outputs.log; exit 1; }
+	@grep -E "^(FIGURE|repeaters|ten worst|  )" $(CHECKS)/macro/outputs.log
