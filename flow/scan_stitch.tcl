@@ -69,17 +69,44 @@ proc clock_root {net} {
   return $root
 }
 
-# order along bands of the core, alternating direction
-proc serpentine {insts} {
+# order points {x y item} along bands of the core, alternating direction
+proc serpentine {points} {
   global scan_band_height dbu
   set band [expr {round($scan_band_height * $dbu)}]
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y item
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# flops from the one nearest x y, each next one the nearest left
+proc nearest_path {insts x y} {
+  set left {}
+  foreach inst $insts {
+    lappend left [list {*}[$inst getLocation] $inst]
+  }
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach point $left {
+      lassign $point point_x point_y
+      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend path $inst
+    set left [lreplace $left $best $best]
+  }
+  return $path
 }
 
 # scan flops by clock domain
@@ -97,10 +124,36 @@ foreach inst [$block getInsts] {
   lappend domain($clock) $inst
 }
 
-# one sequence, domain after domain, cut into chains that differ by one flop at most
+# one sequence, domain after domain and clock group after clock group, cut into chains that differ by one flop at most
+# flops on one clock net (a clock gate's output or the port's own net) follow each other, because the leaves of one
+# branch of the tree arrive close together while two branches may differ by the whole skew bound, which a shift hop
+# meets as hold
 set sequence {}
+set group_count 0
 foreach clock $scan_clocks {
-  lappend sequence {*}[serpentine $domain($clock)]
+  set groups [dict create]
+  foreach inst $domain($clock) {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net insts} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    lappend centres [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}] $net]
+  }
+  set x 0
+  set y 0
+  foreach net [serpentine $centres] {
+    set path [nearest_path [dict get $groups $net] $x $y]
+    lappend sequence {*}$path
+    lassign [[lindex $path end] getLocation] x y
+  }
+  incr group_count [dict size $groups]
 }
 set total [llength $sequence]
 set chains {}
@@ -214,7 +267,7 @@ foreach flops $chains {
   incr index
 }
 close $record
-puts "scan stitch: $total flops in $scan_chain_count chains"
+puts "scan stitch: $total flops of $group_count clock groups in $scan_chain_count chains"
 
 global_connect
 
