@@ -25,6 +25,7 @@ sign-off 2                 sign-off     +0.595   0        +0.031    0        0  
 sign-off 3, trim at route  sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
 sign-off 4                 sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
 sign-off 5, clean checkout sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
+scan stitch by clock gate  final        +0.908   0        +0.035    0        0     875,183    ``scan_hold.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Tie cells are recorded in ``tie_cells.rst``.
