@@ -137,7 +137,7 @@ $(MACRO_LIBS): $(FLOW_LIB_DIR)/%.lib: $(FLOW_HASH)/$(PLATFORM_DIR)/lib/%.lib.sha
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(PLATFORM_DIR)/lib/$*.lib > $@
 	@grep -q 'max_capacitance  : 0.064' $@ || { echo "$*.lib: no quoted load limit found"; rm -f $@; exit 1; }
 
-# the newest complete sign-off run of this very layout, whose parasitics the eco and the hand-off reuse
+# the newest complete sign-off run of this very layout, whose parasitics the eco reuses
 SIGNOFF_PARASITICS := $(shell for run in $$(ls -dt build/signoff/*/ 2>/dev/null); do [ -f $${run}report.json ] \
   && ls $${run}parasitics/*.spef > /dev/null 2>&1 && cmp -s $${run}layout/final.def $(FLOW_BUILD)/11_final.def && { echo $${run}parasitics; break; }; done)
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
@@ -160,63 +160,7 @@ eco-bad: $(MACRO_LIBS) $(FLOW_BUILD)/11_final.def
 	@grep -E '^(violations before|cells changed)' $(FLOW_LOGS)/eco_bad.log
 	@echo "the eco found and repaired the hold misses as expected"
 
-# hand-off views of the signed-off layout; each timing model has a session of its own
-HANDOFF = build/handoff
-HANDOFF_LAYOUT ?= $(FLOW_BUILD)/11_final
-HANDOFF_GDS ?= $(FLOW_BUILD)/12_final.gds
-HANDOFF_CORNERS = slow typ fast
-HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib
-HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_typ_1p20V_25C.lib
-HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_fast_1p32V_m55C.lib
-HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_TOP)_$(corner).lib)
-HANDOFF_VIEWS = $(HANDOFF)/$(FLOW_TOP).gds $(HANDOFF)/$(FLOW_TOP).v $(HANDOFF)/$(FLOW_TOP).lef $(HANDOFF_MODELS)
-FLOW_VARS_handoff = "$(SIGNOFF_PARASITICS)" "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(HANDOFF_LAYOUT)" "$(HANDOFF_GDS)"
-
-handoff_stage = mkdir -p $(FLOW_LOGS) $(HANDOFF) && $(3) FLOW_IN=$(HANDOFF_LAYOUT) FLOW_OUT=$(HANDOFF)/$(1) $(LAYOUT_RUN) flow/$(2).tcl \
-  > $(FLOW_LOGS)/handoff_$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/handoff_$(1).log; exit 1; }
-
-$(FLOW_BUILD)/handoff_func.sdc: $(call flow_hash,constraints/func.sdc)
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
-	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
-
-$(HANDOFF_MODELS): $(HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,flow/handoff_timing.tcl flow/settings.tcl $(FLOW_BUILD)/handoff_func.sdc $(MACRO_LIBS) $(SIGNOFF_SPEF) $(FLOW_BUILD)/handoff.vars $(HANDOFF_LAYOUT).def)
-	$(call handoff_stage,$(FLOW_TOP)_$*,handoff_timing,FLOW_CORNER=$* FLOW_LIBS="$(HANDOFF_LIBS_$*)" \
-	  FLOW_SPEF="$(wildcard $(SIGNOFF_PARASITICS)/$*_*.spef)" FLOW_SDC=$(FLOW_BUILD)/handoff_func.sdc)
-
-$(HANDOFF)/$(FLOW_TOP).lef: $(call flow_hash,flow/handoff_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(MACRO_LIBS) $(FLOW_BUILD)/handoff.vars $(HANDOFF_LAYOUT).def $(HANDOFF)/$(FLOW_TOP)_slow.lib)
-	$(call handoff_stage,$(FLOW_TOP),handoff_abstract,FLOW_LIBS="$(HANDOFF_LIBS_slow)" FLOW_SPEF=$(HANDOFF)/$(FLOW_TOP)_slow.spef)
-
-$(HANDOFF)/$(FLOW_TOP).gds: $(call flow_hash,$(HANDOFF_GDS) $(FLOW_BUILD)/handoff.vars)
-	@mkdir -p $(@D)
-	cp $(HANDOFF_GDS) $@
-
-$(HANDOFF)/$(FLOW_TOP).v: $(call flow_hash,$(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.vars)
-	@mkdir -p $(@D)
-	cp $(HANDOFF_LAYOUT).v $@
-
-# each view held against the routed DEF
-HANDOFF_CHECK = python3 flow/check_handoff.py --top $(FLOW_TOP) --sta "$(STA_RUN)"
-handoff_check_args = --def $(1).def --lef $(2).lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(2)_$(corner).lib --spef $(2)_$(corner).spef)
-
-$(HANDOFF)/check.done: $(HANDOFF_VIEWS) flow/check_handoff.py
-	$(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF)/$(FLOW_TOP)) > $(FLOW_LOGS)/handoff_check.log 2>&1 \
-	  || { cat $(FLOW_LOGS)/handoff_check.log; exit 1; }
-	@tail -n 1 $(FLOW_LOGS)/handoff_check.log
-	@touch $@
-
-# the check must refuse views that lack a pin, a port and a net
-HANDOFF_BAD = $(FLOW_BUILD)/handoff_bad/$(FLOW_TOP)
-handoff-bad: $(HANDOFF_VIEWS)
-	@mkdir -p $(dir $(HANDOFF_BAD))
-	@sed '/^  PIN coef_sof$$/,/^  END coef_sof$$/d' $(HANDOFF)/$(FLOW_TOP).lef > $(HANDOFF_BAD).lef
-	@for corner in $(HANDOFF_CORNERS); do \
-	  sed '/^    pin("irq") {/,/^    }/d' $(HANDOFF)/$(FLOW_TOP)_$$corner.lib > $(HANDOFF_BAD)_$$corner.lib; \
-	  awk '/^\*D_NET/ && !dropped {skip=1; dropped=1} skip && /^\*END/ {skip=0; next} !skip' $(HANDOFF)/$(FLOW_TOP)_$$corner.spef > $(HANDOFF_BAD)_$$corner.spef; done
-	@if $(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_BAD)) > $(FLOW_LOGS)/handoff_bad.log 2>&1; then \
-	  echo "the hand-off check passed views with faults"; exit 1; fi
-	@for fault in "LEF lacks pin coef_sof" "lacks port irq" "lacks net"; do \
-	  grep -q "$$fault" $(FLOW_LOGS)/handoff_bad.log || { echo "the hand-off check missed: $$fault"; exit 1; }; done
-	@echo "the hand-off check refused the faulty views as expected"
+include flow/handoff.mk
 
 # timing at the slow corner and the checks that stop the flow, in both modes
 $(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/7_detail_place.odb)
@@ -235,7 +179,7 @@ signoff-run: $(FLOW_BUILD)/11_final.def $(FLOW_BUILD)/12_final.gds
 # floorplan and scan targets held against the placed layout
 PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad handoff handoff-bad gds gds-bad picture signoff-run flow-ci flow-clean
+.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad gds gds-bad picture signoff-run flow-ci flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 synth-sky130: $(FLOW_BUILD)/sky130/synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -246,7 +190,6 @@ cts: $(FLOW_BUILD)/9_cts.odb
 route: $(FLOW_BUILD)/10_route.odb
 final: $(FLOW_BUILD)/11_final.def
 eco: $(FLOW_BUILD)/11_eco.def
-handoff: $(HANDOFF)/check.done
 gds: $(FLOW_BUILD)/12_final.gds
 picture: doc/layout.png
 

@@ -8,12 +8,20 @@ foreach lib $::env(FLOW_LIBS) {
 read_db $::env(FLOW_IN).odb
 write_abstract_lef -bloat_occupied_layers $out.lef
 
-# constraints of each mode as the timer holds them, with the clock arrivals of the helper procedures resolved
-set ::clock_tree_built 1
-read_spef $::env(FLOW_SPEF)
-foreach mode {func shift} {
-  read_sdc -mode $mode [set ${mode}_sdc]
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-  write_sdc -mode $mode -digits 4 ${out}_$mode.sdc
+# netlist with supply ports for the chip's LVS, without cells that have no signal pin
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach terminal [$master getMTerms] {
+      if {[$terminal getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
 }
+write_verilog -include_pwr_gnd -remove_cells $physical $out.pg.v
+puts "supply netlist: [llength $physical] cell types without signal pins left out"
