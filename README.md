@@ -69,7 +69,7 @@ Known weaknesses, none of which a limit measures:
 |---|---|
 | `make test` | the CI run: model self-test, bench with mutants, flow through placement with its checks, early sign-off, equivalence of the placed netlist |
 | `make signoff` | rebuilds every result from a clean checkout to GDS and runs the sign-off and the project's own checks |
-| `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff` |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sky130 reference) into `build/handoff`, checks them against the DEF and the models against flat timing |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make place`, `make route`, `make gds` | the layout flow up to a stage |
 | `make checks` | scan shift, four-state, clock, utilization, register comparison and the sky130 bench |
