@@ -22,3 +22,7 @@ four_state_run = $(FOUR_STATE) sim --top $(1) --seed $(2) --threads $(CHECK_THRE
 # timing of a layout database; openroad read the DEF's clock nets without wire load
 TIMING = laypnr
 timing_run = $(TIMING) -threads $(CHECK_THREADS) -no_splash -exit $(1)
+
+# next-state proofs of single registers against the rtl, Tcl scripts
+POINT_PROVER = yosys
+point_prover_run = $(POINT_PROVER) -c $(1)
