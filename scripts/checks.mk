@@ -198,6 +198,43 @@ register-compare-bad: $(IHP_REGISTER_NETLIST) $(CHECKS)/registers_bad/synth.v
 	@grep -q "u_regs.u_snapshot.pending_renamed .* is only in the sky130 netlist" $(CHECKS)/registers_bad/judge.log || { echo "the comparison missed the sky130 flop"; exit 1; }
 	@echo "the register comparison refused the renamed flop as expected"
 
+# next states of the registers that sign-off run 4 left to random cycles, proved with every register cut
+POINTS_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+POINTS ?= u_hsynth.u_lanes.head_index[8] u_hsynth.u_order.beats[6] u_hsynth.u_order.beats[7] \
+  u_hsynth.u_order.beats[14] u_hsynth.u_order.beats[15] u_hsynth.u_order.beats[23]
+
+# $(1) netlist, $(2) log
+points_proof = POINTS_TOP=$(FLOW_TOP) POINTS_SOURCES="$(FLOW_SOURCES)" POINTS_CELL_LIB=$(IHP_STDCELL_LIB) \
+  POINTS_MACRO_LIB=$(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib POINTS_NETLIST=$(1) POINTS="$(POINTS)" \
+  $(call point_prover_run,scripts/equiv_points.tcl) > $(2) 2>&1
+
+.PHONY: equiv-points equiv-points-bad
+equiv-points: $(POINTS_NETLIST) scripts/equiv_points.tcl $(FLOW_SOURCES)
+	@mkdir -p $(CHECKS)/points
+	@start=$$(date +%s); $(call points_proof,$(POINTS_NETLIST),$(CHECKS)/points/proof.log); status=$$?; \
+	echo "point proof of $(POINTS_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E '^(points:|SAT proof finished)' $(CHECKS)/points/proof.log; grep -oE 'ERROR: .*' $(CHECKS)/points/proof.log; \
+	if [ $$status -ne 0 ]; then exit 1; fi
+	@grep -q 'SAT proof finished - no model found: SUCCESS' $(CHECKS)/points/proof.log || { echo "the point proof gave no verdict"; exit 1; }
+
+# the same netlist with the next state of beats[6] inverted
+$(CHECKS)/points_bad/netlist.v: $(POINTS_NETLIST)
+	@mkdir -p $(@D)
+	d=$$(sed -n '/ \\u_hsynth\.u_order\.beats\[6\]\$$_DFF_P_ /,/);/s/^ *\.D(\(.*\)),$$/\1/p' $<); \
+	if [ -z "$$d" ]; then echo "no flop u_hsynth.u_order.beats[6] in $<"; exit 1; fi; \
+	sed -e '/ \\u_hsynth\.u_order\.beats\[6\]\$$_DFF_P_ /,/);/s/\.D([^)]*)/.D(points_bad_d)/' \
+	  -e "s/^endmodule/  sg13g2_inv_1 points_bad_inverter (.A($$d), .Y(points_bad_d));\nendmodule/" $< > $@.new
+	@grep -q 'points_bad_inverter' $@.new || { echo "no inverter was added to $@.new"; exit 1; }
+	@mv $@.new $@
+
+equiv-points-bad: $(CHECKS)/points_bad/netlist.v scripts/equiv_points.tcl $(FLOW_SOURCES)
+	@if $(call points_proof,$<,$(CHECKS)/points_bad/proof.log); then \
+	  grep -E '^SAT proof finished' $(CHECKS)/points_bad/proof.log; echo "the point proof passed a netlist with beats[6] inverted"; exit 1; fi
+	@grep -q 'SAT proof finished - model found: FAIL' $(CHECKS)/points_bad/proof.log || { tail -n 20 $(CHECKS)/points_bad/proof.log; \
+	  echo "the point proof stopped before its verdict"; exit 1; }
+	@grep -E '^ *\\(gold|gate)_u_hsynth\.u_order\.beats\[6\]\.d ' $(CHECKS)/points_bad/proof.log || { echo "the point proof missed beats[6]"; exit 1; }
+	@echo "the point proof refused the netlist with beats[6] inverted as expected"
+
 # utilization after scan insertion against the starting figure, and on the newest layout
 UTILIZATION_DATABASE ?= $(FLOW_BUILD)/3_scan_swap.odb
 UTILIZATION_START ?= $(FLOW_BUILD)/3_scan_swap.def
@@ -218,8 +255,9 @@ utilization-bad: $(UTILIZATION_DATABASE) $(UTILIZATION_START) scripts/utilizatio
 	@echo "the utilization check refused a target of 40% as expected"
 
 .PHONY: checks checks-bad
-checks: scan-shift four-state line-latency clock-check utilization register-compare sky130-bench
-checks-bad: scan-shift-bad four-state-bad line-latency-bad clock-check-bad utilization-bad register-compare-bad sky130-bench-bad cell-classes-bad
+checks: scan-shift four-state line-latency clock-check utilization register-compare equiv-points sky130-bench
+checks-bad: scan-shift-bad four-state-bad line-latency-bad clock-check-bad utilization-bad register-compare-bad equiv-points-bad \
+  sky130-bench-bad cell-classes-bad
 
 # cells of the signed layout by the class that added them
 CELL_CLASSES_DEF ?= $(FLOW_BUILD)/11_eco.def

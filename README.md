@@ -72,7 +72,8 @@ Known weaknesses, none of which a limit measures:
 | `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sky130 reference) into `build/handoff`, checks them against the DEF and the models against flat timing |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make place`, `make route`, `make gds` | the layout flow up to a stage |
-| `make checks` | scan shift, four-state, clock, utilization, register comparison and the sky130 bench |
+| `make checks` | scan shift, four-state, clock, utilization, register comparison, next-state proof and the sky130 bench |
+| `make equiv-points` | proves the next states of the six registers that sign-off run 4 left to random cycles |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
