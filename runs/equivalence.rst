@@ -34,7 +34,7 @@ register                             RTL value         netlist next state      r
 With four lanes the gearbox passes the beat index straight through as
 ``{1'b0, beat_index}``, so ``op_index[8]`` is a constant 0 in the RTL as well.
 
-Synthesis did nothing unusual to these registers. Its register ladder lists
+Synthesis did nothing unusual to these registers. Its register list shows
 all six as kept under their RTL names with the same polarity, and they share
 the clock gate and the tied reset pin of the other bits of their vectors. The
 logic in front of each ``beats`` bit is a 2-way select of one level size and an
@@ -52,7 +52,7 @@ The ABC sweep of the check did not leave them open either. Its log holds the
 command (``&fraig -x -C 3000; &sat -a -z -C 3000``) and ``# DONE``. The
 remainder it wrote, ``abc.rest.aig``, still has 9,051 inputs and 7,953 outputs
 but no AND node, and ``abc.cases`` holds no case. The six points were therefore
-set apart by another step of the check, which this project does not audit.
+set apart by another step of the check, which was not examined.
 
 The one property that the six share is that each holds 0 in every reachable
 state after its first load. ``head_index[8]`` is only ever loaded with 0. The
