@@ -311,6 +311,27 @@ def check_spef(path, nets, faults):
     print(f"SPEF {path}: {len(spef_nets)} nets, {len(nets)} routed nets in the DEF")
 
 
+def check_chains(path, netlist, count, faults):
+    chains = {}
+    with open(path) as chain_file:
+        for line in chain_file:
+            found = re.match(r"chain (\d+) length (\d+) crossings \d+ first (\S+) last (\S+)", line)
+            if found:
+                chains[int(found.group(1))] = (int(found.group(2)), plain(found.group(3)), plain(found.group(4)))
+    with open(netlist) as netlist_file:
+        text = netlist_file.read()
+    for index in range(count):
+        if index not in chains:
+            faults.append(f"{path} lacks chain {index}")
+            continue
+        for end in chains[index][1:]:
+            if end not in text:
+                faults.append(f"{path}: chain {index} ends on {end}, which the netlist lacks")
+    lengths = [length for length, _, _ in chains.values()]
+    if lengths and max(lengths) - min(lengths) > 1:
+        faults.append(f"{path}: chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -326,6 +347,8 @@ def main():
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--sta", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chain-count", type=int, required=True)
     args = parser.parse_args()
 
     layout = read_def(args.def_path)
@@ -343,6 +366,7 @@ def main():
         check_spef(path, layout["nets"], faults)
     for path in args.sdc:
         check_sdc(path, faults)
+    check_chains(args.chains, args.netlist, args.chain_count, faults)
     for fault in faults:
         print(fault)
     if faults or not args.lib or not args.spef or not args.sdc:

@@ -10,7 +10,7 @@ HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLO
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
 HANDOFF_FUNC_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_func_$(corner).sdc)
-HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
+HANDOFF_VIEWS = $(HANDOFF_VIEW).chains $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
   $(HANDOFF_FUNC_SDCS) $(HANDOFF_VIEW)_shift.sdc
 
 # the newest complete sign-off run of this very layout
@@ -58,6 +58,11 @@ $(HANDOFF_VIEW).gds: $(call flow_hash,$(HANDOFF_GDS) $(FLOW_BUILD)/handoff.vars)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
 
+# scan chain order of the stitch, for the chip's test program
+$(HANDOFF_VIEW).chains: $(call flow_hash,$(FLOW_BUILD)/6_scan_stitch.chains $(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.vars)
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/6_scan_stitch.chains $@
+
 $(HANDOFF_VIEW).v: $(call flow_hash,$(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.vars)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT).v $@
@@ -65,7 +70,7 @@ $(HANDOFF_VIEW).v: $(call flow_hash,$(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.
 # each view held against the routed DEF
 HANDOFF_CHECK = python3 flow/check_handoff.py --top $(FLOW_TOP) --sta "$(STA_RUN)" --layer-map $(PLATFORM_DIR)/sg13g2.map \
   --blocked "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" --forbidden "TopMetal2 TopVia2"
-handoff_check_args = --def $(1).def --gds $(2).gds --lef $(2).lef --netlist $(2).v --supply-netlist $(2).pg.v --sdc $(2)_shift.sdc \
+handoff_check_args = --chains $(2).chains --chain-count 8 --def $(1).def --gds $(2).gds --lef $(2).lef --netlist $(2).v --supply-netlist $(2).pg.v --sdc $(2)_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(2)_$(corner).lib --spef $(2)_$(corner).spef --sdc $(2)_func_$(corner).sdc)
 
 $(HANDOFF)/check.done: $(HANDOFF_VIEWS) flow/check_handoff.py
@@ -82,6 +87,7 @@ handoff-bad: $(HANDOFF_VIEWS)
 	  $(HANDOFF_VIEW).lef > $(HANDOFF_BAD).lef
 	@ln -sf $(abspath $(HANDOFF_VIEW).gds) $(HANDOFF_BAD).gds
 	@ln -sf $(abspath $(HANDOFF_VIEW).v) $(HANDOFF_BAD).v
+	@grep -v '^chain 3 ' $(HANDOFF_VIEW).chains > $(HANDOFF_BAD).chains
 	@grep -v '^ inout VDD;$$' $(HANDOFF_VIEW).pg.v > $(HANDOFF_BAD).pg.v
 	@(echo 'source /opt/signoff/sdc.tcl'; grep -v '^# the synchronizer takes any arrival' $(HANDOFF_VIEW)_shift.sdc) > $(HANDOFF_BAD)_shift.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -91,7 +97,7 @@ handoff-bad: $(HANDOFF_VIEWS)
 	@if $(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_BAD)) > $(FLOW_LOGS)/handoff_bad.log 2>&1; then \
 	  echo "the hand-off check passed views with faults"; exit 1; fi
 	@for fault in "LEF lacks pin coef_sof" "lacks port irq" "lacks net" "lacks port VDD" "obstruction on TopMetal2" \
-	  "is not self-contained" "has no written reason"; do \
+	  "is not self-contained" "has no written reason" "lacks chain 3"; do \
 	  grep -q "$$fault" $(FLOW_LOGS)/handoff_bad.log || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@echo "the hand-off check refused the faulty views as expected"
 
