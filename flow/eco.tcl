@@ -9,11 +9,13 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $in.odb
 set block [ord::get_db_block]
 
-# parasitics extracted here, one model for both corners
+# parasitics extracted here, scaled to each corner's rc
+source flow/wire_rc.tcl
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $out.before.spef
 foreach corner {slow fast} {
-  read_spef -name $corner $out.before.spef
+  corner_spef $out.before.spef [dict get $rc_scale $corner] $out.before.$corner.spef
+  read_spef -name $corner $out.before.$corner.spef
 }
 
 # both modes at both corners
@@ -199,7 +201,8 @@ write_verilog -remove_cells $fill_cells $out.v
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $out.spef
 foreach corner {slow fast} {
-  read_spef -name $corner $out.spef
+  corner_spef $out.spef [dict get $rc_scale $corner] $out.$corner.spef
+  read_spef -name $corner $out.$corner.spef
 }
 puts "violations after the eco:"
 set after [summary [violations after]]

@@ -24,7 +24,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+source flow/wire_rc.tcl
+foreach corner {slow fast} {
+  corner_spef $::env(FLOW_OUT).spef [dict get $rc_scale $corner] $::env(FLOW_OUT).$corner.spef
+  read_spef -corner $corner $::env(FLOW_OUT).$corner.spef
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT).setup
 report_checks -path_delay min -group_path_count 10 -digits 3 > $::env(FLOW_OUT).hold
 report_clock_skew -digits 3 > $::env(FLOW_OUT).skew

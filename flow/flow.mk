@@ -70,7 +70,7 @@ $(FLOW_BUILD)/sky130/synth.v: $(call flow_hash,$(SKY130_SOURCES) tools/synth.tcl
 	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/sky130_synth.log
 
 # layout stages, each from the database of the one before
-FLOW_SETTINGS = flow/settings.tcl $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
+FLOW_SETTINGS = flow/settings.tcl flow/wire_rc.tcl $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
 FLOW_VARS_layout = "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(FLOW_TOP)"
 
 flow_stage = mkdir -p $(FLOW_LOGS) && $(4) FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }

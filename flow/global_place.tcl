@@ -10,7 +10,8 @@ read_sdc $func_sdc
 # the enables stay free in the flow, so shift paths are placed and repaired too
 unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
+corner_wire_rc [dict get $rc_scale slow]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 

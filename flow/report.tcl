@@ -52,7 +52,8 @@ foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }
 
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
+corner_wire_rc [dict get $rc_scale slow]
 estimate_parasitics -placement
 
 # constraint coverage; an endpoint that only bounded inputs reach is timed by those bounds

@@ -16,7 +16,10 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 set_propagated_clock [all_clocks]
 
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
+foreach corner {slow fast} {
+  corner_wire_rc [dict get $rc_scale $corner] $corner
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 

@@ -111,6 +111,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # final
 set extraction_rules rcx_patterns.rules
+# the slow corner is timed with maximum and the fast one with minimum wire capacitance, 12% off the
+# nominal extraction, as sign-off times them
+set rc_scale {slow 1.12 fast 0.88}
 
 # eco
 # the router's extraction reads up to 40 ps more slack than sign-off's, so a path within these margins is repaired

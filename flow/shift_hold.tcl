@@ -14,7 +14,10 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
+foreach corner {slow fast} {
+  corner_wire_rc [dict get $rc_scale $corner] $corner
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
