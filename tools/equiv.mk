@@ -32,16 +32,24 @@ $(EQUIV_INPUTS)/stages/hints.lec: $(FLOW_BUILD)/1_synth.v
 	@mkdir -p $(EQUIV_INPUTS)
 	cp -r $(EQUIV_STAGES) $(EQUIV_INPUTS)/stages
 
+# the checker reads the run-time SRAM view from its inputs, since it takes no path through a link
+EQUIV_MACRO_LIB = $(IHP_MACRO)_slow_1p08V_125C.lib
+EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib inputs/$(EQUIV_MACRO_LIB)
+
+$(EQUIV_INPUTS)/$(EQUIV_MACRO_LIB): $(FLOW_LIB_DIR)/$(EQUIV_MACRO_LIB)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # job files, one for each netlist in the inputs
 equiv_comma := ,
 equiv_space := $() $()
 equiv_list = $(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,'%',$(1)))
 
-FLOW_VARS_equiv = "$(EQUIV_CLOCKS)" "$(EQUIV_SCAN_ENABLE)" "$(EQUIV_WALL_S)" "$(EQUIV_THREADS)" "$(IHP_SYNTH_LIBS)"
+FLOW_VARS_equiv = "$(EQUIV_CLOCKS)" "$(EQUIV_SCAN_ENABLE)" "$(EQUIV_WALL_S)" "$(EQUIV_THREADS)" "$(EQUIV_LIBERTY)"
 
 $(EQUIV_BUILD)/%.yaml: tools/equiv.yaml.in tools/equiv.mk $(FLOW_BUILD)/equiv.vars
 	@mkdir -p $(@D)
-	sed -e 's|@NAME@|$*|g' -e 's|@TOP@|$(FLOW_TOP)|g' -e "s|@LIBERTY@|$(call equiv_list,$(IHP_SYNTH_LIBS))|" \
+	sed -e 's|@NAME@|$*|g' -e 's|@TOP@|$(FLOW_TOP)|g' -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e 's|@SCAN_ENABLE@|$(EQUIV_SCAN_ENABLE)|' \
 	  -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' $< > $@
 
@@ -52,7 +60,7 @@ equiv_run = start=$$(date +%s); \
 	sed -n 's/.*\] Verdict: /verdict: /p' $(EQUIV_BUILD)/$(1).out; \
 	if [ $$status -gt 2 ]; then tail -n 20 $(EQUIV_BUILD)/$(1).out; fi
 
-EQUIV_INPUT_FILES = $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec
+EQUIV_INPUT_FILES = $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec $(EQUIV_INPUTS)/$(EQUIV_MACRO_LIB)
 
 # only exit 0 passes; with no answer the points left open are listed for hints or a run unit by unit
 $(EQUIV_BUILD)/net.pass: $(EQUIV_BUILD)/net.yaml $(EQUIV_INPUTS)/net.v $(EQUIV_INPUT_FILES)
