@@ -9,7 +9,7 @@ include scripts/checks.mk
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
 
-.PHONY: test ci cases model-test bench early equiv equiv-bad signoff clean
+.PHONY: test ci cases model-test bench early equiv equiv-bad signoff drc-extra clean
 
 # reference model and its vectors
 cases:
@@ -37,6 +37,13 @@ SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 signoff: signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef CLOCK_EXTRACTED=--extracted
+
+# the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
+drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/drc_extra.toml
+	@grep -q '^extra_rules = true$$' build/signoff/drc_extra.toml || { echo "no extra_rules line to turn on in $(CONFIG)"; exit 1; }
+	signoff run build/signoff/drc_extra.toml --only drc --out build/signoff/drc_extra
 
 ci: model-test bench flow-ci early equiv
 

@@ -575,7 +575,8 @@ Every register bank with an enable is clocked through the wrapper
 flops are clocked in shift. All flops are scan flops. The layout flow swaps
 and stitches them into eight chains whose lengths differ by at most one
 flop, since the longest chain sets the shift time. With about 7,000 flops a
-chain is about 875 flops long and shifts in 875 x 40 ns = 35 us. A chain
+chain is about 875 flops long and shifts in 875 x 40 ns = 35 us. As built,
+9,360 flops give chains of 1,170 flops that shift in 46.8 us. A chain
 crosses between clk and pclk at most once, through a lockup latch
 (sg13g2_dllrq_1), because the two trees are not balanced against each other
 in shift. No chain ends on the first stage of a synchronizer, because that
@@ -748,8 +749,8 @@ Power grid
 ----------
 
 The block's supply pins are TopMetal1 stripes of VDD and VSS, 2.2 um wide,
-running north to south at a pitch of 75.6 um (20 rows), which gives 32
-stripes of each net across the core. The Metal1 rails of the rows, 0.44 um
+running north to south at a pitch of 75.6 um (20 rows), which gives 33
+stripes of VDD and 34 of VSS across the core. The Metal1 rails of the rows, 0.44 um
 wide, join each stripe that they cross through a via stack from Metal1 to
 TopMetal1. Metal1 and Metal5 both run east to west, so Metal5 stripes could
 not reach the rails (finding R9 of the design review).
@@ -812,22 +813,60 @@ in the RTL.
 Size
 ----
 
-LANES (3 or 4) sets the size. The estimate at four lanes follows.
+LANES (3 or 4) sets the size. The plan estimated about 31,000 cells at four
+lanes, hold cells, ties and trees included. The first synthesis at four
+lanes replaces that estimate as the planned size: 26,633 cells without the
+nine SRAMs, 9,360 of them flops. The sign-off ceiling of 54,000 cells is
+about twice that. LANES stays 4, since three lanes gave a larger netlist
+(27,023 cells) and a slower one (1,203 cycles a line against 977).
 
-=================================== ============ ===========================================
-part                                cells        basis
-=================================== ============ ===========================================
-hsynth                              10,000
-vlift and line-memory control       5,500
-strip                               6,000
-chroma                              1,500
-raster                              3,000
-regs and crossings                  1,000
-SRAM hold cells                     1,350        4 x 76 x 2 + 5 x 72 x 2 = 1,328
-tie cells                           250          (4 x 207 + 5 x 211) / 8 = 235
-clock, scan_en and reset trees      2,000        buffers at a fanout of 8
-total                               30,600       about 7,000 of them flops
-=================================== ============ ===========================================
+The table gives the estimate, the planned size by unit from the first
+synthesis (each unit synthesized alone with the whole design's script), and
+the classes of cells that the layout adds, counted in the released layout by
+``make cell-classes``.
 
-The synthesized counts replace these figures and are recorded in the run
-records. LANES is set to the value whose logic count comes nearest 31,000.
+=============================== ========= ========= ===================================================
+part                            estimate  measured  cause of the difference
+=============================== ========= ========= ===================================================
+hsynth                          10,000    13,165    its sample buffers and column queues are flops,
+                                                    5,271 in all
+vlift and line-memory control   5,500     3,631     one six-stage lifting pipeline serves all three
+                                                    components; 1,411 flops
+strip                           6,000     7,786     five bank queues on the write side and a 64-bit
+                                                    selection of five banks on the read side;
+                                                    1,899 flops
+chroma                          1,500     668       the fixed filter needs adders and shifts only;
+                                                    157 flops
+raster                          3,000     1,170     a seven-entry FIFO and the port register, no line
+                                                    count; 520 flops
+regs and crossings              1,000     405       198 flops
+units together                  27,000    26,825    the whole-design run shares constants across units
+                                                    and counts 26,633
+tie cells                       250       3,056     1,883 at SRAM pins, one for each pin, because the
+                                                    repair keeps each macro pin on its own tie, and
+                                                    1,173 for flops without a reset and other pins,
+                                                    up to eight pins each
+hold cells                      1,350     1,252     91 at SRAM inputs (31 at the clock tree stage,
+                                                    60 after global routing), 105 for scan shift,
+                                                    and 1,056 on register-to-register and port
+                                                    paths, most of them padded at the clock tree
+                                                    stage
+clock trees                     2,000     1,894     clk and pclk trees; the scan_en and reset trees
+                                                    are built by repair and counted below
+repair buffers and gates        0         6,418     5,125 setup buffers, 871 fanout and slew
+                                                    buffers (scan_en and the resets among them), 231
+                                                    port buffers, 187 replaced gates and 4 others
+lockup latch, scan-out buffers  0         7         one chain changes clock; six outputs are buffered
+total                           30,600    37,426    placed standard cells, fillers left out
+=============================== ========= ========= ===================================================
+
+The measured rows add up to more than the total, because the placement step
+removes 1,443 buffers, the 1,283 of synthesis among them, before its own
+repairs, and the repairs replace some synthesized gates.
+
+The estimate of hold cells counted only the SRAM inputs
+(4 x 76 x 2 + 5 x 72 x 2 = 1,328). The SRAM clocks are scheduled ahead of
+the registers in their channels, so the macro inputs need few, and most hold
+cells serve short register-to-register paths.
+The estimate of tie cells assumed one tie cell for every eight tied pins,
+(4 x 207 + 5 x 211) / 8 = 235, and no flop without a reset.

@@ -26,6 +26,13 @@ sign-off 3, trim at route  sign-off     +0.583   0        +0.034    0        0  
 sign-off 4                 sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
 sign-off 5, clean checkout sign-off     +0.583   0        +0.034    0        0     875,664    ``signoff.rst``
 scan stitch by clock gate  final        +0.908   0        +0.035    0        0     875,183    ``scan_hold.rst``
+SRAM views, hold at 0.03   final        +0.909   0        -0.034    0        0     881,457    ``sram_views.rst``
+SRAM views, hold at 0      final        +0.941   0        -0.021    0        0     881,915    ``sram_views.rst``
+sign-off 6, working tree   sign-off     +0.697   0        +0.047    0        0     873,793    ``signoff.rst``
+sign-off 7, clean checkout sign-off     +0.169   0        +0.037    0        0     874,261    ``rc_corners.rst``
+wire rc by corner          final        +1.141   0        +0.054    0        0     877,184    ``rc_corners.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
-Tie cells are recorded in ``tie_cells.rst``.
+Rows at the final stage are read before the ECO stage, which repaired the
+hold misses of the two rows of the SRAM views. Tie cells are recorded in
+``tie_cells.rst``.

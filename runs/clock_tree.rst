@@ -83,3 +83,38 @@ Setup repair adds a few more, and the final layout holds 1,692 hold cells:
 744 sg13g2_buf_1, 941 delay cells and 7 larger buffers.
 Sign-off does not report the leads. The figures here come from
 ``build/flow/*.clock_tree``, which the flow writes at each stage.
+
+Figures of record
+-----------------
+
+Up to sign-off run 5 the clock check read the first routing-stage database
+(``10_route.odb``) with wires estimated from placement, and reported
+2.248 ns of insertion delay and 0.312 ns of skew at the slow corner. Those
+figures came from neither the final layout nor extracted wires, and they
+differ from the 2.20 ns and 0.39 ns above. Reading the routed DEF in place of
+the database moved the estimated arrivals by 0.7 ns (2.908 ns latest). The
+database keeps the trunk's routing layers (Metal5 and TopMetal1), which DEF
+has no field for, and the placement estimate put the trunk on low metal
+without them. The wires themselves are all in the DEF: on the layout of run
+5, read once from the database and once from the DEF with sign-off's own
+parasitics, every clock sink had the same arrival.
+
+=============================== ========== ========== ========== ==========
+layout of run 5, clk            insertion  earliest   skew       corner
+=============================== ========== ========== ========== ==========
+database, placement estimate    2.248      1.935      0.312      slow
+DEF, placement estimate         2.908      2.378      0.531      slow
+database, sign-off parasitics   2.325      1.881      0.444      slow
+DEF, sign-off parasitics        2.325      1.881      0.444      slow
+database, sign-off parasitics   1.026      0.806      0.221      fast
+DEF, sign-off parasitics        1.026      0.806      0.221      fast
+=============================== ========== ========== ========== ==========
+
+Sign-off therefore times the layout as drawn, and reads the DEF as before.
+``make signoff`` now runs the clock check on the DEF of the signed layout
+(``build/flow/11_eco.def``) with the sign-off run's SPEF of each corner, and
+``--extracted`` makes the check fail on figures from estimated wires. ``make
+clock-check-bad`` shows both refusals, of a skew limit of 0.01 ns and of an
+estimate where extracted wires are asked for. Skew is counted over all 9,226
+clk sinks, the nine A_CLK pins included, which lead their channels by design.
+The released figures are in ``signoff.rst``.

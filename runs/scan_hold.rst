@@ -165,3 +165,14 @@ hold, shift              +0.083               +0.050
 
 Not run: the rest of the sign-off, the GDS merge, and the ECO and hand-off
 stages.
+
+Released layout
+---------------
+
+After this record the flow also read the corrected SRAM views in every stage
+(``sram_views.rst``), repaired hold after global routing only below zero and
+timed each corner at its own wire capacitance (``rc_corners.rst``). On the
+layout of commit 14c092c the shift-mode session added 105 hold cells and the
+layout holds 1,252 in all: 9 at placement, 1,065 at the clock tree stage,
+105 in shift mode and 73 after global routing, 60 of these at macro inputs,
+by ``make cell-classes`` and the stage logs.

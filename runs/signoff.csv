@@ -1,20 +1,20 @@
 name,figure,value
-neenah_idwt,bench_cycles,18963
+neenah_idwt,bench_cycles,18969
 neenah_idwt,bench_frame_end_ns,162115
 neenah_idwt,bench_frame_start_ns,26527
 neenah_idwt,bench_lanes,4
 neenah_idwt,bench_line_cycles,977
-neenah_idwt,cell_area_um2,875664
+neenah_idwt,cell_area_um2,877184
 neenah_idwt,core_area_um2,4.19279e+06
 neenah_idwt,die_area_um2,4.32099e+06
 neenah_idwt,excepted_endpoints,2798
 neenah_idwt,exceptions,18
-neenah_idwt,hold_slack_ns,0.03438
+neenah_idwt,hold_slack_ns,0.034778
 neenah_idwt,lane_line_cycles,3908
 neenah_idwt,max_delays_ns,8
 neenah_idwt,period_ns,8.695
-neenah_idwt,power_mw,46.4962
-neenah_idwt,setup_slack_ns,0.583226
+neenah_idwt,power_mw,47.0626
+neenah_idwt,setup_slack_ns,1.14502
 neenah_idwt,synth_cells,26633
 neenah_idwt,timed_endpoints,40890
-neenah_idwt,wire_length_um,3.2649e+06
+neenah_idwt,wire_length_um,3.27877e+06

@@ -141,3 +141,105 @@ Coverage: 99.6% of lines and 99.7% of branches. What the sign-off left out
 is printed in its notes: the kit's extra DRC rules (``extra_rules = false``),
 metal density, the inside of the SRAMs, glitch power, and six compare points
 of the RTL check that rest on random cycles.
+
+Sixth run, in the working tree
+------------------------------
+
+The locked limits now hold the frozen outline as a goal on ``die_area_um2``
+(4,320,000 to 4,322,000 um2) and a cell ceiling of 54,000. The sixth run is
+``make signoff`` in the working tree at commit 9529cd5, where ``lock`` is
+judged, on the layout that reads the corrected SRAM views in every stage
+(``sram_views.rst``) and takes the ECO stage's layout. It took 27 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS neenah_idwt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The goals are the outline (4,320,986 um2) and the two rate figures of the
+workload run. The own checks passed as well, and the clock check now reads
+the signed DEF with this run's parasitics: 2.345 ns insertion and 0.419 ns
+skew at the slow corner, 1.064 ns and 0.239 ns at the fast one. The figures
+of runs 1 to 5 in the table above come from sign-off's report, but the
+clock check's 2.248 ns and 0.312 ns quoted for run 5 came from estimated
+wires on the routing-stage database (``clock_tree.rst``).
+
+====== ========== ======= =======
+mode   corner     setup   hold
+====== ========== ======= =======
+func   slow       +0.697  +0.215
+func   typical    +2.190  +0.130
+func   fast       +2.835  +0.047
+shift  slow       +2.491  +0.285
+shift  typical    +4.653  +0.142
+shift  fast       +5.866  +0.047
+====== ========== ======= =======
+
+Power is 46.2 mW on the workload, 8.4 mW of it the clock and 8.0 mW the
+macros, and the static drop is 1.56 mV (0.13%). The layout has 37,685 cells
+in 873,793 um2 (53.1%), and 1,961 of the cells are hold cells.
+
+Seventh run, from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 8cc5af0, which adds the grouped
+scan stitch (``scan_hold.rst``), rebuilt a DEF identical to the working
+tree's and failed on its record alone::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  record       20 of 21 items passed, 0 s
+            fail setup_slack_ns: 0.16924, recorded as 0.58323 (within 0.174)
+    SIGNOFF FAIL neenah_idwt (not signed off): 28 passed; failed: record; ...
+
+The slack was positive, but the flow had read +0.549 ns on the same path.
+The cause was the wire capacitance of the corners, which sign-off scales and
+the flow did not (``rc_corners.rst``).
+
+Eighth run, in the working tree
+-------------------------------
+
+The flow now times each corner at its own wire capacitance. The eighth run
+is ``signoff run signoff/neenah_idwt.toml --record`` in the working tree at
+commit 14c092c, followed by the project's own checks as ``make signoff`` runs
+them. It wrote its figures into ``runs/signoff.csv`` and took 30 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes the record.
+
+====== ========== ======= =======
+mode   corner     setup   hold
+====== ========== ======= =======
+func   slow       +1.145  +0.110
+func   typical    +2.428  +0.063
+func   fast       +2.989  +0.035
+shift  slow       +1.833  +0.280
+shift  typical    +4.147  +0.158
+shift  fast       +5.445  +0.085
+====== ========== ======= =======
+
+==================================== ==========================================
+own check                            result
+==================================== ==========================================
+scan shift, routed netlist           8 chains of 1,170 flops, spread 0
+four-state, RTL and netlist          no control output unknown after reset
+line latency                         7 cycles at most over 24 lines (limit 8)
+clock insertion, slow and fast       2.458 and 1.065 ns (limit 2.7), extracted
+clock skew, slow and fast            0.362 and 0.171 ns (limit 0.6), extracted
+utilization after scan insertion     52.06%
+register comparison                  9,360 flops in each, 4 kinds of difference, all explained
+next states of six registers         proved in 38 s (``equivalence.rst``)
+sky130 netlist under the testbench   10 of 10 runs pass
+==================================== ==========================================
+
+Power is 47.1 mW on the workload at the typical corner, 9.1 mW of it the
+clock and 8.0 mW the macros, and the static drop is 1.70 mV (0.142%) on VDD
+and 1.12 mV (0.094%) on VSS. The layout has 37,426 cells in 877,184 um2
+(53.1%), 1,252 of them hold cells, and 3,278,767 um of wire. The ECO stage
+found nothing to repair. Mutants caught: 26 of 30 and 18 of 20; coverage
+99.6% of lines and 99.7% of branches. The notes still count six compare
+points of the RTL check as resting on random cycles; the project's own proof
+of their next states is in ``equivalence.rst``. Not run in this run: the
+kit's extra DRC rules and metal density (``drc_extra.rst``).
