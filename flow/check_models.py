@@ -46,7 +46,8 @@ def main():
     parser.add_argument("--script", required=True)
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--outputs", required=True)
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="most the model may be optimistic, ns")
+    parser.add_argument("--pessimism", type=float, required=True, help="most the model may be pessimistic, ns")
     parser.add_argument("--work", required=True)
     parser.add_argument("--corner", action="append", default=[])
     parser.add_argument("--model", action="append", default=[])
@@ -101,7 +102,7 @@ def main():
         sys.exit("model check: the timer did not run")
 
     # slack with the model minus flat slack is the model's error, positive where the model is optimistic
-    print(f"tolerance {args.tolerance * 1000:.0f} ps")
+    print(f"tolerance {args.tolerance * 1000:.0f} ps optimistic, {args.pessimism * 1000:.0f} ps pessimistic")
     notes = []
     print(f"{'corner':<7}{'ports':<8}{'check':<7}{'pairs':>6}{'worst ps':>10}  port")
     for corner, *_ in corners:
@@ -129,7 +130,7 @@ def main():
                 if abs(difference) >= abs(worst_difference):
                     worst_difference, worst_port = difference, port
                 worst[group] = (count + 1, worst_difference, worst_port)
-                if abs(difference) > args.tolerance:
+                if difference > args.tolerance or difference < -args.pessimism:
                     faults.append(f"{corner}: {port} {check} slack {model[key]:.4f} ns with the model,"
                                   f" {flat[key]:.4f} ns flat, {difference * 1000:+.1f} ps")
         if unclocked:
@@ -147,7 +148,8 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"model check: {len(faults)} faults")
-    print(f"PASS models: {', '.join(c[0] for c in corners)} within {args.tolerance * 1000:.0f} ps of flat timing at every port")
+    print(f"PASS models: {', '.join(c[0] for c in corners)} at most {args.tolerance * 1000:.0f} ps optimistic and"
+          f" {args.pessimism * 1000:.0f} ps pessimistic against flat timing at every port")
 
 
 if __name__ == "__main__":

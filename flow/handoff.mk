@@ -103,10 +103,13 @@ handoff-bad: $(HANDOFF_VIEWS)
 
 # slack at every budgeted port with each model against flat timing of the routed netlist
 HANDOFF_MODEL_CORNERS = slow fast
+# a model may read up to 25 ps more slack than flat timing, half the hold uncertainty, and up to 50 ps less,
+# since a pessimistic arc costs the chip margin but hides no miss
 HANDOFF_MODEL_TOLERANCE = 0.025
+HANDOFF_MODEL_PESSIMISM = 0.050
 HANDOFF_MODEL_CHECK = python3 flow/check_models.py --top $(FLOW_TOP) --netlist $(HANDOFF_VIEW).v --sta "$(STA_RUN)" \
   --script flow/handoff_ports.tcl --inputs "coef_* vid_tready apb_*" --outputs "coef_ready vid_* apb_* irq" \
-  --tolerance $(HANDOFF_MODEL_TOLERANCE)
+  --tolerance $(HANDOFF_MODEL_TOLERANCE) --pessimism $(HANDOFF_MODEL_PESSIMISM)
 # $(1) model base name, $(2) corner
 handoff_model_args = --corner $(2) --model $(1)_$(2).lib --libs "$(HANDOFF_LIBS_$(2))" --spef $(HANDOFF_VIEW)_$(2).spef \
   --sdc $(HANDOFF_VIEW)_func_$(2).sdc
@@ -117,19 +120,24 @@ $(HANDOFF)/models.done: $(HANDOFF_VIEWS) flow/check_models.py flow/handoff_ports
 	@cat $(FLOW_LOGS)/handoff_models.log
 	@touch $@
 
-# the check must refuse a slow model whose coef_sof setup arc rises by 0.1 ns
-HANDOFF_MODEL_BAD = $(FLOW_BUILD)/handoff_models_bad/$(FLOW_TOP)
+# the check must refuse a slow model whose coef_sof setup arc rises by 0.1 ns, and one whose arc falls by as much
+HANDOFF_MODEL_BAD = $(FLOW_BUILD)/handoff_models_bad
+handoff_model_shift = @mkdir -p $(HANDOFF_MODEL_BAD)/$(1) && awk -v delta=$(2) '/^    pin\("coef_sof"\)/ {pin=1} pin && /timing_type : setup_rising/ {arc=1} \
+  arc && /rise_constraint/ {table=1} \
+  table { line=$$0; $$0=""; while (match(line, /-?[0-9]+\.[0-9]+/)) { $$0=$$0 substr(line, 1, RSTART-1) sprintf("%.5f", substr(line, RSTART, RLENGTH)+delta); \
+  line=substr(line, RSTART+RLENGTH) } $$0=$$0 line } table && /\);/ {table=0; arc=0; pin=0; changed++} {print} END {exit changed != 1}' \
+  $(HANDOFF_VIEW)_slow.lib > $(HANDOFF_MODEL_BAD)/$(1)/$(FLOW_TOP)_slow.lib || { echo "no coef_sof setup arc found in $(HANDOFF_VIEW)_slow.lib"; exit 1; }
+handoff_model_refused = @if $(HANDOFF_MODEL_CHECK) --work $(HANDOFF_MODEL_BAD)/$(1) $(call handoff_model_args,$(HANDOFF_MODEL_BAD)/$(1)/$(FLOW_TOP),slow) \
+  > $(FLOW_LOGS)/handoff_models_bad_$(1).log 2>&1; then cat $(FLOW_LOGS)/handoff_models_bad_$(1).log; echo "the model check passed a changed arc"; exit 1; fi; \
+  grep -E '^(FAIL|model check)' $(FLOW_LOGS)/handoff_models_bad_$(1).log; \
+  grep -q "^FAIL slow: coef_sof setup slack" $(FLOW_LOGS)/handoff_models_bad_$(1).log || { echo "the model check missed the coef_sof setup arc"; exit 1; }
+
 handoff-models-bad: $(HANDOFF_VIEWS)
-	@mkdir -p $(dir $(HANDOFF_MODEL_BAD))
-	@awk '/^    pin\("coef_sof"\)/ {pin=1} pin && /timing_type : setup_rising/ {arc=1} arc && /rise_constraint/ {table=1} \
-	  table { line=$$0; $$0=""; while (match(line, /-?[0-9]+\.[0-9]+/)) { $$0=$$0 substr(line, 1, RSTART-1) sprintf("%.5f", substr(line, RSTART, RLENGTH)+0.1); \
-	  line=substr(line, RSTART+RLENGTH) } $$0=$$0 line } table && /\);/ {table=0; arc=0; pin=0; changed++} {print} END {exit changed != 1}' \
-	  $(HANDOFF_VIEW)_slow.lib > $(HANDOFF_MODEL_BAD)_slow.lib || { echo "no coef_sof setup arc found in $(HANDOFF_VIEW)_slow.lib"; exit 1; }
-	@if $(HANDOFF_MODEL_CHECK) --work $(dir $(HANDOFF_MODEL_BAD)) $(call handoff_model_args,$(HANDOFF_MODEL_BAD),slow) \
-	  > $(FLOW_LOGS)/handoff_models_bad.log 2>&1; then cat $(FLOW_LOGS)/handoff_models_bad.log; echo "the model check passed a changed arc"; exit 1; fi
-	@grep -E '^(FAIL|model check)' $(FLOW_LOGS)/handoff_models_bad.log
-	@grep -q "^FAIL slow: coef_sof setup slack" $(FLOW_LOGS)/handoff_models_bad.log || { echo "the model check missed the coef_sof setup arc"; exit 1; }
-	@echo "the model check refused the changed arc as expected"
+	$(call handoff_model_shift,up,0.1)
+	$(call handoff_model_refused,up)
+	$(call handoff_model_shift,down,-0.1)
+	$(call handoff_model_refused,down)
+	@echo "the model check refused both changed arcs as expected"
 
 # sky130 reference netlist and the register comparison, from their own targets
 handoff-references: synth-sky130 register-compare
