@@ -79,8 +79,9 @@ check or a sign-off item. Bench runs are named by their plusargs.
      - medium
      - SRAM clock pins scheduled 0.2 to 0.3 ns ahead of their channel
        registers, two delay cells a pin budgeted.
-     - hold slack at slow and fast in every routed sign-off run (+0.034 ns
-       worst in run 5), with the hold cell count (1,692) recorded in runs/
+     - hold slack at slow and fast in every routed sign-off run (+0.035 ns
+       worst in run 8), with the hold cell count (1,252, 91 of them at SRAM
+       inputs) recorded in runs/
    * - R9
      - Metal5 stripes run parallel to the Metal1 rails and cannot feed them.
      - medium
