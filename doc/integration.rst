@@ -45,14 +45,14 @@ which the table gives from the block's pin to its registers on the signed
 layout with sign-off's parasitics. The mean is over the registers at the
 block's ports, which is where the port budgets are counted from.
 
-====== ============================ ============================ =================
+====== ============================== ============================ ====================
 corner clk, earliest and latest sink  clk, mean at port registers  pclk, mean at port
                                                                    registers
-====== ============================ ============================ =================
-slow   2.096 and 2.458 ns           2.200 ns                     0.801 ns
-typ    -                            1.412 ns                     0.513 ns
-fast   0.894 and 1.065 ns           0.959 ns                     0.346 ns
-====== ============================ ============================ =================
+====== ============================== ============================ ====================
+slow   2.096 and 2.458 ns             2.200 ns                     0.801 ns
+typ    -                              1.412 ns                     0.513 ns
+fast   0.894 and 1.065 ns             0.959 ns                     0.346 ns
+====== ============================== ============================ ====================
 
 The earliest and latest sinks are measured by the clock check over all 9,226
 clk sinks, the nine SRAM clock pins included, and the means by sign-off's
