@@ -195,8 +195,9 @@ Every sign-off run, the release run among them, checks the GDS with the
 kit's KLayout DRC deck (590 rules) and LVS, with the SRAMs as black boxes.
 The kit's extra rules, which the sign-off command leaves out above 10,000
 cells (``[decks] extra_rules = false``), were run once on the released layout
-with their own configuration; the rules, their markers and the run time are
-in the run records (``runs/drc_extra.rst``). Metal and Activ density were not
+with ``make drc-extra``: 272 more rules in six decks (wells, implants and
+gate, latch-up, and the extended metal, via, fill and slot rules), no marker,
+68 minutes (``runs/drc_extra.rst``). Metal and Activ density were not
 checked, since the block draws no fill, and are left to the chip's fill and
 its density check.
 

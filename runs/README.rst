@@ -31,6 +31,8 @@ SRAM views, hold at 0      final        +0.941   0        -0.021    0        0  
 sign-off 6, working tree   sign-off     +0.697   0        +0.047    0        0     873,793    ``signoff.rst``
 sign-off 7, clean checkout sign-off     +0.169   0        +0.037    0        0     874,261    ``rc_corners.rst``
 wire rc by corner          final        +1.141   0        +0.054    0        0     877,184    ``rc_corners.rst``
+sign-off 8, working tree   sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
+extra DRC rules            sign-off drc -        -        -         -        0     877,184    ``drc_extra.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the

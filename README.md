@@ -10,58 +10,69 @@ memory of the vertical step, five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
-The picture is generated from the final DEF by `make picture`.
+The picture is generated from the signed DEF by `make picture`.
 
-## Targets and results
+## Release 1.0
 
-Figures are from sign-off run 5 (`runs/signoff.rst`), a `make signoff` from a
-clean checkout of commit 1f54884, unless the source column says otherwise.
-The layout has not changed since; later commits touch documents, tests and
-hand-off scripts only.
+Release 1.0 (tag `v1.0`) is the layout of commit 14c092c. The figures below
+come from sign-off run 8 (`runs/signoff.rst`), `signoff run --record` and the
+project's own checks in the working tree at that commit, unless the source
+column says otherwise. Later commits change documents, tests and hand-off
+scripts only, and leave the layout as it is.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.695 ns (115 MHz), slow corner with 5% OCV | +0.583 ns worst slack | sign-off run 5 |
-| hold, slow and fast | 0 ns | +0.034 ns worst (func, fast) | sign-off run 5 |
-| scan shift | 25 MHz, 8 chains | setup +2.724 ns, hold +0.083 ns; 8 chains of 1,170 flops shift cleanly | sign-off run 5, `make scan-shift` |
-| clock insertion delay | 2.7 ns | 2.248 ns slow, 1.132 ns fast | `make clock-check`, run 5 |
-| core skew, SRAM clock pins included | 0.6 ns | 0.312 ns slow, 0.215 ns fast | `make clock-check`, run 5 |
-| port budgets | coef 3.5 ns, vid 4.4 ns, APB 9 ns | met at every corner | sign-off run 5 (sdc, slack) |
-| static IR drop | 2.5% per rail | 0.091% (1.09 mV) | sign-off run 5 |
-| DRC, LVS, antennas | none | none | sign-off run 5 |
+| core clock, setup | 8.695 ns (115 MHz), slow corner with 5% OCV | +1.145 ns worst slack | sign-off run 8 |
+| hold, slow and fast | 0 ns | +0.035 ns worst (func, fast) | sign-off run 8 |
+| scan shift | 25 MHz, 8 chains | setup +1.833 ns, hold +0.085 ns; 8 chains of 1,170 flops shift cleanly | sign-off run 8, `make scan-shift` |
+| clock insertion delay | 2.7 ns | 2.458 ns slow, 1.065 ns fast, on extracted wires | `make clock-check`, run 8 |
+| core skew, SRAM clock pins included | 0.6 ns | 0.362 ns slow, 0.171 ns fast, on extracted wires | `make clock-check`, run 8 |
+| port budgets | coef 3.5 ns, vid 4.4 ns, APB 9 ns | met at every corner | sign-off run 8 (sdc, slack) |
+| static IR drop | 2.5% per rail, 1.0% of it the block's | 0.142% VDD, 0.094% VSS | sign-off run 8 |
+| DRC, LVS, antennas | none | none; the kit's extra rules, run once, none | sign-off run 8, `make drc-extra` |
 | sustained rate at 1920 wide | 961 cycles a line + 4% | 977 cycles a line (3,908 lane cycles, limit 4,000) | bench `test=workload` |
 | 1080p60 line time | 1,703 cycles | 977 cycles | bench `test=workload` |
 | raster line latency | 8 cycles | 7 cycles on every one of 24 lines | `make line-latency`; RTL assertion in every bench run |
-| outline | 3:2, 52% starting utilization | 2,545.92 x 1,697.22 um die, 52.06% after scan insertion | `make utilization`, run 5 |
-| cells | about 31,000 | 26,633 synthesized, 38,020 placed | sign-off run 5 |
-| power | none stated | 46.5 mW on the workload, typical corner | sign-off run 5 |
-| testbench | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | sign-off run 5 |
+| outline | 3:2, 52% starting utilization | 2,545.92 x 1,697.22 um die (4,320,986 um2), 52.06% after scan insertion | sign-off goals, `make utilization` |
+| cells | first synthesis 26,633; ceiling 54,000 | 26,633 synthesized, 37,426 placed, 1,252 of them hold cells | sign-off run 8, `make cell-classes` |
+| power | none stated | 47.1 mW on the workload, typical corner | sign-off run 8 |
+| testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | sign-off run 8 |
 
 ## Status
 
-`signoff run signoff/neenah_idwt.toml` gave **SIGNOFF PASS** on the one level
-of the design, and the project's own checks (scan shift, four-state, clock,
-utilization, register comparison, sky130 netlist under the testbench) passed
-in the same `make signoff`; the line latency check was added after that run
-and passes on the same RTL. `signoff/pending` is empty. The RTL is frozen with
-the outline above; an RTL change now needs a reason from a report, a review or
-a failing test.
+Sign-off run 8 gave **SIGNOFF PASS** in the working tree, where the locked
+limits are compared, and the project's own checks (scan shift, four-state,
+line latency, clock on extracted wires, utilization, register comparison,
+next-state proof of six registers, sky130 netlist under the testbench)
+passed in the same run. `signoff/pending` is empty. The RTL is frozen with
+the outline above.
+
+Closed since sign-off run 5: the SRAM views that every stage reads
+(`runs/sram_views.rst`), clock figures from the signed layout with sign-off's
+parasitics (`runs/clock_tree.rst`), the ECO stage on the path of the signed
+layout (`doc/integration.rst`), the kit's extra DRC rules
+(`runs/drc_extra.rst`), the scan stitch by clock gate (`runs/scan_hold.rst`),
+wire capacitance by corner in the flow (`runs/rc_corners.rst`), the proof of
+the six next states that the RTL check leaves to random cycles
+(`runs/equivalence.rst`), the size table (`doc/specification.rst`) and the
+hand-off views with their model check (`doc/integration.rst`).
 
 Known weaknesses, none of which a limit measures:
 
 - Six mutants survive the testbench (the sign-off notes list them); each
   changes only an idle SRAM read, an index that a full flag overrides, or a
   value that is reloaded before use, so no port shows it.
-- The layout has 1,883 tie cells on fixed SRAM pins, where the plan budgeted
-  about 235, because the repair step gives each SRAM pin its own tie. It has
-  1,692 hold cells against a budget of 1,350, 411 of them for scan shift.
-- The flow's repair steps read the kit's SRAM Liberty, whose A_DOUT
-  capacitance limit the timer reads as zero; the ECO and hand-off steps use
-  corrected copies. Sign-off's electrical check passes.
-- The kit's extra DRC rules and metal density were not run
-  (`extra_rules = false`, allowed above 10,000 cells; no fill is drawn).
-- Three lanes would also meet the rate limits but synthesize larger than four
-  (`runs/synthesis.rst`), so LANES is 4.
+- The layout has 3,056 tie cells, 1,883 of them on fixed SRAM pins, where the
+  plan estimated about 250, because the repair step gives each SRAM pin its
+  own tie.
+- Sign-off's RTL check still notes six compare points as resting on random
+  cycles; the project's own proof (`make equiv-points`) closes them for next
+  states on the synthesized netlist.
+- Metal density is not checked, since the block draws no fill.
+- The locked `cells = 54000` is the planned size to sign-off, whose size
+  check allows 1.5 times that, so the ceiling it enforces is 81,000 rather
+  than the 54,000 that the limits file describes; the design's 26,633 meets
+  either.
 
 ## Using the repository
 
@@ -69,11 +80,12 @@ Known weaknesses, none of which a limit measures:
 |---|---|
 | `make test` | the CI run: model self-test, bench with mutants, flow through placement with its checks, early sign-off, equivalence of the placed netlist |
 | `make signoff` | rebuilds every result from a clean checkout to GDS and runs the sign-off and the project's own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, sky130 reference) into `build/handoff`, checks them against the DEF and the models against flat timing |
-| `make eco` | the scripted ECO stage on the routed database |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) into `build/handoff`, checks them against the DEF and the models against flat timing |
+| `make drc-extra` | the kit's extra DRC rules on the signed layout, once |
+| `make eco` | the ECO stage, the last layout stage before the GDS |
 | `make place`, `make route`, `make gds` | the layout flow up to a stage |
-| `make checks` | scan shift, four-state, clock, utilization, register comparison, next-state proof and the sky130 bench |
-| `make equiv-points` | proves the next states of the six registers that sign-off run 4 left to random cycles |
+| `make checks` | scan shift, four-state, line latency, clock, utilization, register comparison, next-state proof and the sky130 bench |
+| `make cell-classes`, `make macro-outputs` | cells of the signed layout by class, and the SRAM read paths |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
