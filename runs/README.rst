@@ -33,6 +33,8 @@ sign-off 7, clean checkout sign-off     +0.169   0        +0.037    0        0  
 wire rc by corner          final        +1.141   0        +0.054    0        0     877,184    ``rc_corners.rst``
 sign-off 8, working tree   sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
 extra DRC rules            sign-off drc -        -        -         -        0     877,184    ``drc_extra.rst``
+release, working tree      sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
+release, clean checkout    sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the

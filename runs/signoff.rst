@@ -243,3 +243,27 @@ found nothing to repair. Mutants caught: 26 of 30 and 18 of 20; coverage
 points of the RTL check as resting on random cycles; the project's own proof
 of their next states is in ``equivalence.rst``. Not run in this run: the
 kit's extra DRC rules and metal density (``drc_extra.rst``).
+
+Release run and a clean checkout of the release
+-----------------------------------------------
+
+At commit 8477c8b, the release candidate, two runs went side by side on the
+layout of commit 14c092c. ``signoff run signoff/neenah_idwt.toml --release``
+in the working tree applied the release bars with ``signoff/pending`` empty
+and took 21 minutes::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS neenah_idwt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` in a fresh clone of the same commit rebuilt a DEF identical
+to the working tree's, gave ``SIGNOFF PASS neenah_idwt: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults`` with the same figures
+(setup +1.145 ns, hold +0.035 ns, 47.06 mW, 0.142%), and passed every own
+check, the next-state proof of the six registers and the ten sky130 netlist
+runs among them. ``make handoff handoff-bad handoff-models-bad`` then built
+every view in the clone, checked them against the DEF (254 pins, 38,116
+nets) and the models against flat timing, and refused the faulty views and
+both changed arcs. The whole took about 28 minutes. CI (``.ci/run`` with an
+empty HOME) passed on the same commit in 6 minutes. The commit is tagged
+``v1.0``.

@@ -14,7 +14,7 @@ The picture is generated from the signed DEF by `make picture`.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the layout of commit 14c092c. The figures below
+Release 1.0 (tag `v1.0`, commit 8477c8b) is the layout of commit 14c092c. The figures below
 come from sign-off run 8 (`runs/signoff.rst`), `signoff run --record` and the
 project's own checks in the working tree at that commit, unless the source
 column says otherwise. Later commits change documents, tests and hand-off
@@ -40,12 +40,15 @@ scripts only, and leave the layout as it is.
 
 ## Status
 
-Sign-off run 8 gave **SIGNOFF PASS** in the working tree, where the locked
-limits are compared, and the project's own checks (scan shift, four-state,
-line latency, clock on extracted wires, utilization, register comparison,
-next-state proof of six registers, sky130 netlist under the testbench)
-passed in the same run. `signoff/pending` is empty. The RTL is frozen with
-the outline above.
+The release run (`signoff run --release`, commit 8477c8b) gave **SIGNOFF
+PASS** with nothing pending, and `make signoff` and `make handoff` from a
+clean checkout of that commit passed with the same figures
+(`runs/signoff.rst`). Sign-off run 8 gave **SIGNOFF PASS** in the working
+tree as well, where the locked limits are compared, and the project's own
+checks (scan shift, four-state, line latency, clock on extracted wires,
+utilization, register comparison, next-state proof of six registers, sky130
+netlist under the testbench) passed in the same run. `signoff/pending` is
+empty. The RTL is frozen with the outline above.
 
 Closed since sign-off run 5: the SRAM views that every stage reads
 (`runs/sram_views.rst`), clock figures from the signed layout with sign-off's
