@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -157,13 +157,15 @@ high, returns 0 and changes nothing.
 ====== =========== ====== ==================================================
 offset register    access contents
 ====== =========== ====== ==================================================
-0x00   ID          RO     31:16 block code 0x4944, 15:8 version 0x01, 7:0 LANES
+0x00   ID          RO     31:16 block code 0x4944, 15:8 version (0x01 in
+                          release 1.0, 0x02 in 1.1), 7:0 LANES
 0x04   CTRL        RW     0 enable
 0x08   SIZE        RW     10:0 width, 27:16 height
 0x0C   FORMAT      RW     0 8-bit samples, 1 chroma repetition
 0x10   STATUS      RO     0 busy, 1 core in reset, 2 snapshot pending,
                           31:16 frame count
-0x14   IRQ_STATUS  RW1C   0 frame done, 1 order error, 2 size error
+0x14   IRQ_STATUS  RW1C   0 frame done, 1 order error, 2 size error,
+                          3 frame start (release 1.1)
 0x18   IRQ_ENABLE  RW     bits as IRQ_STATUS
 ====== =========== ====== ==================================================
 
@@ -185,12 +187,31 @@ Interrupts and status
 ~~~~~~~~~~~~~~~~~~~~~
 
 frame done is set when the last beat of a frame's last line leaves the
-port. order error is set when a beat's tags differ from the expected order.
+port. frame start (release 1.1) is set when a beat with vid_tuser high is
+accepted at the port, that is with vid_tvalid and vid_tready both high. It
+lets a display timing generator lock to the output frames. order error is set when a beat's tags differ from the expected order.
 size error is set when a start-of-frame beat is accepted with a snapshot
 whose width or height is out of range. STATUS.frame_count counts frame done
 events since presetn, modulo 65536. STATUS.busy is high while any unit holds
 part of a frame. STATUS.core_in_reset is high while the core logic is held
 in reset.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds frame start as bit 3 of IRQ_STATUS and IRQ_ENABLE, and ID
+reads version 0x02. Frame start follows the rules of the other bits: it is
+cleared by writing one, a new event wins over a clear in the same pclk
+cycle, events merge while the event channel is busy, events of different
+kinds raised in one clk cycle are set in the same pclk cycle, and nothing
+raised before the APB logic left reset is reported. No port, no other
+register bit and no timing of the raster stream changes.
+
+In release 1.0 bit 3 of both registers reads 0 and ignores writes. In 1.1 a
+write to IRQ_ENABLE bit 3 takes effect, so software that does not use frame
+start must write that bit 0. A 1.0 driver that writes all ones to IRQ_ENABLE
+and clears IRQ_STATUS with 0x7 would otherwise get an interrupt that it
+never clears.
 
 Errors and aborts
 ~~~~~~~~~~~~~~~~~
@@ -202,7 +223,11 @@ lines, complete first. hsynth then clears its contexts, vlift abandons its
 pass, and the strip frees the slots of the open pass, which discards its
 lines. The lines of the aborted frame that are complete are still sent.
 vid_tuser travels with line 0 of each frame, so the next frame's first beat
-carries it. Frame done is not set for an aborted frame. Beats are then
+carries it. Frame done is not set for an aborted frame. In release 1.1 an aborted
+frame sets frame start exactly when its line 0 was complete in the strip
+buffer when the abort reached the strip, however long vid_tready holds that
+line's first beat at the port. Otherwise the aborted frame sets neither bit,
+and the next frame's first beat sets frame start once. Beats are then
 accepted and dropped until a start-of-frame beat. A start-of-frame beat
 that arrives inside a frame sets order error, aborts that frame the same
 way and starts the new frame; it is not dropped. A beat without coef_sof while no frame is in
@@ -234,10 +259,12 @@ write to a strip word not yet read               The item waits until the reader
 two words of one item for one strip bank         Both are queued in one cycle. They lie in
                                                  different slots, so their order is free.
 IRQ_STATUS write-one-to-clear and a new event    The event wins and the bit stays set.
-of that bit in one pclk cycle
+of that bit in one pclk cycle                    This holds for frame start too.
 events of different kinds in one clk cycle       Both bits are set in the same pclk cycle.
 events of one kind while the event channel is    They merge into one bit, and the frame count
-busy                                             counts one frame done.
+busy                                             counts one frame done. Frame start and frame
+                                                 done of consecutive frames that meet while
+                                                 the channel is busy are both set.
 CTRL write and a snapshot latched event in one   The commit wins and STATUS.pending stays set.
 pclk cycle
 APB read while the register changes              apb_prdata holds the value at the end of the

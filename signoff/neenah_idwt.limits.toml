@@ -2,11 +2,12 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size, corrected to the first synthesis at four lanes (26,633 cells); the ceiling is about twice that
+# cell ceiling, about twice the first synthesis at four lanes (26,633 cells); size_ratio 1.0 makes sign-off hold the synthesized count to it
 cells = 54000
 
 [limits]
 ir_drop_pct = 2.5
+size_ratio = 1.0
 
 [routing]
 top_layer = "TopMetal1"
