@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -6,6 +6,7 @@ ECO_FROZEN = $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv rtl/sky130/*.sv)) tb/neenah
 ECO_COPY = $(addprefix $(ECO_SRC)/,$(ECO_FROZEN))
 ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(FLOW_SOURCES))
 ECO_SKY130_SOURCES = $(addprefix $(ECO_SRC)/,$(SKY130_SOURCES))
+ECO_COMPARE = $(ECO_BUILD)/compare
 
 $(ECO_SRC)/applied: $(call flow_hash,$(ECO_FROZEN) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
@@ -28,3 +29,28 @@ $(ECO_BUILD)/1_synth.v: $(call flow_hash,$(ECO_SOURCES) tools/synth.tcl constrai
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/1_synth.v
+
+# fan-in cones of the changed points and the new registers, from the patched synthesis
+ECO_CONES = python3 flow/eco_cones.py --top $(FLOW_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib --scan-master sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1,sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+
+$(ECO_BUILD)/patch.tcl: $(call flow_hash,flow/eco_cones.py scripts/netlist.py $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_COMPARE)/changed.txt $(MACRO_LIBS))
+	$(ECO_CONES) --released $(FLOW_BUILD)/1_synth.v --patched $(ECO_BUILD)/1_synth.v --changed $(ECO_COMPARE)/changed.txt --out $@
+
+# the patch on the released routed database, placed, stitched, routed and repaired
+$(ECO_BUILD)/13_eco.def: $(call flow_hash,flow/functional_eco.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(ECO_BUILD)/patch.tcl $(FLOW_BUILD)/11_eco.def)
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_PATCH=$(ECO_BUILD)/patch.tcl FLOW_IN=$(FLOW_BUILD)/11_eco FLOW_OUT=$(ECO_BUILD)/13_eco \
+	  $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_BUILD)/logs/13_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/13_eco.log; exit 1; }
+	@grep -E '^(cells added|moved|scan:|chains|clock of|cells changed|func_|shift_)' $(ECO_BUILD)/logs/13_eco.log
+
+$(ECO_BUILD)/14_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(ECO_BUILD)/13_eco.def)
+	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \
+	FLOW_DEF=$(ECO_BUILD)/13_eco.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
+	$(GDS_RUN) flow/gds.py > $(ECO_BUILD)/logs/14_gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/14_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/logs/14_gds.log
+
+.PHONY: eco-patch eco-layout eco-gds
+eco-patch: $(ECO_BUILD)/patch.tcl
+eco-layout: $(ECO_BUILD)/13_eco.def
+eco-gds: $(ECO_BUILD)/14_final.gds

@@ -6,6 +6,56 @@ patience = 3
 synth = "build/eco/1_synth.v"
 def = "build/eco/13_eco.def"
 gds = "build/eco/14_final.gds"
+
+# release 1.0's layout is kept but for the patch's own cells
+[frozen]
+start = "build/flow/11_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional eco on the released layout: the gates that it leaves without a load are removed and its five new registers join existing clock leaves"
+except = [
+  # released cone of u_regs.u_holder.ack, dead once it takes its patched cone
+  "_18959_", "_34895_",
+  # released cone of u_regs.u_holder.u_capture_gate.u_cell, dead once it takes its patched cone
+  "_19839_", "_19840_",
+  # released cone of u_regs.read_low[3], dead once it takes its patched cone
+  "_20228_",
+  # released cone of u_regs.read_low[8], dead once it takes its patched cone
+  "_20234_", "_20235_",
+  # released cone of u_regs.read_low[9], dead once it takes its patched cone
+  "_20236_",
+  # released cone of u_regs.u_events.flags[0], dead once it takes its patched cone
+  "_33674_", "_33675_",
+  # released cone of u_regs.u_events.flags[1], dead once it takes its patched cone
+  "_33676_", "_33677_",
+  # released cone of u_regs.u_events.flags[2], dead once it takes its patched cone
+  "_33678_", "_33679_",
+  # released cone of u_regs.u_events.flags[3], dead once it takes its patched cone
+  "_33680_", "_33681_",
+  # released cone of u_regs.u_events.request, dead once it takes its patched cone
+  "_34838_", "_34839_",
+  # released cone of u_regs.u_events.flags_seq, dead once it takes its patched cone
+  "_34877_", "_34878_",
+  # released cone of u_regs.u_holder.cfg_ok, dead once it takes its patched cone
+  "_34911_",
+  # released cone of u_regs.irq, dead once it takes its patched cone
+  "_34930_", "_34931_", "_34932_",
+  # new registers of release 1.1 on existing clock leaves
+  "u_raster.frame_start$_DFF_PP0_", "u_regs.irq_enable[3]$_DFFE_PP0P_", "u_regs.irq_status[3]$_DFF_PP0_",
+  "u_regs.u_events.flags[4]$_DFFE_PP_", "u_regs.u_events.held[4]$_DFF_PP0_",
+]
+
+# bounds from the eco plan in runs/eco_release_1_1.rst
+[[goal]]
+figure = "cells_added"
+max = 140
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
