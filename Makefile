@@ -11,7 +11,7 @@ include tools/eco.mk
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
 
-.PHONY: test ci cases model-test bench early equiv equiv-bad signoff drc-extra clean
+.PHONY: test ci cases model-test bench bench-eco early equiv equiv-bad signoff signoff-eco-run drc-extra clean
 
 # reference model and its vectors
 cases:
@@ -25,6 +25,11 @@ model-test:
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# release 1.1: the patched testbench on the patched copy
+ECO_CONFIG = signoff/neenah_idwt_eco.toml
+bench-eco: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco
+
 # constraints on the placed layout
 early: $(FLOW_BUILD)/7_detail_place.odb
 	$(SIGNOFF_RUN) --early $(FLOW_BUILD)/7_detail_place.def --out build/signoff/early
@@ -36,9 +41,16 @@ equiv-bad: $(EQUIV_BUILD)/bad.refused
 # the whole sign-off from a clean checkout, then the project's own checks on the routed layout
 SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
-signoff: signoff-run
+# release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off
+signoff:
+	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef CLOCK_EXTRACTED=--extracted
+	$(MAKE) signoff-eco-run
+	$(MAKE) checks-eco
+
+signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
+	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
 
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
@@ -47,7 +59,7 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@grep -q '^extra_rules = true$$' build/signoff/drc_extra.toml || { echo "no extra_rules line to turn on in $(CONFIG)"; exit 1; }
 	signoff run build/signoff/drc_extra.toml --only drc --out build/signoff/drc_extra
 
-ci: model-test bench flow-ci early equiv
+ci: model-test bench bench-eco flow-ci early equiv
 
 test: ci
 

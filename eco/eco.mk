@@ -42,7 +42,7 @@ $(ECO_BUILD)/13_eco.def: $(call flow_hash,flow/functional_eco.tcl $(FLOW_SETTING
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_PATCH=$(ECO_BUILD)/patch.tcl FLOW_IN=$(FLOW_BUILD)/11_eco FLOW_OUT=$(ECO_BUILD)/13_eco \
 	  $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_BUILD)/logs/13_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/13_eco.log; exit 1; }
-	@grep -E '^(cells added|moved|scan:|chains|clock of|cells changed|func_|shift_)' $(ECO_BUILD)/logs/13_eco.log
+	@grep -E '^(cells added|moved|scan:|chains|clock of|cells changed|before|after)' $(ECO_BUILD)/logs/13_eco.log
 
 $(ECO_BUILD)/14_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(ECO_BUILD)/13_eco.def)
 	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \

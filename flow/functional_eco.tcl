@@ -30,6 +30,16 @@ foreach mode {func shift} {
   }
 }
 
+proc worst_slacks {stage} {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach side {max min} check {setup hold} {
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+      puts [format "%s %-11s %-5s worst %.3f ns" $stage $scene $check [get_property $worst slack]]
+    }
+  }
+}
+worst_slacks before
+
 # the released layout, to find what the eco moved or rewired
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -120,9 +130,11 @@ proc patch_net {reference} {
 # new registers first, so that cone gates find their outputs
 set new_insts {}
 set new_flops {}
+# a register keeps its synthesis name, with the brackets escaped as the database holds every other register's,
+# or the parasitics' writer and reader take the brackets for a bus index
 foreach entry $eco_flops {
   lassign $entry name master wiring
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "could not create $name"
   }
@@ -662,10 +674,4 @@ foreach corner {slow fast} {
   corner_spef $out.spef [dict get $rc_scale $corner] $out.$corner.spef
   read_spef -name $corner $out.$corner.spef
 }
-foreach scene [list func_slow func_fast shift_slow shift_fast] {
-  report_checks -path_delay min_max -scenes $scene -group_path_count 5 -digits 3 > $out.$scene.timing
-  foreach side {max min} check {setup hold} {
-    set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
-    puts [format "%-11s %-5s worst %.3f ns" $scene $check [get_property $worst slack]]
-  }
-}
+worst_slacks after
