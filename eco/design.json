@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=frame_start"
     ]
   },
   "spec": "doc/specification.rst",
