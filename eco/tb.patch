@@ -1,5 +1,5 @@
 diff --git a/tb/neenah_idwt_tb.sv b/tb/neenah_idwt_tb.sv
-index 3238365..cb0dcb6 100644
+index 3238365..95184fb 100644
 --- a/tb/neenah_idwt_tb.sv
 +++ b/tb/neenah_idwt_tb.sv
 @@ -26,6 +26,8 @@ module neenah_idwt_tb;
@@ -209,13 +209,13 @@ index 3238365..cb0dcb6 100644
 -      poll_body(ADDR_IRQ_STATUS, expected, expected, 400, what);
 +    if (full != 0) begin
 +      poll_body(ADDR_IRQ_STATUS, full, full, 400, what);
-+    end
-+    apb_read(ADDR_IRQ_STATUS, data);
-+    if (start_beats != beats) begin
-+      mask &= ~IRQ_FRAME_START;
      end
 -    expect_body(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, expected, what);
 -    expect_irq(expected, what);
++    apb_read(ADDR_IRQ_STATUS, data);
++    if (start_beats != beats) begin
++      mask &= ~IRQ_FRAME_START;
++    end
 +    if ((data & mask) !== (full & mask)) begin
 +      fail($sformatf("%0s: offset 0x%03h reads %08h, expected %08h under mask %08h", what, ADDR_IRQ_STATUS, data, full, mask));
 +    end
@@ -356,7 +356,7 @@ index 3238365..cb0dcb6 100644
    endtask
  
    task automatic test_rate1280();
-@@ -1312,11 +1494,13 @@ module neenah_idwt_tb;
+@@ -1312,11 +1494,14 @@ module neenah_idwt_tb;
    endtask
  
    task automatic test_core_reset();
@@ -365,6 +365,7 @@ index 3238365..cb0dcb6 100644
 -    longint sof_count;
 +    int          slot;
 +    int          beats;
++    int          count;
 +    longint      base;
 +    longint      sof_count;
 +    logic [31:0] data;
@@ -374,7 +375,7 @@ index 3238365..cb0dcb6 100644
  
      // one frame done and one order error behind the reset
      send_frame("w130_h6");
-@@ -1325,7 +1509,7 @@ module neenah_idwt_tb;
+@@ -1325,7 +1510,7 @@ module neenah_idwt_tb;
      push_stray_beat(slot);
      wait_output(2000, "stray beat");
      expect_irq_status(IRQ_FRAME_DONE | IRQ_ORDER, "events before the core reset");
@@ -383,7 +384,7 @@ index 3238365..cb0dcb6 100644
      expect_irq_status(32'h0, "cleared before the core reset");
  
      // long core reset in the middle of a frame
-@@ -1408,10 +1592,67 @@ module neenah_idwt_tb;
+@@ -1408,10 +1593,118 @@ module neenah_idwt_tb;
      wait_output(5000, "frame after the reset within the start-of-frame cycle");
      expect_irq_status(IRQ_FRAME_DONE, "frame done after the reset within the start-of-frame cycle");
      expect_frame_count(5, "frame count after the reset within the start-of-frame cycle");
@@ -443,6 +444,57 @@ index 3238365..cb0dcb6 100644
 +    send_frame("w130_h6", EXACT, -1, CORRUPT_POS, -1, 1'b0);
 +    wait_output(20000, "frame after the rst_n with frame start set");
 +    expect_irq_exact(IRQ_FRAME_DONE | IRQ_FRAME_START, "frame after the rst_n with frame start set");
++
++    // frame start queued behind frame done is lost at rst_n
++    // The last beat of a frame is held until the next frame's line 0 waits
++    // behind it. rst_n falls four cycles after the next frame's first beat is
++    // taken, while frame done still holds the event channel, so frame start
++    // has not left the core. Frame done itself may or may not be delivered.
++    clear_irq_status(IRQ_ALL);
++    load_case("w64_h2", slot);
++    base = vid_beats;
++    sink_mode    = SINK_COUNT;
++    sink_allowed = base + longint'(case_vid_beats[slot]) - 1;
++    send_frame("w64_h2");
++    send_frame("w64_h2", ABORTED, -1, CORRUPT_POS, -1, 1'b0);
++    while (vid_beats < sink_allowed || vid_tvalid !== 1'b1) begin
++      @(negedge clk);
++    end
++    repeat (3000) @(negedge clk);
++    clear_irq_status(IRQ_FRAME_START);
++    expect_irq_exact(32'h0, "before frame done meets the next frame start");
++    beats = start_beats;
++    sink_mode = SINK_ALWAYS;
++    wait_start_taken(beats);
++    if (start_cycle - frame_last_cycle != 1) begin
++      fail($sformatf("bench: the next frame's first beat came %0d cycles after frame done, not in the next cycle",
++                     start_cycle - frame_last_cycle));
++    end
++    repeat (4) @(negedge clk);
++    rst_n = 1'b0;
++    core_reset_cut();
++    flush_driver();
++    start_model = START_CLEAR;
++    repeat (60) @(negedge clk);
++    rst_n = 1'b1;
++    coef_block_cycles = 4;
++    repeat (40) @(negedge pclk);
++    apb_read(ADDR_STATUS, data);
++    count = int'(data[31:16]);
++    apb_read(ADDR_IRQ_STATUS, data);
++    if ((data & IRQ_FRAME_START) != 0) begin
++      fail($sformatf("frame start raised behind frame done just before rst_n was reported (IRQ_STATUS %08h)", data));
++    end
++    if (count != frames_since_presetn && count != frames_since_presetn - 1) begin
++      fail($sformatf("frame count %0d after frame done met rst_n, expected %0d or one less", count, frames_since_presetn));
++    end else if (data[0] !== (count == frames_since_presetn)) begin
++      fail($sformatf("frame done %b in IRQ_STATUS disagrees with frame count %0d after rst_n", data[0], count));
++    end
++    frames_since_presetn = count;
++    clear_irq_status(IRQ_ALL);
++    send_frame("w64_h2", EXACT, -1, CORRUPT_POS, -1, 1'b0);
++    wait_output(5000, "frame after frame start was lost to rst_n");
++    expect_irq_exact(IRQ_FRAME_DONE | IRQ_FRAME_START, "frame after frame start was lost to rst_n");
    endtask
  
    task automatic test_apb_reset();
@@ -451,7 +503,7 @@ index 3238365..cb0dcb6 100644
      int          waits;
      longint      base;
      longint      accepted;
-@@ -1422,7 +1663,7 @@ module neenah_idwt_tb;
+@@ -1422,7 +1715,7 @@ module neenah_idwt_tb;
      logic [31:0] data;
      logic        error;
      bring_up();
@@ -460,7 +512,7 @@ index 3238365..cb0dcb6 100644
  
      // one frame done and one order error behind the reset, left set
      send_frame("w130_h6");
-@@ -1573,6 +1814,68 @@ module neenah_idwt_tb;
+@@ -1573,6 +1866,68 @@ module neenah_idwt_tb;
      wait_output(20000, "frame after the second presetn");
      expect_irq_status(IRQ_FRAME_DONE, "frame done after the second presetn");
      expect_frame_count(1, "frame count after the second presetn");
@@ -529,7 +581,7 @@ index 3238365..cb0dcb6 100644
    endtask
  
    task automatic test_registers();
-@@ -1607,9 +1910,11 @@ module neenah_idwt_tb;
+@@ -1607,9 +1962,11 @@ module neenah_idwt_tb;
      apb_write(ADDR_FORMAT, 32'hFFFF_FFFE);
      apb_expect(ADDR_FORMAT, 32'hFFFF_FFFF, 32'h2, "FORMAT pattern");
      apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFA);
@@ -543,7 +595,7 @@ index 3238365..cb0dcb6 100644
      apb_write(ADDR_IRQ_ENABLE, 32'h0);
      apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
      apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL with bit 0 clear");
-@@ -1796,6 +2101,219 @@ module neenah_idwt_tb;
+@@ -1796,6 +2153,219 @@ module neenah_idwt_tb;
      expect_irq_status(IRQ_FRAME_DONE, "frame done after the register frames");
    endtask
  
@@ -763,7 +815,7 @@ index 3238365..cb0dcb6 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1814,6 +2332,7 @@ module neenah_idwt_tb;
+@@ -1814,6 +2384,7 @@ module neenah_idwt_tb;
        "core_reset":   test_core_reset();
        "apb_reset":    test_apb_reset();
        "registers":    test_registers();
