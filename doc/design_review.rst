@@ -135,3 +135,69 @@ check or a sign-off item. Bench runs are named by their plusargs.
        at the next start of frame; snapshot data is held in registers that
        presetn does not clear, stable until acknowledged.
      - test=apb_reset
+
+Release 1.1
+-----------
+
+The plan of the release 1.1 ECO (the start-of-frame interrupt) was reviewed
+the same way before the change was made (cases E1 to E5). The merge and
+clear rules of the new bit, each reset alone, the flush after presetn, the
+read bits with the new version and the timing of the new clk paths were
+worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The planned list of changed registers left out the event sender's
+       send logic. With the channel idle, frame start sets the new held bit
+       but the released gates compute send from the four old bits, so the
+       request stays low and bit 3 arrives a frame late with frame done.
+     - high
+     - The changed registers come from a register-by-register comparison of
+       the released and patched syntheses, which lists request, flags,
+       flags_seq, the holder's ack and cfg_ok, the capture clock gate's
+       enable, irq and three read bits.
+     - sign-off equiv of the ECO netlist against the patched synthesis;
+       test=frame_start (first beat held with the channel idle)
+   * - E2
+     - All 153 pclk flops are in one chain, so the two new pclk flops would
+       make it 1,172 long while four chains stay at 1,170.
+     - medium
+     - Five chains of 1,171 and three of 1,170: the three new clk flops go
+       into three other chains and the clk flop ahead of the lockup latch
+       moves to the neighbouring chain.
+     - scan shift check and chain lengths on the ECO layout
+       (``make checks-eco``)
+   * - E3
+     - The rule for aborted frames was wrong under back-pressure. Line 0
+       complete and held at the port by vid_tready low, then an abort: line
+       0 is still sent, so frame start is set, which the rule called wrong.
+     - medium
+     - An aborted frame sets frame start exactly when its line 0 was
+       complete in the strip buffer when the abort reached it.
+     - test=frame_start (abort after line 0 under long back-pressure, and
+       an abort before line 0)
+   * - E4
+     - The 1.1 sky130 reference would be built from the released RTL, so the
+       register comparison shows five unexplained flops and its testbench
+       run fails the bit 3 cases.
+     - medium
+     - The 1.1 sky130 netlist, its testbench run and the register comparison
+       are built from the patched copy.
+     - register comparison and sky130 testbench runs of release 1.1
+       (``make checks-eco``)
+   * - E5
+     - A release 1.0 driver that writes all ones to IRQ_ENABLE and clears
+       with 0x7 leaves bit 3 set and gets an interrupt that it never clears.
+     - low
+     - The interface and integration notes say that bit 3 now takes writes
+       and that software which does not use it must write it 0.
+     - interface notes (Changes in release 1.1), integration notes
+       (Releases); test=frame_start (a 1.0 driver's writes)

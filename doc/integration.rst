@@ -6,6 +6,32 @@ Liberty for the slow, typical and fast corners, the routed netlist, SPEF and
 the SDC of each mode. This note lists what the chip must provide and what it
 can rely on.
 
+Releases
+--------
+
+Two releases of the block exist. Release 1.0 is the layout of the frozen
+RTL. Release 1.1 is a functional ECO on that layout that adds the
+start-of-frame interrupt. Both have the same ports, pins, outline, supply
+grid and clock tree, and each has its own set of hand-off views.
+
+=========================== ===================================== =====================================
+item                        release 1.0                           release 1.1
+=========================== ===================================== =====================================
+ID version                  0x01                                  0x02
+IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat
+                            writes                                with vid_tuser is accepted
+scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170
+layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``
+hand-off views              ``build/handoff`` (``make handoff``)  ``build/handoff_eco``
+                                                                  (``make handoff-eco``)
+=========================== ===================================== =====================================
+
+Software written for release 1.0 must be checked before it runs on 1.1. In
+1.1 a write to IRQ_ENABLE bit 3 takes effect, so software that does not use
+frame start must write that bit 0. A 1.0 driver that writes all ones to
+IRQ_ENABLE and clears IRQ_STATUS with 0x7 gets an interrupt on 1.1 that it
+never clears.
+
 Pins
 ----
 
@@ -420,6 +446,28 @@ routes overstate the clock skew by up to 0.1 ns, so the 0.03 ns hold margin
 is added here on extracted wires. In run 6 the stage added 359 hold cells
 and rerouted 734 nets. In the released layout it found nothing to repair.
 
-A functional change would be made as a patch on a copy of the frozen RTL,
-with its own sign-off configuration and a ``[frozen]`` table, in ``eco/``.
-None has been made.
+Release 1.1 is a functional change made this way. Its RTL and testbench
+changes are patches in ``eco/`` that ``make`` applies to a copy under
+``build/eco/src``, never to ``rtl/`` or ``tb/``. The copy is synthesized with
+the released script (``build/eco/1_synth.v``), and the equivalence checker
+compares it with the released synthesis register by register, with
+registers paired by name (``make eco-compare``). ``flow/eco_cones.py`` takes
+the fan-in cones of every point that differs and of every new register from
+the patched synthesis, down to registers, macros and ports, whose names the
+layout keeps. ``flow/functional_eco.tcl`` (``make eco-layout``) builds those
+cones in the released database under new names, reconnects the changed
+pins, removes the gates left without a load, places the new cells with every
+released cell locked, hangs each new register on an existing leaf net of its
+own clock, inserts the new scan flops into the chains, routes the changed
+nets incrementally, repairs slew, capacitance, fanout, setup, hold and
+antennas, restores the fillers, and writes ``build/eco/13_eco``. The GDS is
+``build/eco/14_final.gds``.
+
+Release 1.1 has its own sign-off configuration
+(``signoff/neenah_idwt_eco.toml``) with the same locked limits. Its
+``[frozen]`` table holds ports, pins, pin order, outline, placement and the
+clock tree to the released layout, and lists the removed gates and the added
+registers by name with the reason. Its goals bound the cells added and
+removed and the nets rerouted. ``make signoff`` signs off release 1.0 and
+then release 1.1 from a clean checkout. The record of the change is in
+``runs/eco_release_1_1.rst``.

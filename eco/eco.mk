@@ -42,7 +42,7 @@ $(ECO_BUILD)/13_eco.def: $(call flow_hash,flow/functional_eco.tcl $(FLOW_SETTING
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_PATCH=$(ECO_BUILD)/patch.tcl FLOW_IN=$(FLOW_BUILD)/11_eco FLOW_OUT=$(ECO_BUILD)/13_eco \
 	  $(LAYOUT_RUN) flow/functional_eco.tcl > $(ECO_BUILD)/logs/13_eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/13_eco.log; exit 1; }
-	@grep -E '^(cells added|moved|scan:|chains|clock of|cells changed|before|after)' $(ECO_BUILD)/logs/13_eco.log
+	@grep -E '^(cells added|moved|scan:|scan enable|chains|clock of|cells changed|before|after)' $(ECO_BUILD)/logs/13_eco.log
 
 $(ECO_BUILD)/14_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(ECO_BUILD)/13_eco.def)
 	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \
@@ -54,3 +54,9 @@ $(ECO_BUILD)/14_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $
 eco-patch: $(ECO_BUILD)/patch.tcl
 eco-layout: $(ECO_BUILD)/13_eco.def
 eco-gds: $(ECO_BUILD)/14_final.gds
+
+# floorplan and scan targets on the eco layout: chain lengths, scan enable fanout, routing layers
+place-check-eco: $(ECO_BUILD)/13_eco.def
+	$(PLACE_CHECK) --floorplan $(FLOW_BUILD)/3_scan_swap.def --placed $(ECO_BUILD)/13_eco.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef
+
+.PHONY: place-check-eco

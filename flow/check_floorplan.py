@@ -76,8 +76,15 @@ def statements(path, section):
 
 def read_def(path):
     layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "layers": set()}
+    rules = False
     for line in open(path):
         words = line.split()
+        # a non-default rule names layers that it may use, and draws nothing on them
+        if words[:1] == ["NONDEFAULTRULES"] or words[:2] == ["END", "NONDEFAULTRULES"]:
+            rules = words[0] == "NONDEFAULTRULES"
+            continue
+        if rules:
+            continue
         if words[:1] == ["UNITS"]:
             layout["dbu"] = float(words[3])
         elif words[:1] == ["DIEAREA"]:
@@ -389,7 +396,7 @@ def check_chains(check, layout, masters, settings):
         check.expect(False, f"port {settings['scan_enable_port']} is missing")
         return lengths
     tree = reached_nets(layout["pins"][settings["scan_enable_port"]]["net"], readers, pins_of, components, masters)
-    widest = max(len([1 for owner, pin in readers[net] if owner != "PIN" and direction(owner, pin) == "INPUT"]) for net in tree)
+    widest = max(len([1 for owner, pin in readers[net] if owner in components and direction(owner, pin) == "INPUT"]) for net in tree)
     enabled = {owner for net in tree for owner, pin in readers[net] if pin == "SCE"}
     check.expect(widest <= settings["scan_enable_fanout"], f"a net of the scan enable tree has {widest} loads, over {int(settings['scan_enable_fanout'])}")
     check.expect(scan_flops <= enabled, f"{len(scan_flops - enabled)} scan flops are not on the scan enable tree")

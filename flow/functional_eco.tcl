@@ -36,6 +36,7 @@ proc worst_slacks {stage} {
       set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
       puts [format "%s %-11s %-5s worst %.3f ns" $stage $scene $check [get_property $worst slack]]
     }
+    report_checks -path_delay min_max -scenes $scene -group_path_count 5 -digits 3 > $::out.$stage.$scene.timing
   }
 }
 worst_slacks before
@@ -156,7 +157,7 @@ foreach entry $eco_cells {
   lappend new_insts $inst
 }
 
-# data, reset and scan enable of the new registers; clocks come after placement
+# data and reset of the new registers; clock and scan enable come after placement
 foreach entry $new_flops {
   lassign $entry inst wiring
   dict for {pin reference} $wiring {
@@ -165,8 +166,6 @@ foreach entry $new_flops {
     }
     [$inst findITerm $pin] connect [patch_net $reference]
   }
-  set sibling [find_inst [lindex [dict get $wiring RESET_B] 1]]
-  [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
 }
 
 # changed points onto their new cones
@@ -379,6 +378,45 @@ foreach entry $new_flops {
   $inst setLocation {*}[$driver getLocation]
   dict set leaves $best [list $net $source [expr {$sinks + 1}]]
   puts [format "clock of %s: leaf %s of %s, %d sinks, driver %.1f um from the fan-in centre" [$inst getName] $best $root [expr {$sinks + 1}] [expr {double($best_distance) / $dbu}]]
+}
+
+# scan enable: the nearest net of the scan enable tree with room under its fanout
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set enable_pin [$inst findITerm SCE]
+  if {$enable_pin eq "NULL" || [$enable_pin getNet] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set net [$enable_pin getNet]
+  if {![dict exists $enable_nets [$net getName]]} {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    dict set enable_nets [$net getName] [list $net $loads]
+  }
+}
+foreach entry $new_flops {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance -1
+  dict for {name enable} $enable_nets {
+    lassign $enable net loads
+    if {$loads >= $scan_enable_fanout} {
+      continue
+    }
+    lassign [[[output_iterm_of_net $net] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no scan enable net with room for [$inst getName]"
+  }
+  lassign [dict get $enable_nets $best] net loads
+  [$inst findITerm SCE] connect $net
+  dict set enable_nets $best [list $net [expr {$loads + 1}]]
+  puts [format "scan enable of %s: %s, %d loads, driver %.1f um away" [$inst getName] $best [expr {$loads + 1}] [expr {double($best_distance) / $dbu}]]
 }
 
 # legalise with every released cell locked; fill is taken out here and drawn again after routing
