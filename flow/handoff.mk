@@ -1,7 +1,9 @@
 # hand-off views of the signed-off layout
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_STEM = $(notdir $(HANDOFF))
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)/11_eco
 HANDOFF_GDS ?= $(FLOW_BUILD)/12_final.gds
+HANDOFF_CHAINS ?= $(FLOW_BUILD)/6_scan_stitch.chains
 HANDOFF_VIEW = $(HANDOFF)/$(FLOW_TOP)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib
@@ -16,14 +18,14 @@ HANDOFF_VIEWS = $(HANDOFF_VIEW).chains $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $
 # the newest complete sign-off run of this very layout
 HANDOFF_PARASITICS := $(shell for run in $$(ls -dt build/signoff/*/ 2>/dev/null); do [ -f $${run}report.json ] \
   && ls $${run}parasitics/*.spef > /dev/null 2>&1 && cmp -s $${run}layout/final.def $(HANDOFF_LAYOUT).def && { echo $${run}parasitics; break; }; done)
-FLOW_VARS_handoff = "$(HANDOFF_PARASITICS)" "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(HANDOFF_LAYOUT)" "$(HANDOFF_GDS)"
+FLOW_VARS_$(HANDOFF_STEM) = "$(HANDOFF_PARASITICS)" "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(HANDOFF_LAYOUT)" "$(HANDOFF_GDS)"
 
 # $(1) output base name, $(2) script, $(3) environment
 handoff_stage = mkdir -p $(FLOW_LOGS) $(HANDOFF) && $(3) FLOW_IN=$(HANDOFF_LAYOUT) FLOW_OUT=$(1) $(LAYOUT_RUN) flow/$(2).tcl \
-  > $(FLOW_LOGS)/handoff_$(notdir $(1)).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/handoff_$(notdir $(1)).log; exit 1; }
+  > $(FLOW_LOGS)/$(HANDOFF_STEM)_$(notdir $(1)).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(HANDOFF_STEM)_$(notdir $(1)).log; exit 1; }
 
 # parasitics are copied from sign-off and never extracted here, so the views are timed on what sign-off timed
-$(HANDOFF_SPEFS): $(HANDOFF_VIEW)_%.spef: $(call flow_hash,$(HANDOFF_LAYOUT).def $(wildcard $(HANDOFF_PARASITICS)/*.spef) $(FLOW_BUILD)/handoff.vars)
+$(HANDOFF_SPEFS): $(HANDOFF_VIEW)_%.spef: $(call flow_hash,$(HANDOFF_LAYOUT).def $(wildcard $(HANDOFF_PARASITICS)/*.spef) $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@test -n "$(HANDOFF_PARASITICS)" || { echo "no sign-off run in build/signoff has the layout $(HANDOFF_LAYOUT).def:" \
 	  "run make signoff on it before make handoff"; exit 1; }
 	@mkdir -p $(@D)
@@ -36,34 +38,34 @@ $(FLOW_BUILD)/handoff_func.sdc: $(call flow_hash,constraints/func.sdc)
 
 # each timing model has a session of its own
 $(HANDOFF_MODELS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef \
-  $(call flow_hash,flow/handoff_timing.tcl flow/settings.tcl $(FLOW_BUILD)/handoff_func.sdc $(MACRO_LIBS) $(FLOW_BUILD)/handoff.vars $(HANDOFF_LAYOUT).def)
+  $(call flow_hash,flow/handoff_timing.tcl flow/settings.tcl $(FLOW_BUILD)/handoff_func.sdc $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
 	$(call handoff_stage,$(HANDOFF_VIEW)_$*,handoff_timing,FLOW_CORNER=$* FLOW_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SPEF=$< \
 	  FLOW_SDC=$(FLOW_BUILD)/handoff_func.sdc)
 
 # functional constraints with the clock arrivals of each corner written out
 $(HANDOFF_FUNC_SDCS): $(HANDOFF_VIEW)_func_%.sdc: $(HANDOFF_VIEW)_%.spef \
-  $(call flow_hash,flow/handoff_arrivals.tcl flow/handoff_sdc.py flow/settings.tcl constraints/func.sdc $(MACRO_LIBS) $(FLOW_BUILD)/handoff.vars $(HANDOFF_LAYOUT).def)
-	$(call handoff_stage,$(FLOW_BUILD)/handoff_arrivals_$*,handoff_arrivals,FLOW_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SPEF=$<)
-	python3 flow/handoff_sdc.py --sdc constraints/func.sdc --arrivals $(FLOW_BUILD)/handoff_arrivals_$*.arrivals --corner $* \
+  $(call flow_hash,flow/handoff_arrivals.tcl flow/handoff_sdc.py flow/settings.tcl constraints/func.sdc $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
+	$(call handoff_stage,$(FLOW_BUILD)/$(HANDOFF_STEM)_arrivals_$*,handoff_arrivals,FLOW_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SPEF=$<)
+	python3 flow/handoff_sdc.py --sdc constraints/func.sdc --arrivals $(FLOW_BUILD)/$(HANDOFF_STEM)_arrivals_$*.arrivals --corner $* \
 	  --layout $(HANDOFF_LAYOUT) --out $@
 
-$(HANDOFF_VIEW)_shift.sdc: $(call flow_hash,flow/handoff_sdc.py constraints/shift.sdc $(FLOW_BUILD)/handoff.vars)
+$(HANDOFF_VIEW)_shift.sdc: $(call flow_hash,flow/handoff_sdc.py constraints/shift.sdc $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@mkdir -p $(@D)
 	python3 flow/handoff_sdc.py --sdc constraints/shift.sdc --layout $(HANDOFF_LAYOUT) --out $@
 
-$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).pg.v &: $(call flow_hash,flow/handoff_abstract.tcl flow/settings.tcl $(MACRO_LIBS) $(FLOW_BUILD)/handoff.vars $(HANDOFF_LAYOUT).def)
+$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).pg.v &: $(call flow_hash,flow/handoff_abstract.tcl flow/settings.tcl $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
 	$(call handoff_stage,$(HANDOFF_VIEW),handoff_abstract,FLOW_LIBS="$(HANDOFF_LIBS_slow)")
 
-$(HANDOFF_VIEW).gds: $(call flow_hash,$(HANDOFF_GDS) $(FLOW_BUILD)/handoff.vars)
+$(HANDOFF_VIEW).gds: $(call flow_hash,$(HANDOFF_GDS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
 
 # scan chain order of the stitch, for the chip's test program
-$(HANDOFF_VIEW).chains: $(call flow_hash,$(FLOW_BUILD)/6_scan_stitch.chains $(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.vars)
+$(HANDOFF_VIEW).chains: $(call flow_hash,$(HANDOFF_CHAINS) $(HANDOFF_LAYOUT).def $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/6_scan_stitch.chains $@
+	cp $(HANDOFF_CHAINS) $@
 
-$(HANDOFF_VIEW).v: $(call flow_hash,$(HANDOFF_LAYOUT).def $(FLOW_BUILD)/handoff.vars)
+$(HANDOFF_VIEW).v: $(call flow_hash,$(HANDOFF_LAYOUT).def $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT).v $@
 
@@ -74,13 +76,13 @@ handoff_check_args = --chains $(2).chains --chain-count 8 --def $(1).def --gds $
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(2)_$(corner).lib --spef $(2)_$(corner).spef --sdc $(2)_func_$(corner).sdc)
 
 $(HANDOFF)/check.done: $(HANDOFF_VIEWS) flow/check_handoff.py
-	$(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_VIEW)) > $(FLOW_LOGS)/handoff_check.log 2>&1 \
-	  || { cat $(FLOW_LOGS)/handoff_check.log; exit 1; }
-	@tail -n 1 $(FLOW_LOGS)/handoff_check.log
+	$(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_VIEW)) > $(FLOW_LOGS)/$(HANDOFF_STEM)_check.log 2>&1 \
+	  || { cat $(FLOW_LOGS)/$(HANDOFF_STEM)_check.log; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/$(HANDOFF_STEM)_check.log
 	@touch $@
 
 # the check must refuse views that lack a pin, a port, a net and a supply port, block TopMetal2 or carry loose constraints
-HANDOFF_BAD = $(FLOW_BUILD)/handoff_bad/$(FLOW_TOP)
+HANDOFF_BAD = $(FLOW_BUILD)/$(HANDOFF_STEM)_bad/$(FLOW_TOP)
 handoff-bad: $(HANDOFF_VIEWS)
 	@mkdir -p $(dir $(HANDOFF_BAD))
 	@sed -e '/^  PIN coef_sof$$/,/^  END coef_sof$$/d' -e 's/^    LAYER TopMetal1 ;$$/&\n     RECT  0 0 10 10 ;\n    LAYER TopMetal2 ;/' \
@@ -94,11 +96,11 @@ handoff-bad: $(HANDOFF_VIEWS)
 	  sed '/^    pin("irq") {/,/^    }/d' $(HANDOFF_VIEW)_$$corner.lib > $(HANDOFF_BAD)_$$corner.lib; \
 	  awk '/^\*D_NET/ && !dropped {skip=1; dropped=1} skip && /^\*END/ {skip=0; next} !skip' $(HANDOFF_VIEW)_$$corner.spef > $(HANDOFF_BAD)_$$corner.spef; \
 	  grep -v '^# the synchronizer takes any arrival' $(HANDOFF_VIEW)_func_$$corner.sdc > $(HANDOFF_BAD)_func_$$corner.sdc; done
-	@if $(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_BAD)) > $(FLOW_LOGS)/handoff_bad.log 2>&1; then \
+	@if $(HANDOFF_CHECK) $(call handoff_check_args,$(HANDOFF_LAYOUT),$(HANDOFF_BAD)) > $(FLOW_LOGS)/$(HANDOFF_STEM)_bad.log 2>&1; then \
 	  echo "the hand-off check passed views with faults"; exit 1; fi
 	@for fault in "LEF lacks pin coef_sof" "lacks port irq" "lacks net" "lacks port VDD" "obstruction on TopMetal2" \
 	  "is not self-contained" "has no written reason" "lacks chain 3"; do \
-	  grep -q "$$fault" $(FLOW_LOGS)/handoff_bad.log || { echo "the hand-off check missed: $$fault"; exit 1; }; done
+	  grep -q "$$fault" $(FLOW_LOGS)/$(HANDOFF_STEM)_bad.log || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@echo "the hand-off check refused the faulty views as expected"
 
 # slack at every budgeted port with each model against flat timing of the routed netlist
@@ -115,22 +117,22 @@ handoff_model_args = --corner $(2) --model $(1)_$(2).lib --libs "$(HANDOFF_LIBS_
   --sdc $(HANDOFF_VIEW)_func_$(2).sdc
 
 $(HANDOFF)/models.done: $(HANDOFF_VIEWS) flow/check_models.py flow/handoff_ports.tcl
-	$(HANDOFF_MODEL_CHECK) --work $(FLOW_BUILD)/handoff_models $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_args,$(HANDOFF_VIEW),$(corner))) \
-	  > $(FLOW_LOGS)/handoff_models.log 2>&1 || { cat $(FLOW_LOGS)/handoff_models.log; exit 1; }
-	@cat $(FLOW_LOGS)/handoff_models.log
+	$(HANDOFF_MODEL_CHECK) --work $(FLOW_BUILD)/$(HANDOFF_STEM)_models $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_args,$(HANDOFF_VIEW),$(corner))) \
+	  > $(FLOW_LOGS)/$(HANDOFF_STEM)_models.log 2>&1 || { cat $(FLOW_LOGS)/$(HANDOFF_STEM)_models.log; exit 1; }
+	@cat $(FLOW_LOGS)/$(HANDOFF_STEM)_models.log
 	@touch $@
 
 # the check must refuse a slow model whose coef_sof setup arc rises by 0.1 ns, and one whose arc falls by as much
-HANDOFF_MODEL_BAD = $(FLOW_BUILD)/handoff_models_bad
+HANDOFF_MODEL_BAD = $(FLOW_BUILD)/$(HANDOFF_STEM)_models_bad
 handoff_model_shift = @mkdir -p $(HANDOFF_MODEL_BAD)/$(1) && awk -v delta=$(2) '/^    pin\("coef_sof"\)/ {pin=1} pin && /timing_type : setup_rising/ {arc=1} \
   arc && /rise_constraint/ {table=1} \
   table { line=$$0; $$0=""; while (match(line, /-?[0-9]+\.[0-9]+/)) { $$0=$$0 substr(line, 1, RSTART-1) sprintf("%.5f", substr(line, RSTART, RLENGTH)+delta); \
   line=substr(line, RSTART+RLENGTH) } $$0=$$0 line } table && /\);/ {table=0; arc=0; pin=0; changed++} {print} END {exit changed != 1}' \
   $(HANDOFF_VIEW)_slow.lib > $(HANDOFF_MODEL_BAD)/$(1)/$(FLOW_TOP)_slow.lib || { echo "no coef_sof setup arc found in $(HANDOFF_VIEW)_slow.lib"; exit 1; }
 handoff_model_refused = @if $(HANDOFF_MODEL_CHECK) --work $(HANDOFF_MODEL_BAD)/$(1) $(call handoff_model_args,$(HANDOFF_MODEL_BAD)/$(1)/$(FLOW_TOP),slow) \
-  > $(FLOW_LOGS)/handoff_models_bad_$(1).log 2>&1; then cat $(FLOW_LOGS)/handoff_models_bad_$(1).log; echo "the model check passed a changed arc"; exit 1; fi; \
-  grep -E '^(FAIL|model check)' $(FLOW_LOGS)/handoff_models_bad_$(1).log; \
-  grep -q "^FAIL slow: coef_sof setup slack" $(FLOW_LOGS)/handoff_models_bad_$(1).log || { echo "the model check missed the coef_sof setup arc"; exit 1; }
+  > $(FLOW_LOGS)/$(HANDOFF_STEM)_models_bad_$(1).log 2>&1; then cat $(FLOW_LOGS)/$(HANDOFF_STEM)_models_bad_$(1).log; echo "the model check passed a changed arc"; exit 1; fi; \
+  grep -E '^(FAIL|model check)' $(FLOW_LOGS)/$(HANDOFF_STEM)_models_bad_$(1).log; \
+  grep -q "^FAIL slow: coef_sof setup slack" $(FLOW_LOGS)/$(HANDOFF_STEM)_models_bad_$(1).log || { echo "the model check missed the coef_sof setup arc"; exit 1; }
 
 handoff-models-bad: $(HANDOFF_VIEWS)
 	$(call handoff_model_shift,up,0.1)
@@ -140,7 +142,8 @@ handoff-models-bad: $(HANDOFF_VIEWS)
 	@echo "the model check refused both changed arcs as expected"
 
 # sky130 reference netlist and the register comparison, from their own targets
-handoff-references: synth-sky130 register-compare
+HANDOFF_REFERENCES ?= synth-sky130 register-compare
+handoff-references: $(HANDOFF_REFERENCES)
 	@mkdir -p $(HANDOFF)/registers
 	cp $(SKY130_NETLIST) $(HANDOFF_VIEW)_sky130.v
 	cp $(CHECKS)/registers/registers.tsv $(CHECKS)/registers/differences.txt $(HANDOFF)/registers/

@@ -1,4 +1,5 @@
 import argparse
+import json
 import shlex
 import subprocess
 import sys
@@ -6,10 +7,22 @@ import time
 from pathlib import Path
 
 
+def design_runs(path):
+    """run name and plusargs of each bench run that a design file lists"""
+    runs = []
+    for entry in json.loads(Path(path).read_text())["bench"]["plusargs"]:
+        values = dict(word.lstrip("+").partition("=")[::2] for word in entry.split())
+        name = "_".join([values.pop("test", "bench")] + [key + value for key, value in values.items()])
+        runs.append((name, entry))
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
-    parser.add_argument("--runs", required=True, help="test names, separated by spaces")
+    listed = parser.add_mutually_exclusive_group(required=True)
+    listed.add_argument("--runs", help="test names, separated by spaces")
+    listed.add_argument("--design", help="design file whose bench plusargs name the runs")
     parser.add_argument("--period", required=True)
     parser.add_argument("--command", required=True, help="with {binary}, {seed} and {plusargs}")
     parser.add_argument("--seed", type=int, default=1)
@@ -19,9 +32,13 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    if args.design:
+        runs = design_runs(args.design)
+    else:
+        runs = [(name, f"+test={name}") for name in args.runs.split()]
     passed, failed = [], []
-    for name in args.runs.split():
-        plusargs = f"+test={name} +period_ns={args.period}"
+    for name, plusargs in runs:
+        plusargs = f"{plusargs} +period_ns={args.period}"
         command = args.command.format(binary=args.binary, seed=args.seed, plusargs=plusargs)
         log = out / f"run_{name}.log"
         start = time.monotonic()

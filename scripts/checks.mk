@@ -1,11 +1,12 @@
 include tools/checks.mk
 
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_SEED ?= 1
 IHP_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IHP_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 IHP_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(IHP_MACRO).v)
 CHECK_SCRIPTS = scripts/netlist.py
+CHECK_SOURCES ?= $(FLOW_SOURCES)
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad
 
@@ -51,14 +52,15 @@ scan-shift-bad: $(CHECKS)/scan_bad/shift.log
 # no control output unknown after reset, four-state
 FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 FOUR_STATE_MODELS = $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v $(IHP_SRAM_MODELS)
-FOUR_STATE_BAD_FILE = rtl/raster.sv
+FOUR_STATE_TOP ?= rtl/neenah_idwt.sv
+FOUR_STATE_BAD_FILE ?= rtl/raster.sv
 FOUR_STATE_BAD_REGISTER = port_tlast
 
-$(CHECKS)/four_state/four_state_tb.sv: rtl/neenah_idwt.sv scripts/four_state.py
+$(CHECKS)/four_state/four_state_tb.sv: $(FOUR_STATE_TOP) scripts/four_state.py
 	python3 scripts/four_state.py bench --top $< --out $@
 
-four-state: $(CHECKS)/four_state/four_state_tb.sv $(FLOW_SOURCES) $(FOUR_STATE_NETLIST)
-	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(FLOW_SOURCES) $<) > $(CHECKS)/four_state/rtl.log 2>&1 || true
+four-state: $(CHECKS)/four_state/four_state_tb.sv $(CHECK_SOURCES) $(FOUR_STATE_NETLIST)
+	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(CHECK_SOURCES) $<) > $(CHECKS)/four_state/rtl.log 2>&1 || true
 	python3 scripts/four_state.py judge --log $(CHECKS)/four_state/rtl.log --label rtl
 	cp $(FOUR_STATE_NETLIST) $(CHECKS)/four_state/netlist.v
 	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(CHECKS)/four_state/netlist.v $<) \
@@ -70,7 +72,7 @@ $(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE)): $(FOUR_STATE_BAD_FILE
 	python3 scripts/four_state.py unreset --source $< --register $(FOUR_STATE_BAD_REGISTER) --out $@
 
 four-state-bad: $(CHECKS)/four_state/four_state_tb.sv $(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE))
-	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(filter-out $(FOUR_STATE_BAD_FILE),$(FLOW_SOURCES)) \
+	$(call four_state_run,four_state_tb,$(CHECK_SEED),$(FOUR_STATE_MODELS) $(filter-out $(FOUR_STATE_BAD_FILE),$(CHECK_SOURCES)) \
 	  $(CHECKS)/four_state_bad/$(notdir $(FOUR_STATE_BAD_FILE)) $<) > $(CHECKS)/four_state_bad/rtl.log 2>&1 || true
 	@if python3 scripts/four_state.py judge --log $(CHECKS)/four_state_bad/rtl.log --label bad-rtl > $(CHECKS)/four_state_bad/judge.log; then \
 	  cat $(CHECKS)/four_state_bad/judge.log; echo "the four-state check passed rtl without the reset of $(FOUR_STATE_BAD_REGISTER)"; exit 1; fi
@@ -79,7 +81,7 @@ four-state-bad: $(CHECKS)/four_state/four_state_tb.sv $(CHECKS)/four_state_bad/$
 	@echo "the four-state check refused the rtl copy as expected"
 
 # raster line request to the first beat of its line at the port, rtl, four-state
-LINE_LATENCY_SOURCES = $(IHP_SRAM_MODELS) scripts/cells/sg13g2_slgcp_1.v $(FLOW_SOURCES) scripts/line_latency_tb.sv
+LINE_LATENCY_SOURCES = $(IHP_SRAM_MODELS) scripts/cells/sg13g2_slgcp_1.v $(CHECK_SOURCES) scripts/line_latency_tb.sv
 LINE_LATENCY_LIMIT ?= 8
 
 # $(1) limit in clk cycles
@@ -147,8 +149,10 @@ SKY130_NETLIST ?= $(FLOW_BUILD)/sky130/synth.v
 SKY130_CELL_MODELS = $(addprefix $(SKY130_DIR)/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SKY130_SRAM_MODEL = $(SKY130_DIR)/sky130_sram_macros/verilog/$(SKY130_MACRO).v
 SKY130_RUNS ?= workload rate1280 stalls sizes formats errors backpressure core_reset apb_reset registers
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+SKY130_RUN_ARGS ?= --runs "$(SKY130_RUNS)"
+BENCH_DESIGN ?= design.json
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['bench']['top'])")
 SKY130_SIM_FILES = $(SKY130_CELL_MODELS) $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v $(BENCH_FILES)
 
 # the kit's memory model prints every access, so it runs from a quiet copy
@@ -162,7 +166,7 @@ $(CHECKS)/sky130_sim/netlist.v: $(SKY130_NETLIST)
 
 .PHONY: sky130-bench
 sky130-bench: $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v
-	python3 scripts/bench_runs.py --binary none --runs "$(SKY130_RUNS)" --period 8.695 --out $(CHECKS)/sky130_sim \
+	python3 scripts/bench_runs.py --binary none $(SKY130_RUN_ARGS) --period 8.695 --out $(CHECKS)/sky130_sim \
 	  --command '$(call reference_sim_run,$(BENCH_TOP),{seed},$(GATE_SIM_SKY130_DEFINES) $(SKY130_SIM_FILES) {plusargs})'
 
 # a run that the testbench does not know must fail

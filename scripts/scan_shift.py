@@ -222,6 +222,32 @@ def judge(args):
     return 0
 
 
+def lengths(args):
+    """chain lengths and lockup latches of a prepared bench against the planned ones"""
+    summary = json.loads(Path(args.expected).read_text())
+    listed = sorted((v["length"] for v in summary["chains"].values()), reverse=True)
+    traced = sorted((v["length"] for v in summary["traced"].values()), reverse=True)
+    latches = sum(len(v["latches"]) for v in summary["traced"].values())
+    wanted = []
+    for group in args.want.split(","):
+        count, _, length = group.partition("x")
+        wanted += [int(length)] * int(count)
+    wanted.sort(reverse=True)
+    failures = []
+    for title, found in (("the chain file lists", listed), ("the netlist traces", traced)):
+        if found != wanted:
+            failures.append(f"{title} chains of {', '.join(map(str, found))}, not {', '.join(map(str, wanted))}")
+    if latches != args.latches:
+        failures.append(f"the chains pass {latches} lockup latches, not {args.latches}")
+    for failure in failures:
+        print(f"FAIL scan lengths: {failure}")
+    if failures:
+        return 1
+    print(f"PASS scan lengths: chains of {args.want.replace(',', ' and ')} flops with {latches} lockup "
+          f"{'latch' if latches == 1 else 'latches'}")
+    return 0
+
+
 def swap(args):
     """exchange the scan inputs of two flops in different chains"""
     chains = read_chains(args.chains)
@@ -273,6 +299,10 @@ def main():
     step = commands.add_parser("judge")
     step.add_argument("--expected", required=True)
     step.add_argument("--log", required=True)
+    step = commands.add_parser("lengths")
+    step.add_argument("--expected", required=True)
+    step.add_argument("--want", required=True, help="counts and lengths, such as 5x1171,3x1170")
+    step.add_argument("--latches", type=int, required=True)
     step = commands.add_parser("swap")
     step.add_argument("--netlist", required=True)
     step.add_argument("--chains", required=True)
@@ -284,7 +314,7 @@ def main():
     step.add_argument("--position", type=int, default=300)
     step.add_argument("--off-chain", type=int, default=3)
     args = parser.parse_args()
-    return {"prepare": prepare, "judge": judge, "swap": swap}[args.command](args) or 0
+    return {"prepare": prepare, "judge": judge, "lengths": lengths, "swap": swap}[args.command](args) or 0
 
 
 if __name__ == "__main__":
