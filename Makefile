@@ -7,6 +7,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/checks.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
