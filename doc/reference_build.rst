@@ -53,6 +53,13 @@ area (mm2)          1.973        5.408
 macro area (mm2)    1.351        5.122
 =================== ============ ============
 
+Release 1.1 has a reference build of its own, made from the patched copy
+of the RTL under ``build/eco/src`` and never from ``rtl/``.
+``make eco-synth-sky130`` writes ``build/eco/sky130/synth.v``. Its netlist
+runs under the patched testbench with every run that ``eco/design.json``
+lists (``make sky130-bench-eco``), and its registers are compared with the
+release 1.1 IHP synthesis (``make register-compare-eco``).
+
 Gate simulation
 ---------------
 
@@ -113,6 +120,14 @@ difference (IHP / sky130)        registers  reason
                                             with an enable mux built in. The IHP library has no such
                                             flop, and the mux is a separate gate.
 ================================ ========== =================================================================
+
+The counts are those of release 1.0. Release 1.1 adds five registers, and
+its comparison (``make checks-eco``) counts 8,201 of the first kind, because
+the new ``u_regs.u_events.flags[4]`` has no reset, and 6 of the last, because
+sky130 maps that flag to ``edfxtp`` as well. The other new registers
+(``u_raster.frame_start``, ``u_regs.irq_status[3]``, ``u_regs.irq_enable[3]``
+and ``u_regs.u_events.held[4]``) reset to 0 in both kits and add no
+difference.
 
 The 15 registers that reset to 1 are all in ``u_regs``: the stages of the
 synchronizers ``u_running_sync``, ``u_event_request_sync``,
