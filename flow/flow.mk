@@ -135,8 +135,6 @@ gds-bad: $(FLOW_BUILD)/11_final.def
 $(FLOW_BUILD)/11_eco.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/11_eco.def)
 	FLOW_IN=$(FLOW_BUILD)/11_eco.def FLOW_OUT=$@ FLOW_PICTURE_WIDTH=640 $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture_final.log; exit 1; }
 
-doc/layout.png: $(FLOW_BUILD)/11_eco.png
-	$(IMAGE_RUN) $< -colors 32 PNG8:$@
 
 # eco on the routed layout: the last violations are repaired here, and a layout without any passes as an exact copy
 $(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/11_final.def)

@@ -18,3 +18,22 @@ neenah_idwt,setup_slack_ns,1.14502
 neenah_idwt,synth_cells,26633
 neenah_idwt,timed_endpoints,40890
 neenah_idwt,wire_length_um,3.27877e+06
+neenah_idwt_eco,bench_cycles,18969
+neenah_idwt_eco,bench_frame_end_ns,162115
+neenah_idwt_eco,bench_frame_start_ns,26527
+neenah_idwt_eco,bench_lanes,4
+neenah_idwt_eco,bench_line_cycles,977
+neenah_idwt_eco,cell_area_um2,878015
+neenah_idwt_eco,core_area_um2,4.19279e+06
+neenah_idwt_eco,die_area_um2,4.32099e+06
+neenah_idwt_eco,excepted_endpoints,2811
+neenah_idwt_eco,exceptions,18
+neenah_idwt_eco,hold_slack_ns,0.034782
+neenah_idwt_eco,lane_line_cycles,3908
+neenah_idwt_eco,max_delays_ns,8
+neenah_idwt_eco,period_ns,8.695
+neenah_idwt_eco,power_mw,47.088
+neenah_idwt_eco,setup_slack_ns,1.14488
+neenah_idwt_eco,synth_cells,26711
+neenah_idwt_eco,timed_endpoints,40918
+neenah_idwt_eco,wire_length_um,3.2972e+06
