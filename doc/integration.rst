@@ -86,6 +86,12 @@ clock check, both in sign-off run 8. The limit on insertion delay is 2.7 ns
 and on core skew 0.6 ns; the skew is 0.362 ns at the slow corner and
 0.171 ns at the fast one.
 
+Release 1.1 keeps the clock tree and adds five sinks to existing leaves. Its
+clock check (9,229 clk sinks, 1.1 sign-off run 1) gives the same figures:
+2.096 to 2.458 ns and 0.362 ns of skew at the slow corner, 0.894 to 1.065 ns
+and 0.171 ns at the fast one, and sign-off's means at the port registers are
+unchanged.
+
 In scan shift both clocks come from one tester source at 40 ns, on the same
 edge.
 
@@ -125,14 +131,21 @@ scan_in[7:0]       chain inputs, south edge
 scan_out[7:0]      chain outputs, south edge
 ================== =============================================================
 
-========= ========= ========== ======================================
-chains    length    clocks     lockup latch
-========= ========= ========== ======================================
-0 to 6    1,170     clk        none
-7         1,170     clk, pclk  one, where the chain passes to pclk
-========= ========= ========== ======================================
+========= ================ ================ ========== ======================================
+chains    length in 1.0    length in 1.1    clocks     lockup latch
+========= ================ ================ ========== ======================================
+0, 1, 4   1,170            1,170            clk        none
+2, 3, 5   1,170            1,171            clk        none
+6         1,170            1,171            clk        none
+7         1,170            1,171            clk, pclk  one, where the chain passes to pclk
+========= ================ ================ ========== ======================================
 
-A shift of every chain takes 1,170 cycles, 46.8 us at 25 MHz. The hand-off
+In release 1.1 the three new clk flops are in chains 2, 3 and 5, the two new
+pclk flops in chain 7, and the clk flop that stood ahead of chain 7's lockup
+latch has moved to the end of chain 6.
+
+A shift of every chain takes 1,170 cycles in release 1.0 and 1,171 in 1.1,
+46.8 us at 25 MHz. The hand-off
 view ``neenah_idwt.chains`` gives each chain's length, its clock crossings and
 its first and last flops. The order between them follows the scan
 connections of the netlist, which the scan shift simulation traces.
@@ -280,6 +293,19 @@ slow      sg13g2_stdcell_slow_1p08V_125C   RM_IHPSG13_1P_512x64 slow_1p08V_125C 
 typ       sg13g2_stdcell_typ_1p20V_25C     RM_IHPSG13_1P_512x64 typ_1p20V_25C      ``typ_1p20V_25C.spef``
 fast      sg13g2_stdcell_fast_1p32V_m40C   RM_IHPSG13_1P_512x64 fast_1p32V_m55C    ``fast_1p32V_m40C.spef``
 ========= ================================ ======================================= ==============================
+
+Release 1.1 has the same set of views in ``build/handoff_eco``, written by
+``make handoff-eco`` after ``make signoff``. They come from the ECO layout
+(``build/eco/13_eco`` and ``build/eco/14_final.gds``), from the parasitics of
+the release 1.1 sign-off run in ``build/signoff/neenah_idwt_eco``, from the
+chain file that the ECO stage writes (``build/eco/13_eco.chains``), and from a
+sky130 reference netlist and register comparison built from the patched copy
+of the RTL. The same checks hold them to the DEF and the models to flat
+timing (``make handoff-eco-bad`` and ``make handoff-eco-models-bad`` refuse
+the same faults). On the layout of 1.1 sign-off run 1 the views matched the
+DEF (254 pins, 38,177 nets) and the models read at most 24.0 ps pessimistic
+(apb_pwrite hold, slow) and 5.5 ps optimistic (apb_prdata[0] setup, slow)
+against flat timing.
 
 Parasitics
 ~~~~~~~~~~

@@ -35,8 +35,15 @@ sign-off 8, working tree   sign-off     +1.145   0        +0.035    0        0  
 extra DRC rules            sign-off drc -        -        -         -        0     877,184    ``drc_extra.rst``
 release, working tree      sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
 release, clean checkout    sign-off     +1.145   0        +0.035    0        0     877,184    ``signoff.rst``
+1.1 eco, hold at margin    eco          +1.141   0        +0.066    0        0     -          ``eco_release_1_1.rst``
+1.1 sign-off, brackets     sign-off     +1.145   0        +0.035    0        0     878,030    ``eco_release_1_1.rst``
+1.1 sign-off, scan enable  sign-off     +1.145   0        +0.035    0        0     878,030    ``eco_release_1_1.rst``
+1.1 sign-off 1             sign-off     +1.145   0        +0.035    0        0     878,015    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
-hold misses of the two rows of the SRAM views. Tie cells are recorded in
+hold misses of the two rows of the SRAM views. Rows marked 1.1 are runs of the
+release 1.1 functional ECO on the released layout. The first gives the ECO
+stage's own figures, and each sign-off row is named after the fault that it
+showed. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -93,21 +93,82 @@ lockup latch. The core flop right ahead of the latch
 three new clk flops go into chains 2, 3 and 5, each after the nearest flop of
 its domain. The chains end as five of 1,171 and three of 1,170.
 
+Runs
+----
+
+Four runs of the stage decided something. Each was followed by sign-off or
+by the floorplan check on its layout.
+
+1. Hold repair at the ECO's margin of 0.03 ns on incremental global routes
+   added 97 hold cells, all on released paths (SRAM data and address inputs,
+   vid_tdata, vlift registers) that the extracted layout meets. The global
+   routes overstate the clock skew, as in the routing stage, so hold is now
+   repaired there at the routing stage's margin and judged on the extracted
+   layout afterwards. The next run added no hold cell.
+2. Sign-off (with the released testbench, so its bench checks failed as
+   expected) failed parasitics on 20 nets, all at pins of the new
+   registers::
+
+       fail slow_1p08V_125C: 20 of 38178 loaded nets have no or partial parasitics (unrouted or open?)
+
+   The new registers were created with plain brackets in their names, while
+   the database holds every other register with escaped brackets, so the
+   parasitics' writer and reader took ``[3]`` for a bus index. The stage now
+   escapes them.
+3. Sign-off with the patched testbench passed every check but record, which
+   had no row for release 1.1 yet. The floorplan check on the same layout
+   failed: the two new pclk registers took the scan enable net of a
+   neighbour, which then had 10 loads against the limit of 8. Each new
+   register now takes the nearest scan enable net with room.
+4. The released layout of 1.1: sign-off run 1 of release 1.1, below.
+
 Results
 -------
 
-The ECO stage ran in 51 s at 4 threads. The stage's own figures, on its own
-extraction scaled to each corner:
+The stage ran in 51 s at 4 threads. Its own figures, on its own extraction
+scaled to each corner:
 
 =============== ================= =================
 scene           before (ns)       after (ns)
 =============== ================= =================
-func slow setup +1.141            +1.141
+func slow setup +1.141            +0.981
 func fast hold  +0.054            +0.034
 shift slow setup +1.845           +1.845
 shift fast hold +0.078            +0.078
 =============== ================= =================
 
-The new worst hold path at the fast corner is one of the new ones, and it
-meets the ECO's hold margin of 0.03 ns, so no hold cell was added. The repair
-of slew, capacitance and fanout added 16 buffers.
+The worst setup path after the change is a new one, held[4] to flags[4]
+through the event sender's send logic, whose three clk registers sit 420 to
+540 um from their fan-in. Sign-off reads it with more slack, and its worst
+setup path stays the released one. The worst fast hold path after the
+change is a released one (strip bank 4 address to its SRAM), which the
+stage's before figures leave out. Sign-off reads it at +0.035 ns in both
+releases. Why the stage's first timing misses it was not examined.
+
+Sign-off run 1 of release 1.1 (commit 74d414e with the layout of this
+record, working tree, ``--record``) gave SIGNOFF PASS with lock judged and
+30 checks passed.
+
+=============================== ================== =================== ============
+figure                          release 1.0        release 1.1         plan
+=============================== ================== =================== ============
+setup slack, func slow          +1.145 ns          +1.145 ns
+hold slack, func fast           +0.035 ns          +0.035 ns
+setup and hold, shift           +1.833 / +0.085    +1.823 / +0.085
+cells added                     -                  85                  140 at most
+cells removed                   -                  24                  30 at most
+cells resized                   -                  8
+cells moved                     -                  0
+nets rerouted                   -                  286                 350 at most
+placed cells                    37,426             37,487
+synthesized cells (all)         26,633             26,711
+cells counted by the size check 25,331             25,229
+power, typical, workload        47.1 mW            47.1 mW
+IR drop                         0.142%             0.142%
+=============================== ================== =================== ============
+
+The 85 added cells are the 65 cone gates, the 5 registers and 15 buffers of
+the slew, capacitance and fanout repair. No hold cell and no antenna diode
+was needed. The 24 removed cells are the dead gates of the plan, each listed
+in the ``[frozen]`` table under the point whose released cone it belonged
+to.

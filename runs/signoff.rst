@@ -267,3 +267,52 @@ nets) and the models against flat timing, and refused the faulty views and
 both changed arcs. The whole took about 28 minutes. CI (``.ci/run`` with an
 empty HOME) passed on the same commit in 6 minutes. The commit is tagged
 ``v1.0``.
+
+Release 1.1, sign-off run 1
+---------------------------
+
+Release 1.1 is signed off with ``signoff/neenah_idwt_eco.toml``, which
+includes the same locked limits, reads the patched copy (``eco/design.json``)
+and its synthesis, and holds the ECO layout to the released one with a
+``[frozen]`` table (``eco_release_1_1.rst``). Run 1 took the layout of commit
+74d414e in the working tree with ``--record`` and wrote the 19 figures of
+release 1.1 to ``runs/signoff.csv`` under ``neenah_idwt_eco``::
+
+    PASS  frozen       7 of 7 items passed, 360 s
+            note: placement: frozen.except allows 24 changes
+            note: clock_tree: frozen.except allows 5 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==================================== ==========================================
+item                                 release 1.1, run 1
+==================================== ==========================================
+setup, func, slow                    +1.145 ns
+hold, func, fast                     +0.035 ns
+setup and hold, shift                +1.823 and +0.085 ns
+equivalence with the patched         passed, 6 of 6 items
+synthesis
+ECO figures                          85 cells added, 24 removed, 8 resized,
+                                     0 moved, 286 nets rerouted
+size check                           25,229 cells of 54,000, buffers and ties
+                                     aside (26,711 synthesized)
+power, typical, workload             47.1 mW
+IR drop                              0.142%
+mutants, coverage                    26 of 30 and 18 of 20; 99.6% and 99.7%
+==================================== ==========================================
+
+The project's own checks of release 1.1 (``make checks-eco``) passed on the
+same layout in 2 minutes: scan shift through all 8 chains with lengths of
+five of 1,171 and three of 1,170 and one lockup latch, the floorplan check of
+the ECO layout, four-state after reset on the patched RTL and its synthesis,
+line latency of 7 cycles against 8, clock insertion 2.458 and 1.065 ns and
+skew 0.362 and 0.171 ns on extracted wires (9,229 clk sinks), utilization
+53.16%, the register comparison with a sky130 netlist of the patched copy
+(9,365 flops, 4 kinds of difference, exactly the 5 new registers added), and
+that netlist under the patched testbench, 12 of 12 runs. ``make handoff-eco
+handoff-eco-bad handoff-eco-models-bad`` then built and checked every view of
+release 1.1.
+
+With the limits of this release (``size_ratio = 1.0``) the size check of
+release 1.0 reads ``25331 cells (at most 54000), buffers and ties aside``,
+where its 26,633 synthesized cells count buffers and ties too.

@@ -10,15 +10,45 @@ memory of the vertical step, five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
-The picture is generated from the signed DEF by `make picture`.
+The picture is the release 1.1 layout, generated from its signed DEF by `make picture`.
+
+## Release 1.1
+
+Release 1.1 adds the start-of-frame interrupt: IRQ_STATUS bit 3 is set when a
+beat with vid_tuser is accepted at the port, IRQ_ENABLE bit 3 enables it into
+irq, and ID reads version 0x02 (`doc/interface.rst`). It is a functional ECO
+on the routed layout of release 1.0. The frozen RTL, testbench and scripts
+are unchanged. The RTL and testbench changes are patches in `eco/` that
+`make` applies to a copy, and the ECO stage edits the released database
+(`runs/eco_release_1_1.rst`). The figures below come from sign-off run 1 of
+release 1.1 (`signoff/neenah_idwt_eco.toml`, `--record`, commit 74d414e) and
+the project's own checks of 1.1 (`make checks-eco`) in the working tree,
+unless the source column says otherwise.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup | 8.695 ns (115 MHz), slow corner with 5% OCV | +1.145 ns worst slack | 1.1 sign-off run 1 |
+| hold, slow and fast | 0 ns | +0.035 ns worst (func, fast) | 1.1 sign-off run 1 |
+| scan shift | 25 MHz, 8 chains | setup +1.823 ns, hold +0.085 ns; 5 chains of 1,171 and 3 of 1,170 shift cleanly | 1.1 sign-off run 1, `make checks-eco` |
+| clock insertion delay | 2.7 ns | 2.458 ns slow, 1.065 ns fast, on extracted wires (as in 1.0) | `make checks-eco` |
+| core skew, SRAM clock pins included | 0.6 ns | 0.362 ns slow, 0.171 ns fast, on extracted wires | `make checks-eco` |
+| port budgets | coef 3.5 ns, vid 4.4 ns, APB 9 ns | met at every corner | 1.1 sign-off run 1 (sdc, slack) |
+| static IR drop | 2.5% per rail, 1.0% of it the block's | 0.142% | 1.1 sign-off run 1 |
+| DRC, LVS, antennas | none | none | 1.1 sign-off run 1 |
+| layout kept from 1.0 | ports, pins, outline, placement, clock tree | kept; 24 dead gates removed and 5 registers added, each listed | 1.1 sign-off run 1 (frozen) |
+| ECO size | at most 140 cells added, 30 removed, 350 nets rerouted (ECO plan) | 85 added, 24 removed, 8 resized, 286 nets rerouted | 1.1 sign-off run 1 (goals) |
+| sustained rate at 1920 wide | 961 cycles a line + 4% | 977 cycles a line | bench `test=workload` |
+| raster line latency | 8 cycles | 7 cycles on every one of 24 lines | `make checks-eco` |
+| cells | 54,000 (size check on cells other than buffers and ties) | 25,229 counted by the size check, 26,711 synthesized in all, 37,487 placed | 1.1 sign-off run 1 |
+| power | none stated | 47.1 mW on the workload, typical corner | 1.1 sign-off run 1 |
+| testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | 1.1 sign-off run 1 |
 
 ## Release 1.0
 
 Release 1.0 (tag `v1.0`, commit 8477c8b) is the layout of commit 14c092c. The figures below
 come from sign-off run 8 (`runs/signoff.rst`), `signoff run --record` and the
 project's own checks in the working tree at that commit, unless the source
-column says otherwise. Later commits change documents, tests and hand-off
-scripts only, and leave the layout as it is.
+column says otherwise. They stand for release 1.0 as released.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,56 +64,70 @@ scripts only, and leave the layout as it is.
 | 1080p60 line time | 1,703 cycles | 977 cycles | bench `test=workload` |
 | raster line latency | 8 cycles | 7 cycles on every one of 24 lines | `make line-latency`; RTL assertion in every bench run |
 | outline | 3:2, 52% starting utilization | 2,545.92 x 1,697.22 um die (4,320,986 um2), 52.06% after scan insertion | sign-off goals, `make utilization` |
-| cells | first synthesis 26,633; ceiling 54,000 | 26,633 synthesized, 37,426 placed, 1,252 of them hold cells | sign-off run 8, `make cell-classes` |
+| cells | 54,000 (size check on cells other than buffers and ties) | 25,331 counted by the size check (26,633 synthesized in all), 37,426 placed, 1,252 of them hold cells | size check with the current limits (`--only size`), sign-off run 8, `make cell-classes` |
 | power | none stated | 47.1 mW on the workload, typical corner | sign-off run 8 |
 | testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | sign-off run 8 |
 
 ## Status
 
-The release run (`signoff run --release`, commit 8477c8b) gave **SIGNOFF
-PASS** with nothing pending, and `make signoff` and `make handoff` from a
-clean checkout of that commit passed with the same figures
-(`runs/signoff.rst`). Sign-off run 8 gave **SIGNOFF PASS** in the working
-tree as well, where the locked limits are compared, and the project's own
-checks (scan shift, four-state, line latency, clock on extracted wires,
-utilization, register comparison, next-state proof of six registers, sky130
-netlist under the testbench) passed in the same run. `signoff/pending` is
-empty. The RTL is frozen with the outline above.
+Release 1.1: sign-off run 1 of release 1.1 gave **SIGNOFF PASS** in the
+working tree, where the locked limits are compared, with the same locked
+limits as release 1.0, its own `[frozen]` table against the released layout
+and its own goals on the cells added and removed and the nets rerouted. The
+project's own checks of 1.1 (`make checks-eco`: scan shift through every
+chain with the planned lengths, the floorplan check on the ECO layout,
+four-state, line latency, clock on extracted wires, utilization, the
+register comparison against a sky130 netlist built from the patched copy,
+and that netlist under the patched testbench) passed on the same layout.
+`signoff/pending` is empty.
 
-Closed since sign-off run 5: the SRAM views that every stage reads
-(`runs/sram_views.rst`), clock figures from the signed layout with sign-off's
-parasitics (`runs/clock_tree.rst`), the ECO stage on the path of the signed
-layout (`doc/integration.rst`), the kit's extra DRC rules
-(`runs/drc_extra.rst`), the scan stitch by clock gate (`runs/scan_hold.rst`),
-wire capacitance by corner in the flow (`runs/rc_corners.rst`), the proof of
-the six next states that the RTL check leaves to random cycles
-(`runs/equivalence.rst`), the size table (`doc/specification.rst`) and the
-hand-off views with their model check (`doc/integration.rst`).
+The release run of 1.1 (`signoff run signoff/neenah_idwt_eco.toml
+--release`) and `make signoff` from a clean checkout of the release commit
+are recorded in `runs/signoff.rst`, and the release commit is tagged `v1.1`.
+
+Release 1.0: the release run (`signoff run --release`, commit 8477c8b) gave
+**SIGNOFF PASS** with nothing pending, and `make signoff` and `make handoff`
+from a clean checkout of that commit passed with the same figures
+(`runs/signoff.rst`). `make signoff` rebuilds and signs off release 1.0
+before it applies the ECO, so every clean-checkout run signs off both.
 
 Known weaknesses, none of which a limit measures:
 
-- Six mutants survive the testbench (the sign-off notes list them); each
-  changes only an idle SRAM read, an index that a full flag overrides, or a
-  value that is reloaded before use, so no port shows it.
+- Six mutants survive the testbench in both releases (the sign-off notes list
+  them), all in modules that release 1.1 does not change; each changes only
+  an idle SRAM read, an index that a full flag overrides, or a value that is
+  reloaded before use, so no port shows it.
+- Three checks that the 1.1 testbench adds have not been seen to fail on a
+  faulty design: that an aborted frame sends its complete line 0, that irq is
+  low while presetn is low, and the apb_pslverr check of the first write
+  after presetn. Two released checks accept either value of bit 3 where rst_n
+  falls within about 20 cycles of the frame's first beat, since the
+  specification only says that events in flight are lost.
+- The changed points of release 1.1 come from the equivalence checker's
+  diagnosis, which the checker marks as unchecked; sign-off's equivalence of
+  the ECO netlist against the patched synthesis is what shows the list
+  complete.
+- The three new clk registers of 1.1 sit 420 to 540 um from their fan-in,
+  because every ungated clk leaf near the event sender already has 8 sinks;
+  their paths keep about 1 ns of setup slack.
 - The layout has 3,056 tie cells, 1,883 of them on fixed SRAM pins, where the
   plan estimated about 250, because the repair step gives each SRAM pin its
   own tie.
 - Sign-off's RTL check still notes six compare points as resting on random
   cycles; the project's own proof (`make equiv-points`) closes them for next
-  states on the synthesized netlist.
+  states on the synthesized netlist of release 1.0.
 - Metal density is not checked, since the block draws no fill.
-- The locked `cells = 54000` is the planned size to sign-off, whose size
-  check allows 1.5 times that, so the ceiling it enforces is 81,000 rather
-  than the 54,000 that the limits file describes; the design's 26,633 meets
-  either.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants, flow through placement with its checks, early sign-off, equivalence of the placed netlist |
-| `make signoff` | rebuilds every result from a clean checkout to GDS and runs the sign-off and the project's own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) into `build/handoff`, checks them against the DEF and the models against flat timing |
+| `make test` | the CI run: model self-test, bench with mutants for both releases, flow through placement with its checks, early sign-off, equivalence of the placed netlist |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks |
+| `make handoff` | after `make signoff`, writes the release 1.0 hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) into `build/handoff`, checks them against the DEF and the models against flat timing |
+| `make handoff-eco` | the same for release 1.1, from the ECO layout, into `build/handoff_eco` |
+| `make eco-compare`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO: register comparison of the two syntheses, the ECO stage, its GDS |
+| `make checks-eco`, `make bench-eco` | the project's own checks of release 1.1, and its testbench with coverage and mutants |
 | `make drc-extra` | the kit's extra DRC rules on the signed layout, once |
 | `make eco` | the ECO stage, the last layout stage before the GDS |
 | `make place`, `make route`, `make gds` | the layout flow up to a stage |
@@ -103,9 +147,12 @@ Python 3. `build/` is a link to a scratch folder and is never committed.
 - `doc/specification.rst`: the transform, the synthesis order, the units, the
   memories, clocks, floorplan, power grid and budgets.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever
-  requests meet.
-- `doc/integration.rst`: what the chip must provide.
+  requests meet, for both releases.
+- `doc/integration.rst`: what the chip must provide, and what changed for it
+  in release 1.1.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/reference_build.rst`: the sky130 reference build and the register
   comparison.
-- `runs/`: the run table and the records of the runs that decided something.
+- `runs/`: the run table and the records of the runs that decided something,
+  `runs/eco_release_1_1.rst` among them.
+- `eco/`: the release 1.1 patches and the make rules that apply them.
