@@ -19,3 +19,17 @@ $(ECO_COMPARE)/changed.txt: $(call flow_hash,$(FLOW_BUILD)/1_synth.v $(ECO_BUILD
 
 .PHONY: eco-compare
 eco-compare: $(ECO_COMPARE)/changed.txt
+
+# the list of changed points must refuse a report that found no difference, and one that left a point undecided
+eco-compare-bad: $(ECO_COMPARE)/changed.txt
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['verdict']='EQUIVALENT'; json.dump(r,open(sys.argv[2],'w'))" \
+	  $(ECO_COMPARE)/compare.json $(ECO_COMPARE)/bad_equivalent.json
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['diagnosis']['undecided']=1; json.dump(r,open(sys.argv[2],'w'))" \
+	  $(ECO_COMPARE)/compare.json $(ECO_COMPARE)/bad_undecided.json
+	@for bad in equivalent undecided; do \
+	  if python3 tools/eco_points.py $(ECO_COMPARE)/bad_$$bad.json > $(ECO_COMPARE)/bad_$$bad.txt 2>&1; then \
+	    echo "the changed points were taken from a report marked $$bad"; exit 1; fi; \
+	  cat $(ECO_COMPARE)/bad_$$bad.txt; done
+	@echo "the changed points were refused from both faulty reports as expected"
+
+.PHONY: eco-compare-bad
