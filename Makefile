@@ -60,7 +60,7 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@grep -q '^extra_rules = true$$' build/signoff/drc_extra.toml || { echo "no extra_rules line to turn on in $(CONFIG)"; exit 1; }
 	signoff run build/signoff/drc_extra.toml --only drc --out build/signoff/drc_extra
 
-ci: model-test bench bench-eco flow-ci early equiv
+ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad
 
 test: ci
 
