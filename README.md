@@ -122,7 +122,7 @@ Known weaknesses, none of which a limit measures:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants for both releases, flow through placement with its checks, early sign-off, equivalence of the placed netlist |
+| `make test` | the CI run: model self-test, bench with mutants for both releases, flow through placement with its checks, early sign-off, equivalence of the placed netlist, and the release 1.1 register comparison with its faulty-report check |
 | `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks |
 | `make handoff` | after `make signoff`, writes the release 1.0 hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) into `build/handoff`, checks them against the DEF and the models against flat timing |
 | `make handoff-eco` | the same for release 1.1, from the ECO layout, into `build/handoff_eco` |
