@@ -22,8 +22,7 @@ IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame st
                             writes                                with vid_tuser is accepted
 scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170
 layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``
-hand-off views              ``build/handoff`` (``make handoff``)  ``build/handoff_eco``
-                                                                  (``make handoff-eco``)
+hand-off views              ``build/handoff``                     ``build/handoff_eco``
 =========================== ===================================== =====================================
 
 Software written for release 1.0 must be checked before it runs on 1.1. In
@@ -254,8 +253,9 @@ which cost 4,035 um2 and 0.55 ns on the worst read path.
 Hand-off views
 --------------
 
-``make handoff`` runs after ``make signoff`` and writes the views of the
-signed-off layout into ``build/handoff``. The layout is ``build/flow/11_eco``
+``make handoff`` runs after ``make signoff`` and writes the views of both
+releases. Those of release 1.0 (``make handoff-views`` alone) go into
+``build/handoff`` and are described first. The layout is ``build/flow/11_eco``
 and its GDS ``build/flow/12_final.gds``, which ``HANDOFF_LAYOUT`` and
 ``HANDOFF_GDS`` in ``flow/handoff.mk`` can change, for example to the output
 of an engineering change. Every view comes from the sign-off run that ``make
@@ -294,8 +294,8 @@ typ       sg13g2_stdcell_typ_1p20V_25C     RM_IHPSG13_1P_512x64 typ_1p20V_25C   
 fast      sg13g2_stdcell_fast_1p32V_m40C   RM_IHPSG13_1P_512x64 fast_1p32V_m55C    ``fast_1p32V_m40C.spef``
 ========= ================================ ======================================= ==============================
 
-Release 1.1 has the same set of views in ``build/handoff_eco``, written by
-``make handoff-eco`` after ``make signoff``. They come from the ECO layout
+Release 1.1 has the same set of views in ``build/handoff_eco``, which
+``make handoff`` writes after those of 1.0 (``make handoff-eco`` alone). They come from the ECO layout
 (``build/eco/13_eco`` and ``build/eco/14_final.gds``), from the parasitics of
 the release 1.1 sign-off run in ``build/signoff/neenah_idwt_eco``, from the
 chain file that the ECO stage writes (``build/eco/13_eco.chains``), and from a

@@ -127,7 +127,11 @@ ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory $(ECO_HANDOFF_VARS)
 
 .PHONY: handoff-eco handoff-eco-bad handoff-eco-models-bad
 handoff-eco: $(ECO_BUILD)/14_final.gds register-compare-eco
-	@$(ECO_HANDOFF_MAKE) handoff
+	@$(ECO_HANDOFF_MAKE) handoff-views
+
+# the views of both releases
+.PHONY: handoff
+handoff: handoff-views handoff-eco
 
 handoff-eco-bad: $(ECO_BUILD)/14_final.gds
 	@$(ECO_HANDOFF_MAKE) handoff-bad

@@ -148,6 +148,6 @@ handoff-references: $(HANDOFF_REFERENCES)
 	cp $(SKY130_NETLIST) $(HANDOFF_VIEW)_sky130.v
 	cp $(CHECKS)/registers/registers.tsv $(CHECKS)/registers/differences.txt $(HANDOFF)/registers/
 
-.PHONY: handoff handoff-bad handoff-models handoff-models-bad handoff-references
-handoff: $(HANDOFF)/check.done $(HANDOFF)/models.done handoff-references
+.PHONY: handoff-views handoff-bad handoff-models handoff-models-bad handoff-references
+handoff-views: $(HANDOFF)/check.done $(HANDOFF)/models.done handoff-references
 handoff-models: $(HANDOFF)/models.done

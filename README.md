@@ -124,8 +124,8 @@ Known weaknesses, none of which a limit measures:
 |---|---|
 | `make test` | the CI run: model self-test, bench with mutants for both releases, flow through placement with its checks, early sign-off, equivalence of the placed netlist, and the release 1.1 register comparison with its faulty-report check |
 | `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks |
-| `make handoff` | after `make signoff`, writes the release 1.0 hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) into `build/handoff`, checks them against the DEF and the models against flat timing |
-| `make handoff-eco` | the same for release 1.1, from the ECO layout, into `build/handoff_eco` |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff` and of release 1.1, from the ECO layout, into `build/handoff_eco`, and checks each set against its DEF and its models against flat timing |
+| `make handoff-views`, `make handoff-eco` | the views of one release, 1.0 or 1.1 |
 | `make eco-compare`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO: register comparison of the two syntheses, the ECO stage, its GDS |
 | `make checks-eco`, `make bench-eco` | the project's own checks of release 1.1, and its testbench with coverage and mutants |
 | `make drc-extra` | the kit's extra DRC rules on the signed layout, once |
