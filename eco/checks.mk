@@ -70,7 +70,13 @@ register-compare-eco: $(ECO_BUILD)/1_synth.v $(ECO_SKY130_NETLIST) scripts/new_r
 sky130-bench-eco: $(ECO_SRC)/applied $(ECO_SKY130_NETLIST)
 	@$(ECO_MAKE) sky130-bench
 
-checks-eco: scan-shift-eco place-check-eco four-state-eco line-latency-eco clock-check-eco utilization-eco register-compare-eco sky130-bench-eco
+# the six next states that sign-off's rtl check leaves to random cycles, proved on the patched synthesis
+.PHONY: equiv-points-eco
+equiv-points-eco: $(ECO_SRC)/applied $(ECO_BUILD)/1_synth.v
+	@$(ECO_MAKE) equiv-points POINTS_NETLIST=$(ECO_BUILD)/1_synth.v
+
+checks-eco: scan-shift-eco place-check-eco four-state-eco line-latency-eco clock-check-eco utilization-eco register-compare-eco \
+  equiv-points-eco sky130-bench-eco
 
 # the release 1.0 faults on the 1.1 inputs, and a chain file one flop long that the length check must refuse
 .PHONY: checks-eco-bad scan-shift-eco-bad four-state-eco-bad line-latency-eco-bad clock-check-eco-bad utilization-eco-bad \

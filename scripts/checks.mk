@@ -208,12 +208,12 @@ POINTS ?= u_hsynth.u_lanes.head_index[8] u_hsynth.u_order.beats[6] u_hsynth.u_or
   u_hsynth.u_order.beats[14] u_hsynth.u_order.beats[15] u_hsynth.u_order.beats[23]
 
 # $(1) netlist, $(2) log
-points_proof = POINTS_TOP=$(FLOW_TOP) POINTS_SOURCES="$(FLOW_SOURCES)" POINTS_CELL_LIB=$(IHP_STDCELL_LIB) \
+points_proof = POINTS_TOP=$(FLOW_TOP) POINTS_SOURCES="$(CHECK_SOURCES)" POINTS_CELL_LIB=$(IHP_STDCELL_LIB) \
   POINTS_MACRO_LIB=$(PLATFORM_DIR)/lib/$(IHP_MACRO)_slow_1p08V_125C.lib POINTS_NETLIST=$(1) POINTS="$(POINTS)" \
   $(call point_prover_run,scripts/equiv_points.tcl) > $(2) 2>&1
 
 .PHONY: equiv-points equiv-points-bad
-equiv-points: $(POINTS_NETLIST) scripts/equiv_points.tcl $(FLOW_SOURCES)
+equiv-points: $(POINTS_NETLIST) scripts/equiv_points.tcl $(CHECK_SOURCES)
 	@mkdir -p $(CHECKS)/points
 	@start=$$(date +%s); $(call points_proof,$(POINTS_NETLIST),$(CHECKS)/points/proof.log); status=$$?; \
 	echo "point proof of $(POINTS_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -231,7 +231,7 @@ $(CHECKS)/points_bad/netlist.v: $(POINTS_NETLIST)
 	@grep -q 'points_bad_inverter' $@.new || { echo "no inverter was added to $@.new"; exit 1; }
 	@mv $@.new $@
 
-equiv-points-bad: $(CHECKS)/points_bad/netlist.v scripts/equiv_points.tcl $(FLOW_SOURCES)
+equiv-points-bad: $(CHECKS)/points_bad/netlist.v scripts/equiv_points.tcl $(CHECK_SOURCES)
 	@if $(call points_proof,$<,$(CHECKS)/points_bad/proof.log); then \
 	  grep -E '^SAT proof finished' $(CHECKS)/points_bad/proof.log; echo "the point proof passed a netlist with beats[6] inverted"; exit 1; fi
 	@grep -q 'SAT proof finished - model found: FAIL' $(CHECKS)/points_bad/proof.log || { tail -n 20 $(CHECKS)/points_bad/proof.log; \
