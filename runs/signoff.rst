@@ -316,3 +316,38 @@ release 1.1.
 With the limits of this release (``size_ratio = 1.0``) the size check of
 release 1.0 reads ``25331 cells (at most 54000), buffers and ties aside``,
 where its 26,633 synthesized cells count buffers and ties too.
+
+Release 1.1: release run and a clean checkout
+---------------------------------------------
+
+At commit b3eaba9, the release candidate of 1.1, three runs went side by
+side. ``signoff run signoff/neenah_idwt_eco.toml --release`` in the working
+tree, on the ECO layout of sign-off run 1, applied the release bars with
+``signoff/pending`` empty and took 22 minutes::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS neenah_idwt_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff`` in a fresh clone of the same commit rebuilt release 1.0 to a
+DEF identical to the working tree's and gave ``SIGNOFF PASS neenah_idwt: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults``, with every
+own check of 1.0 passing. It then applied the ECO, which wrote a DEF
+identical to the working tree's, and gave ``SIGNOFF PASS neenah_idwt_eco: 30
+passed; not applicable: lock, rebuilt, levels, faults`` with the figures of
+run 1 (setup +1.145 ns, hold +0.035 ns, 85 cells added, 24 removed, 286 nets
+rerouted, 47.1 mW, 0.142%), and every own check of 1.1 passed: the chain
+lengths, the floorplan check of the ECO layout, four-state, line latency,
+clock (2.458 and 1.065 ns, skew 0.362 and 0.171 ns), utilization 53.16%, the
+register comparison with exactly the five new registers, and 12 of 12 runs of
+the patched testbench on the sky130 netlist of the patched copy. The whole
+took 48 minutes. ``make handoff handoff-bad handoff-models-bad handoff-eco-bad
+handoff-eco-models-bad`` then built the views of both releases in the clone
+in 5 minutes, matched them to their DEFs (254 pins, and 38,116 nets in 1.0
+and 38,177 in 1.1), passed the model check on both, and refused every faulty
+view and both changed arcs for each release. CI (``.ci/run`` with an empty HOME) passed on a third clone
+of the commit in 13 minutes, with the machine loaded by the other two runs.
+
+The proof of the six next states on the patched synthesis
+(``make equiv-points-eco``, 33 s) joined ``make checks-eco`` in the next
+commit and passed in the working tree.

@@ -81,9 +81,18 @@ register comparison against a sky130 netlist built from the patched copy,
 and that netlist under the patched testbench) passed on the same layout.
 `signoff/pending` is empty.
 
-The release run of 1.1 (`signoff run signoff/neenah_idwt_eco.toml
---release`) and `make signoff` from a clean checkout of the release commit
-are recorded in `runs/signoff.rst`, and the release commit is tagged `v1.1`.
+Release 1.1 is tagged `v1.1` at commit b3eaba9. Its release run
+(`signoff run signoff/neenah_idwt_eco.toml --release`) gave **SIGNOFF PASS**
+with nothing pending, and `make signoff` and `make handoff` from a clean
+checkout of that commit rebuilt both layouts identically and gave **SIGNOFF
+PASS** for release 1.0 and for release 1.1, with every own check of both
+passing and the same figures (`runs/signoff.rst`). Later commits change
+documents and checks only.
+
+Closed in release 1.1: the start-of-frame interrupt as a functional ECO with
+its own sign-off, the review findings E1 to E5 (`doc/design_review.rst`), the
+sign-off size bar at the 54,000 cells that the limits state, and the
+hand-off views of both releases.
 
 Release 1.0: the release run (`signoff run --release`, commit 8477c8b) gave
 **SIGNOFF PASS** with nothing pending, and `make signoff` and `make handoff`
