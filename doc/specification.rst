@@ -411,6 +411,14 @@ size error from hsynth, snapshot latched from hsynth, frame done from the
 raster) and a ``busy`` level while it holds any part of a frame. The
 register block carries them to ``pclk`` as the interface document states.
 
+Release 1.1 adds frame start: the raster registers a pulse beside frame
+done when a beat with ``vid_tuser`` is accepted at the port, the event sender
+carries five flags instead of four (frame start in bit 4, snapshot latched
+stays in bit 3), and the register block holds bit 3 of IRQ_STATUS and
+IRQ_ENABLE and reads version 0x02. That is five new registers, three on
+``clk`` (the raster's pulse, the sender's held and sent flag) and two on
+``pclk``. The change is made as a functional ECO on the release 1.0 layout.
+
 Memories
 --------
 
@@ -870,3 +878,7 @@ the registers in their channels, so the macro inputs need few, and most hold
 cells serve short register-to-register paths.
 The estimate of tie cells assumed one tie cell for every eight tied pins,
 (4 x 207 + 5 x 211) / 8 = 235, and no flop without a reset.
+
+Release 1.1 adds 85 cells to the placed layout and removes 24 (the ECO's own
+record gives the classes), so the layout of 1.1 has 37,487 placed cells, and
+its synthesis 26,711 cells with 9,365 registers.
