@@ -8,6 +8,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include tools/eco.mk
 include eco/checks.mk
+include grade/grade.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -22,6 +22,10 @@ proc tie_loads {master_name port} {
     if {[[$inst getMaster] getName] ne $master_name} {
       continue
     }
+    # spare gates keep their own tie cells
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set net [[$inst findITerm $port] getNet]
 
     # a tied output port keeps a tie cell of its own

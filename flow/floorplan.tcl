@@ -59,6 +59,34 @@ set die_height [expr {(2.0 * $m * (1.0 + $aspect_ratio) + sqrt(pow(2.0 * $m * (1
 set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+
+# a drop-in layout keeps the outline and pins of an earlier release, read from a file of lines
+# "die WIDTH HEIGHT" and "pin NAME LAYER X0 Y0 X1 Y1" in microns
+set kept_pins {}
+if {[info exists ::env(FLOW_KEEP_FLOORPLAN)] && $::env(FLOW_KEEP_FLOORPLAN) ne ""} {
+  set kept [open $::env(FLOW_KEEP_FLOORPLAN)]
+  set kept_die {}
+  while {[gets $kept line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      die { set kept_die [lrange $line 1 2] }
+      pin { lappend kept_pins [lrange $line 1 end] }
+      default { error "$::env(FLOW_KEEP_FLOORPLAN): unknown line: $line" }
+    }
+  }
+  close $kept
+  if {[llength $kept_die] != 2 || [llength $kept_pins] == 0} {
+    error "$::env(FLOW_KEEP_FLOORPLAN) gives no die or no pins"
+  }
+  lassign $kept_die die_width die_height
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "the kept die height $die_height leaves no whole number of rows"
+  }
+  puts [format "outline kept: die %.2f x %.2f um, %d pins" $die_width $die_height [llength $kept_pins]]
+}
 set core_width [expr {$die_width - 2.0 * $margin_x}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -185,15 +213,36 @@ proc ports_like {patterns} {
   return $names
 }
 set corner_top [expr {$core_y0 + $corner_pin_span}]
-set_io_pin_constraint -pin_names [ports_like $corner_pins] -region left:$core_y0-$corner_top
-set_io_pin_constraint -pin_names [ports_like $west_pins] -region left:[expr {$corner_top + 20.0}]-[expr {$die_height - $core_y0}]
-set_io_pin_constraint -pin_names [ports_like $east_pins] -region right:*
-set_io_pin_constraint -pin_names [ports_like $north_pins] -region top:*
-set_io_pin_constraint -pin_names [ports_like $south_pins] -region bottom:*
-foreach patterns [list $west_pins $east_pins $north_pins $south_pins] {
-  set_io_pin_constraint -pin_names [lsort -dictionary [ports_like $patterns]] -group -order
+if {[llength $kept_pins]} {
+  # every port at its kept position, and no port left out
+  set signal_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend signal_ports [$bterm getName]
+    }
+  }
+  if {[llength $signal_ports] != [llength $kept_pins]} {
+    error "the netlist has [llength $signal_ports] signal ports and the kept floorplan [llength $kept_pins] pins"
+  }
+  foreach pin $kept_pins {
+    lassign $pin name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "kept pin $name is not a port of the netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+} else {
+  set_io_pin_constraint -pin_names [ports_like $corner_pins] -region left:$core_y0-$corner_top
+  set_io_pin_constraint -pin_names [ports_like $west_pins] -region left:[expr {$corner_top + 20.0}]-[expr {$die_height - $core_y0}]
+  set_io_pin_constraint -pin_names [ports_like $east_pins] -region right:*
+  set_io_pin_constraint -pin_names [ports_like $north_pins] -region top:*
+  set_io_pin_constraint -pin_names [ports_like $south_pins] -region bottom:*
+  foreach patterns [list $west_pins $east_pins $north_pins $south_pins] {
+    set_io_pin_constraint -pin_names [lsort -dictionary [ports_like $patterns]] -group -order
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
 
 # figures for the checks
 set figures [open $::env(FLOW_OUT).floorplan w]

@@ -1,11 +1,18 @@
 FLOW_TOP ?= neenah_idwt
 FLOW_BUILD ?= build/flow
+
+# a grade builds in a folder of its own with its own constraints, settings, kept outline and spare gates
+FLOW_SDC_FUNC ?= constraints/func.sdc
+FLOW_SDC_SHIFT ?= constraints/shift.sdc
+FLOW_SETTINGS_EXTRA ?=
+FLOW_KEEP_FLOORPLAN ?=
+FLOW_SPARES ?= 0
 FLOW_HASH = $(FLOW_BUILD)/hash
 FLOW_LOGS = $(FLOW_BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SKY130_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
 
-export FLOW_THREADS PLATFORM_DIR FLOW_LIB_DIR FLOW_TOP SDC_SOURCE_DIR FLOW_CTS_ARGS FLOW_HOOKS
+export FLOW_THREADS PLATFORM_DIR FLOW_LIB_DIR FLOW_TOP SDC_SOURCE_DIR FLOW_CTS_ARGS FLOW_HOOKS FLOW_SDC_FUNC FLOW_SDC_SHIFT FLOW_SETTINGS_EXTRA FLOW_KEEP_FLOORPLAN
 
 # content stamps: a stage reruns when the sum of an input changes, not its date
 flow_hash = $(patsubst %,$(FLOW_HASH)/%.sha256,$(1))
@@ -42,10 +49,10 @@ IHP_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp* sg13g2_dl* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 FLOW_VARS_synth = "$(FLOW_SOURCES)" "$(IHP_SYNTH_LIBS)" "$(IHP_SYNTH_LEFS)" "$(IHP_DONT_USE)" "$(SYNTHESIS_RUN)" "$(FLOW_THREADS)"
 
-$(FLOW_BUILD)/1_synth.v: $(call flow_hash,$(FLOW_SOURCES) tools/synth.tcl constraints/func.sdc $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS) $(FLOW_BUILD)/synth.vars)
+$(FLOW_BUILD)/1_synth.v: $(call flow_hash,$(FLOW_SOURCES) tools/synth.tcl $(FLOW_SDC_FUNC) $(IHP_SYNTH_LIBS) $(IHP_SYNTH_LEFS) $(FLOW_BUILD)/synth.vars)
 	@mkdir -p $(FLOW_LOGS)
 	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(FLOW_SOURCES)" SYNTH_LIBS="$(IHP_SYNTH_LIBS)" SYNTH_LEFS="$(IHP_SYNTH_LEFS)" \
-	SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_SDC=constraints/func.sdc SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_OUT=$(FLOW_BUILD)/1_synth \
+	SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_SDC=$(FLOW_SDC_FUNC) SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_OUT=$(FLOW_BUILD)/1_synth \
 	$(SYNTHESIS_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/1_synth.log
 
@@ -70,12 +77,12 @@ $(FLOW_BUILD)/sky130/synth.v: $(call flow_hash,$(SKY130_SOURCES) tools/synth.tcl
 	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/sky130_synth.log
 
 # layout stages, each from the database of the one before
-FLOW_SETTINGS = flow/settings.tcl flow/wire_rc.tcl $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
+FLOW_SETTINGS = flow/settings.tcl flow/wire_rc.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
 FLOW_VARS_layout = "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(FLOW_TOP)"
 
 flow_stage = mkdir -p $(FLOW_LOGS) && $(4) FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
 
-$(FLOW_BUILD)/2_floorplan.odb: $(call flow_hash,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/1_synth.v)
+$(FLOW_BUILD)/2_floorplan.odb: $(call flow_hash,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_KEEP_FLOORPLAN) $(FLOW_BUILD)/1_synth.v)
 	$(call flow_stage,2_floorplan,,floorplan,FLOW_NETLIST=$(FLOW_BUILD)/1_synth.v)
 
 $(FLOW_BUILD)/3_scan_swap.odb: $(call flow_hash,flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/2_floorplan.odb)
@@ -84,29 +91,35 @@ $(FLOW_BUILD)/3_scan_swap.odb: $(call flow_hash,flow/scan_swap.tcl $(FLOW_SETTIN
 $(FLOW_BUILD)/4_pdn.odb: $(call flow_hash,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/3_scan_swap.odb)
 	$(call flow_stage,4_pdn,$(FLOW_BUILD)/3_scan_swap.odb,pdn)
 
-$(FLOW_BUILD)/5_global_place.odb: $(call flow_hash,flow/global_place.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/4_pdn.odb)
+$(FLOW_BUILD)/5_global_place.odb: $(call flow_hash,flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/4_pdn.odb)
 	$(call flow_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,global_place)
 
 $(FLOW_BUILD)/6_scan_stitch.odb: $(call flow_hash,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/5_global_place.odb)
 	$(call flow_stage,6_scan_stitch,$(FLOW_BUILD)/5_global_place.odb,scan_stitch)
 
-$(FLOW_BUILD)/7_detail_place.odb: $(call flow_hash,flow/detail_place.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/6_scan_stitch.odb)
-	$(call flow_stage,7_detail_place,$(FLOW_BUILD)/6_scan_stitch.odb,detail_place)
+# spare gates for later metal-only changes, placed on a grid once the logic has its places
+$(FLOW_BUILD)/6_spares.odb: $(call flow_hash,flow/spares.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/6_scan_stitch.odb)
+	$(call flow_stage,6_spares,$(FLOW_BUILD)/6_scan_stitch.odb,spares)
+
+FLOW_PLACE_IN = $(FLOW_BUILD)/$(if $(filter 1,$(FLOW_SPARES)),6_spares,6_scan_stitch).odb
+
+$(FLOW_BUILD)/7_detail_place.odb: $(call flow_hash,flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_PLACE_IN))
+	$(call flow_stage,7_detail_place,$(FLOW_PLACE_IN),detail_place)
 
 # clock trunk and trees, then timing repair at both corners
 FLOW_VARS_cts = "$(FLOW_CTS_ARGS)"
 
-$(FLOW_BUILD)/9_cts.odb: $(call flow_hash,flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl flow/shift_hold.tcl tools/hooks/trunk_layers.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/cts.vars $(FLOW_BUILD)/7_detail_place.odb)
+$(FLOW_BUILD)/9_cts.odb: $(call flow_hash,flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl flow/shift_hold.tcl tools/hooks/trunk_layers.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(FLOW_BUILD)/cts.vars $(FLOW_BUILD)/7_detail_place.odb)
 	$(call flow_stage,9_cts_tree,$(FLOW_BUILD)/7_detail_place.odb,cts)
 	$(call flow_stage,9_cts,$(FLOW_BUILD)/9_cts_tree.odb,shift_hold)
 	@cat $(FLOW_BUILD)/9_cts_tree.summary $(FLOW_BUILD)/9_cts_tree.clock_tree_repaired
 
 # global route, antennas, fillers and detailed route
-$(FLOW_BUILD)/10_route.odb: $(call flow_hash,flow/route.tcl flow/hold.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/9_cts.odb)
+$(FLOW_BUILD)/10_route.odb: $(call flow_hash,flow/route.tcl flow/hold.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/9_cts.odb)
 	$(call flow_stage,10_route,$(FLOW_BUILD)/9_cts.odb,route)
 
 # final database, DEF and netlist, timed on extracted wires
-$(FLOW_BUILD)/11_final.def: $(call flow_hash,flow/final.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/10_route.odb)
+$(FLOW_BUILD)/11_final.def: $(call flow_hash,flow/final.tcl flow/macro_clocks.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/10_route.odb)
 	$(call flow_stage,11_final,$(FLOW_BUILD)/10_route.odb,final)
 	@cat $(FLOW_BUILD)/11_final.summary $(FLOW_BUILD)/11_final.clock_tree
 
@@ -137,7 +150,7 @@ $(FLOW_BUILD)/11_eco.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/11_eco
 
 
 # eco on the routed layout: the last violations are repaired here, and a layout without any passes as an exact copy
-$(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/11_final.def)
+$(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(FLOW_BUILD)/11_final.def)
 	$(call flow_stage,11_eco,$(FLOW_BUILD)/11_final,eco)
 	@sed -n '/^violations before/,$$p' $(FLOW_LOGS)/11_eco.log | grep -v '^wrote '
 
@@ -145,7 +158,7 @@ $(FLOW_BUILD)/11_eco.def: $(call flow_hash,flow/eco.tcl $(FLOW_SETTINGS) constra
 ECO_BAD = $(FLOW_BUILD)/eco_bad
 eco-bad: $(MACRO_LIBS) $(FLOW_BUILD)/11_final.def
 	@mkdir -p $(ECO_BAD) $(FLOW_LOGS)
-	sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 0.1/' constraints/func.sdc > $(ECO_BAD)/func.sdc
+	sed 's/set_clock_uncertainty -hold 0.05/set_clock_uncertainty -hold 0.1/' $(FLOW_SDC_FUNC) > $(ECO_BAD)/func.sdc
 	FLOW_SDC_FUNC=$(ECO_BAD)/func.sdc FLOW_IN=$(FLOW_BUILD)/11_final \
 	  FLOW_OUT=$(ECO_BAD)/11_eco $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_LOGS)/eco_bad.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_bad.log; exit 1; }
 	@grep -Eq '^violations before [1-9][0-9]*, after 0$$' $(FLOW_LOGS)/eco_bad.log || { sed -n '/^violations before the eco/,$$p' $(FLOW_LOGS)/eco_bad.log; echo "the eco left or missed the hold misses"; exit 1; }
@@ -155,7 +168,7 @@ eco-bad: $(MACRO_LIBS) $(FLOW_BUILD)/11_final.def
 include flow/handoff.mk
 
 # timing at the slow corner and the checks that stop the flow, in both modes
-$(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/7_detail_place.odb)
+$(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) $(FLOW_BUILD)/7_detail_place.odb)
 	$(call flow_stage,8_report_shift,$(FLOW_BUILD)/7_detail_place.odb,report,FLOW_MODE=shift)
 	$(call flow_stage,8_report_func,$(FLOW_BUILD)/7_detail_place.odb,report,FLOW_MODE=func)
 	@cat $(FLOW_BUILD)/8_report_func.summary

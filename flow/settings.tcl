@@ -10,8 +10,9 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $macro_
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_lib_dir/${macro_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
-set func_sdc constraints/func.sdc
-set shift_sdc constraints/shift.sdc
+# a grade names its own constraints
+set func_sdc [expr {[info exists ::env(FLOW_SDC_FUNC)] ? $::env(FLOW_SDC_FUNC) : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(FLOW_SDC_SHIFT)] ? $::env(FLOW_SDC_SHIFT) : "constraints/shift.sdc"}]
 
 # floorplan
 set target_utilization 0.52
@@ -122,3 +123,8 @@ set eco_hold_margin 0.03
 
 # report
 set report_corner slow
+
+# a grade's own settings, read last so that they replace the ones above
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+  source $::env(FLOW_SETTINGS_EXTRA)
+}
