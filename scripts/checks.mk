@@ -109,6 +109,7 @@ CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/*route*.odb) $(wildcard $(F
 CLOCK_SPEF_slow ?=
 CLOCK_SPEF_fast ?=
 CLOCK_EXTRACTED ?=
+CLOCK_SDC ?= constraints/func.sdc
 CLOCK_LEFS = $(IHP_SYNTH_LEFS)
 CLOCK_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_slow_1p08V_125C.lib
 CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLOW_LIB_DIR)/$(IHP_MACRO)_fast_1p32V_m55C.lib
@@ -118,7 +119,7 @@ CLOCK_LIMITS = --limits signoff/neenah_idwt.limits.toml --spec doc/specification
 define clock_corner
 	@mkdir -p $(2)
 	CLOCK_CORNER=$(1) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF="$(3)" CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
-	CLOCK_SDC=constraints/func.sdc CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_MACRO=$(IHP_MACRO) CLOCK_MACRO_PIN=A_CLK \
+	CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_MACRO=$(IHP_MACRO) CLOCK_MACRO_PIN=A_CLK \
 	CLOCK_OUT=$(2)/sinks_$(1).tsv $(call timing_run,scripts/clock_check.tcl) > $(2)/clock_$(1).log 2>&1 || { tail -n 30 $(2)/clock_$(1).log; exit 1; }
 endef
 
