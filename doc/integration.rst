@@ -9,21 +9,28 @@ can rely on.
 Releases
 --------
 
-Two releases of the block exist. Release 1.0 is the layout of the frozen
+Three releases of the block exist. Release 1.0 is the layout of the frozen
 RTL. Release 1.1 is a functional ECO on that layout that adds the
 start-of-frame interrupt. Both have the same ports, pins, outline, supply
 grid and clock tree, and each has its own set of hand-off views.
 
-=========================== ===================================== =====================================
-item                        release 1.0                           release 1.1
-=========================== ===================================== =====================================
-ID version                  0x01                                  0x02
-IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat
+Release 1.2 is a speed grade of release 1.1 for a clk period of 7.407 ns
+(135 MHz). It has the RTL of release 1.1, synthesized, placed, clocked and
+routed anew, with 32 groups of spare gates for later metal-only changes that
+the specification lists. Its ports, pins, pin order and outline equal those of
+release 1.1, which its sign-off holds to the release 1.1 layout, so it drops
+into the chip's floorplan in place of 1.1.
+
+=========================== ===================================== ===================================== ===========================
+item                        release 1.0                           release 1.1                           release 1.2
+=========================== ===================================== ===================================== ===========================
+ID version                  0x01                                  0x02                                  0x02
+IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1
                             writes                                with vid_tuser is accepted
-scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170
-layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``
-hand-off views              ``build/handoff``                     ``build/handoff_eco``
-=========================== ===================================== =====================================
+scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170
+layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``
+hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``
+=========================== ===================================== ===================================== ===========================
 
 Software written for release 1.0 must be checked before it runs on 1.1. In
 1.1 a write to IRQ_ENABLE bit 3 takes effect, so software that does not use
@@ -284,6 +291,9 @@ file                           content                               written by 
 ``neenah_idwt_sky130.v``       sky130 reference netlist              ``make synth-sky130``            the RTL
 ``registers/registers.tsv``,   register comparison of the IHP and    ``make register-compare``        ``build/flow/1_synth.v`` and the sky130
 ``registers/differences.txt``  sky130 netlists                                                        netlist
+``neenah_idwt.spares``         release 1.2 only: each spare cell     ``flow/spare_table.py``          ``HANDOFF_LAYOUT.def``
+                               with its group, master, lower-left
+                               corner in um and orientation
 ============================== ===================================== ================================ ======================================
 
 ========= ================================ ======================================= ==============================
@@ -306,6 +316,21 @@ the same faults). On the layout of 1.1 sign-off run 1 the views matched the
 DEF (254 pins, 38,177 nets) and the models read at most 24.0 ps pessimistic
 (apb_pwrite hold, slow) and 5.5 ps optimistic (apb_prdata[0] setup, slow)
 against flat timing.
+
+Release 1.2 has the views of release 1.1 without the sky130 reference netlist
+and the register comparison, since its RTL is that of 1.1, and adds the spare
+cell list. ``make handoff`` writes them last into ``build/handoff_135``
+(``make handoff-135`` alone). They come from the grade's layout
+(``build/g135/11_eco`` and ``build/g135/12_final.gds``), from the parasitics of
+the release 1.2 sign-off run in ``build/signoff/neenah_idwt_135``, from the
+chain file of its scan stitch (``build/g135/6_scan_stitch.chains``) and from
+its own constraints (``constraints/func_135.sdc`` and
+``constraints/shift_135.sdc``). The same checks hold them to the DEF and the
+models to flat timing, and ``flow/spare_table.py --check`` compares the spare
+list with the DEF (``make handoff-135-bad`` and ``make handoff-135-models-bad``
+refuse the same faults, and the former also a spare list with a cell moved, a
+cell left out and a cell of another master). The LEF of release 1.2 differs
+from that of 1.1 only in its antenna data.
 
 Parasitics
 ~~~~~~~~~~

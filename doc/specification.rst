@@ -882,3 +882,119 @@ The estimate of tie cells assumed one tie cell for every eight tied pins,
 Release 1.1 adds 85 cells to the placed layout and removes 24 (the ECO's own
 record gives the classes), so the layout of 1.1 has 37,487 placed cells, and
 its synthesis 26,711 cells with 9,365 registers.
+
+Spare cells
+-----------
+
+The 135 MHz grade (release 1.2) carries 32 groups of spare gates for later
+metal-only changes, and they take no part in the function. Every input is
+tied low by a tie cell of the group, every output is left open, the gates,
+tie cells and tie nets are kept from repair and removal, and there are no
+spare flops. The table below is written by ``flow/spare_table.py`` from the
+grade's placed layout and gives each group's cells and the lower-left corner
+of its first gate, which the floorplan check holds to within 10 um.
+
+.. spare table, written by flow/spare_table.py from the grade's layout
+
+===== ========= ========= ======================================================================
+group x (um)    y (um)    cells, each master with its instance suffixes
+===== ========= ========= ======================================================================
+g01   510.24    86.94     sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g02   1110.24   86.94     sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g03   148.32    117.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g04   1410.24   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g05   1710.24   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g06   2040.00   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g07   840.00    177.66    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g08   2370.24   207.90    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g09   629.28    268.38    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g10   360.00    302.40    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g11   1080.00   298.62    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g12   119.52    389.34    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g13   1350.24   419.58    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g14   213.12    623.70    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g15   1320.00   684.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g16   2396.16   691.74    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g17   1438.08   812.70    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g18   177.12    899.64    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g19   1320.00   926.10    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g20   2400.00   1107.54   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g21   1317.12   1168.02   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g22   209.28    1198.26   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g23   1320.00   1379.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g24   1020.00   1436.40   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g25   719.52    1493.10   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g26   148.80    1527.12   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g27   450.24    1527.12   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g28   2370.24   1527.12   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g29   1260.00   1587.60   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g30   1620.00   1587.60   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g31   1980.00   1587.60   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g32   960.00    1617.84   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+===== ========= ========= ======================================================================
+
+.. end of the spare table

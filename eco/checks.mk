@@ -135,9 +135,9 @@ ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory $(ECO_HANDOFF_VARS)
 handoff-eco: $(ECO_BUILD)/14_final.gds register-compare-eco
 	@$(ECO_HANDOFF_MAKE) handoff-views
 
-# the views of both releases
+# the views of every release
 .PHONY: handoff
-handoff: handoff-views handoff-eco
+handoff: handoff-views handoff-eco handoff-135
 
 handoff-eco-bad: $(ECO_BUILD)/14_final.gds
 	@$(ECO_HANDOFF_MAKE) handoff-bad

@@ -2,11 +2,15 @@
 import argparse
 import collections
 import fnmatch
+import math
 import re
 import sys
 
+import spare_table
+
 
 LAYER_NAME = re.compile(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d)$")
+SPARE_TOLERANCE = 10.0
 
 
 def read_settings(path):
@@ -403,6 +407,62 @@ def check_chains(check, layout, masters, settings):
     return lengths
 
 
+def check_spares(check, layout, masters, settings, table):
+    components = layout["components"]
+    spares = {plain(name): name for name in components if plain(name).startswith("spare_")}
+    pins_of = collections.defaultdict(dict)
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            pins_of[owner][pin] = net
+    ties = dict([settings["tie_low"], settings["tie_high"]])
+
+    # groups, cells and places against the table
+    listed = set()
+    for group, row in table.items():
+        listed.update(row["cells"])
+        if not any(name in spares for name in row["cells"]):
+            check.expect(False, f"spare group {group} is not in the layout")
+            continue
+        for name, master in row["cells"].items():
+            if name not in spares:
+                check.expect(False, f"spare {name} of group {group} is not in the layout")
+                continue
+            found = components[spares[name]]["master"]
+            check.expect(found == master, f"spare {name} is a {found}, the spare table lists {master}")
+        first = components.get(spares.get(row["first"]), {}).get("place")
+        if first is None:
+            check.expect(False, f"spare group {group} has no placed {row['first']}")
+            continue
+        distance = math.hypot(first[0] - row["x"], first[1] - row["y"])
+        check.expect(distance <= SPARE_TOLERANCE, f"spare group {group} stands at ({first[0]:.2f}, {first[1]:.2f}), {distance:.1f} um from "
+                     f"({row['x']:.2f}, {row['y']:.2f}) in the spare table, over {SPARE_TOLERANCE:g} um")
+    for name in sorted(set(spares) - listed, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
+        check.expect(False, f"spare {name} ({components[spares[name]]['master']}) is not in the spare table")
+
+    # inputs on tie nets, outputs open, no state
+    def describe(owner, pin):
+        return f"PIN {pin}" if owner == "PIN" else f"{plain(owner)} {pin}"
+
+    for name, key in sorted(spares.items()):
+        master = components[key]["master"]
+        if master in ties:
+            continue
+        pins = masters[master]["pins"]
+        check.expect(not {"CLK", "GATE", "GATE_N"} & pins.keys(), f"spare {name} is a sequential cell ({master})")
+        for pin, direction in sorted(pins.items()):
+            net = pins_of[key].get(pin)
+            if direction == "OUTPUT":
+                check.expect(net is None, f"output {pin} of spare {name} drives net {plain(net or '')}")
+            elif direction == "INPUT" and net is None:
+                check.expect(False, f"input {pin} of spare {name} is not connected")
+            elif direction == "INPUT":
+                drivers = [(owner, other) for owner, other in layout["nets"][net] if owner == "PIN"
+                           or owner in components and masters[components[owner]["master"]]["pins"].get(other) == "OUTPUT"]
+                tied = drivers and all(owner != "PIN" and ties.get(components[owner]["master"]) == other for owner, other in drivers)
+                check.expect(tied, f"input {pin} of spare {name} is on {plain(net)}, driven by "
+                             f"{' and '.join(describe(*driver) for driver in drivers) or 'nothing'}, not by a tie cell")
+
+
 def buffer_output(owner, components, masters):
     """The output pin of a buffer or inverter, or None for any other cell."""
     master = components[owner]["master"]
@@ -438,6 +498,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after scan insertion, before placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", help="document whose spare table the placed spare groups must match")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -456,9 +517,18 @@ def main():
     check_pins(check, placed, settings)
     check_layers(check, placed, settings)
     lengths = check_chains(check, placed, masters, settings)
+    if arguments.spares:
+        try:
+            table = spare_table.read_table(arguments.spares)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
+        check_spares(check, placed, masters, settings, table)
 
     print(f"utilization at the floorplan {utilization:.4f}")
     print(f"scan chains {lengths}")
+    if arguments.spares:
+        print(f"spare groups in the table {len(table)}")
     for failure in check.failures:
         print(f"FAIL {failure}")
     print(f"{check.passed} checks passed, {len(check.failures)} failed")

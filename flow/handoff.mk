@@ -32,8 +32,8 @@ $(HANDOFF_SPEFS): $(HANDOFF_VIEW)_%.spef: $(call flow_hash,$(HANDOFF_LAYOUT).def
 	@set -- $(HANDOFF_PARASITICS)/$*_*.spef; [ $$# -eq 1 ] && [ -f "$$1" ] || { echo "$(HANDOFF_PARASITICS) has no single $* SPEF"; exit 1; }; \
 	  cp "$$1" $@ && echo "$@: copy of $$1"
 
-$(FLOW_BUILD)/handoff_func.sdc: $(call flow_hash,constraints/func.sdc)
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+$(FLOW_BUILD)/handoff_func.sdc: $(call flow_hash,$(FLOW_SDC_FUNC))
+	grep -v '^set_driving_cell' $(FLOW_SDC_FUNC) > $@
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
 
 # each timing model has a session of its own
@@ -44,14 +44,14 @@ $(HANDOFF_MODELS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef \
 
 # functional constraints with the clock arrivals of each corner written out
 $(HANDOFF_FUNC_SDCS): $(HANDOFF_VIEW)_func_%.sdc: $(HANDOFF_VIEW)_%.spef \
-  $(call flow_hash,flow/handoff_arrivals.tcl flow/handoff_sdc.py flow/settings.tcl constraints/func.sdc $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
+  $(call flow_hash,flow/handoff_arrivals.tcl flow/handoff_sdc.py flow/settings.tcl $(FLOW_SDC_FUNC) $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
 	$(call handoff_stage,$(FLOW_BUILD)/$(HANDOFF_STEM)_arrivals_$*,handoff_arrivals,FLOW_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SPEF=$<)
-	python3 flow/handoff_sdc.py --sdc constraints/func.sdc --arrivals $(FLOW_BUILD)/$(HANDOFF_STEM)_arrivals_$*.arrivals --corner $* \
+	python3 flow/handoff_sdc.py --sdc $(FLOW_SDC_FUNC) --arrivals $(FLOW_BUILD)/$(HANDOFF_STEM)_arrivals_$*.arrivals --corner $* \
 	  --layout $(HANDOFF_LAYOUT) --out $@
 
-$(HANDOFF_VIEW)_shift.sdc: $(call flow_hash,flow/handoff_sdc.py constraints/shift.sdc $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
+$(HANDOFF_VIEW)_shift.sdc: $(call flow_hash,flow/handoff_sdc.py $(FLOW_SDC_SHIFT) $(FLOW_BUILD)/$(HANDOFF_STEM).vars)
 	@mkdir -p $(@D)
-	python3 flow/handoff_sdc.py --sdc constraints/shift.sdc --layout $(HANDOFF_LAYOUT) --out $@
+	python3 flow/handoff_sdc.py --sdc $(FLOW_SDC_SHIFT) --layout $(HANDOFF_LAYOUT) --out $@
 
 $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).pg.v &: $(call flow_hash,flow/handoff_abstract.tcl flow/settings.tcl $(MACRO_LIBS) $(FLOW_BUILD)/$(HANDOFF_STEM).vars $(HANDOFF_LAYOUT).def)
 	$(call handoff_stage,$(HANDOFF_VIEW),handoff_abstract,FLOW_LIBS="$(HANDOFF_LIBS_slow)")
