@@ -9,6 +9,8 @@ include eco/eco.mk
 include tools/eco.mk
 include eco/checks.mk
 include grade/grade.mk
+include grade/checks.mk
+include grade/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
@@ -43,16 +45,30 @@ equiv-bad: $(EQUIV_BUILD)/bad.refused
 # the whole sign-off from a clean checkout, then the project's own checks on the routed layout
 SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
-# release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off
+# release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
+# then the 135 MHz grade is laid out anew from the 1.1 copy and signed off
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef CLOCK_EXTRACTED=--extracted
 	$(MAKE) signoff-eco-run
 	$(MAKE) checks-eco
+	$(MAKE) signoff-135-run
+	$(MAKE) checks-135
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
+
+# release 1.2, the 135 MHz grade: a new layout of release 1.1 on its outline and pins
+GRADE_CONFIG = signoff/neenah_idwt_135.toml
+
+.PHONY: signoff-135-run early-135
+signoff-135-run: grade-gds
+	signoff run $(GRADE_CONFIG) --out build/signoff/neenah_idwt_135
+
+# constraints of the grade on its placed layout
+early-135: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/7_detail_place.def --out build/signoff/early_135
 
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds

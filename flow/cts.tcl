@@ -144,6 +144,13 @@ unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a grade that designs each macro's clock from its capture registers' branch
+if {[info exists macro_tap_max_buffers]} {
+  foreach line [tap_macro_clocks $macro_clocks -placement] {
+    puts "macro clock: $line"
+  }
+}
+
 # the tree builds the lead only roughly
 set trimmed [trim_macro_clocks $macro_clocks -placement]
 puts "macro clocks: $trimmed trim buffers"

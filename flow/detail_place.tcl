@@ -114,6 +114,13 @@ if {$place_repair_timing} {
 detailed_placement
 check_placement
 
+# spare gates and their ties stay where the specification lists them through every later legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
 write_verilog $::env(FLOW_OUT).v

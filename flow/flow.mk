@@ -177,6 +177,15 @@ $(FLOW_BUILD)/8_report.done: $(call flow_hash,flow/report.tcl $(FLOW_SETTINGS) $
 $(FLOW_BUILD)/7_detail_place.png: $(call flow_hash,flow/picture.tcl $(FLOW_BUILD)/7_detail_place.odb)
 	FLOW_IN=$(FLOW_BUILD)/7_detail_place.def FLOW_OUT=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/picture.log; exit 1; }
 
+# worst slack of the path classes that the clock plan watches, placed and routed
+$(FLOW_BUILD)/7_detail_place.paths: $(call flow_hash,flow/path_slack.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/7_detail_place.odb)
+	$(call flow_stage,7_detail_place_paths,$(FLOW_BUILD)/7_detail_place.odb,path_slack,) ; mv $(FLOW_BUILD)/7_detail_place_paths $@
+	@cat $@
+
+$(FLOW_BUILD)/11_final.paths: $(call flow_hash,flow/path_slack.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/11_final.def)
+	$(call flow_stage,11_final_paths,$(FLOW_BUILD)/11_final.odb,path_slack,FLOW_SPEF=$(FLOW_BUILD)/11_final.slow.spef) ; mv $(FLOW_BUILD)/11_final_paths $@
+	@cat $@
+
 # every sign-off check on the final layout, from the synthesized netlist on
 signoff-run: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	$(SIGNOFF_RUN) --out build/signoff/neenah_idwt
@@ -184,7 +193,10 @@ signoff-run: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 # floorplan and scan targets held against the placed layout
 PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad gds gds-bad picture signoff-run flow-ci flow-clean
+paths: $(FLOW_BUILD)/7_detail_place.paths $(FLOW_BUILD)/11_final.paths
+final-picture: $(FLOW_BUILD)/11_eco.png
+
+.PHONY: paths final-picture synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad gds gds-bad picture signoff-run flow-ci flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 synth-sky130: $(FLOW_BUILD)/sky130/synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb

@@ -19,7 +19,32 @@ grade-floorplan-check: $(ECO_BUILD)/13_eco.def
 
 # the release flow's stages on the grade: make grade-synth, grade-place, grade-place-report, grade-cts, grade-route,
 # grade-final, grade-eco, grade-gds, grade-place-check and so on
-GRADE_STAGES = synth floorplan place place-report place-picture place-check cts route final eco gds
+GRADE_STAGES = synth floorplan place place-report place-picture place-check cts route final eco gds paths final-picture
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(ECO_SRC)/applied
 	@$(GRADE_MAKE) $*
+
+# the floorplan check on the grade also holds the spare groups to the table of the specification
+grade-place-check: GRADE_VARS += PLACE_CHECK="$(PLACE_CHECK) --spares doc/specification.rst"
+
+# the check must refuse a spare table with a group moved, one left out, one with other masters and one too many,
+# and a layout with a spare input off its tie net, a spare output connected and a spare flop
+GRADE_SPARES_BAD = build/checks_135/spares/bad
+.PHONY: grade-place-check-bad
+grade-place-check-bad: $(GRADE_BUILD)/3_scan_swap.def $(GRADE_BUILD)/7_detail_place.def tests/cases/spares_bad.sed tests/cases/spares_bad.awk
+	@mkdir -p $(GRADE_SPARES_BAD)
+	awk -f tests/cases/spares_bad.awk doc/specification.rst > $(GRADE_SPARES_BAD)/specification.rst
+	@grep -q '^g33 ' $(GRADE_SPARES_BAD)/specification.rst || { echo "tests/cases/spares_bad.awk left the spare table unchanged"; exit 1; }
+	sed -f tests/cases/spares_bad.sed $(GRADE_BUILD)/7_detail_place.def > $(GRADE_SPARES_BAD)/7_detail_place.def
+	@grep -q '( PIN test_mode ) ( spare_g04_1 A ) ( spare_g05_10 X )' $(GRADE_SPARES_BAD)/7_detail_place.def \
+	  && grep -q 'spare_g06_11 sg13g2_dfrbpq_1' $(GRADE_SPARES_BAD)/7_detail_place.def || { echo "tests/cases/spares_bad.sed left the layout unchanged"; exit 1; }
+	@if $(PLACE_CHECK) --floorplan $(GRADE_BUILD)/3_scan_swap.def --placed $(GRADE_SPARES_BAD)/7_detail_place.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef --spares $(GRADE_SPARES_BAD)/specification.rst > $(GRADE_SPARES_BAD)/place_check.log; then \
+	  echo "the floorplan check passed the faulty spare table and layout"; exit 1; fi
+	@grep '^FAIL' $(GRADE_SPARES_BAD)/place_check.log
+	@for fault in "spare group g05 stands at" "spare spare_g12_1 (sg13g2_nand2_2) is not in the spare table" \
+	  "spare spare_g20_1 is a sg13g2_nand2_2, the spare table lists sg13g2_nor2_2" "spare group g33 is not in the layout" \
+	  "input A of spare spare_g04_1 is on test_mode" "output X of spare spare_g05_10 drives net test_mode" \
+	  "spare spare_g06_11 is a sequential cell" "spare spare_g06_11 (sg13g2_dfrbpq_1) is not in the spare table"; do \
+	  grep -qF "$$fault" $(GRADE_SPARES_BAD)/place_check.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
+	@echo "the floorplan check refused the faulty spare table and layout as expected"
