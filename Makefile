@@ -77,7 +77,11 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@grep -q '^extra_rules = true$$' build/signoff/drc_extra.toml || { echo "no extra_rules line to turn on in $(CONFIG)"; exit 1; }
 	signoff run build/signoff/drc_extra.toml --only drc --out build/signoff/drc_extra
 
-ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad
+# the grade's flow through placement with its report and floorplan checks, the spare table included
+.PHONY: grade-flow-ci
+grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check
+
+ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135
 
 test: ci
 

@@ -201,3 +201,70 @@ worked through and found sound.
        and that software which does not use it must write it 0.
      - interface notes (Changes in release 1.1), integration notes
        (Releases); test=frame_start (a 1.0 driver's writes)
+
+Release 1.2
+-----------
+
+The plan of the 135 MHz grade was reviewed the same way before its layout
+was made (cases G1 to G4). The 1080p120 line time against the measured rate,
+the vid output budget at 135 MHz, the coef and APB budgets, the 7.0 ns
+crossing bound against two-stage synchronizers, the SRAM pulse width, the
+negative SRAM setup on A_ADDR and A_DIN with an earlier macro clock, the
+outline, the cell ceiling, power and IR drop were worked through and found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The SRAM read rule was too small and mixed two measures. On the
+       released worst read path the data takes 6.993 ns from A_CLK to D
+       (6.790 ns in the macro, 0.185 ns in an A_DOUT buf_8, and wire), so
+       at 7.407 ns the path has -0.147 ns with the released clocks. The
+       planned lead of at least 0.15 ns was a derated report figure, and
+       with the derates a tree lead of about 0.32 ns is needed with the
+       buffer.
+     - high
+     - The rule is stated on the sign-off report for each macro: capture
+       arrival minus macro arrival plus the reconvergence credit at least
+       A_CLK to D plus setup plus 0.26 ns minus 7.407 ns, with 0.05 ns to
+       spare. Capture registers sit at the pins with no buffer, and each
+       macro clock is tapped from the clock branch of its capture
+       registers, so that the two share at least 0.9 ns of latency.
+     - sign-off read path slack at the slow corner; the read offset table
+       of ``make checks-135`` (offset, credit and margin of each macro)
+   * - G2
+     - hsynth align to the line-memory address registers measured +0.70 ns
+       on one released layout, which is -0.59 ns at 135 MHz, and useful
+       skew recovers only about 0.15 ns. The plan gave no outcome for a
+       miss.
+     - medium
+     - The path's spread by layout is recorded, the first placement is
+       judged on worst slack, and a path missed after three well-founded
+       attempts stays pending with its best figure. An RTL change would be
+       a separate release.
+     - placed and routed slack of the path in every grade run
+       (``make grade-paths``, ``runs/grade_1_2.rst``)
+   * - G3
+     - Spare scan flops would sit on no chain (9,365 of 9,397 flops
+       scanned), a kept flop stops the tree builder, and the flops would
+       enter the register comparison.
+     - medium
+     - Spare cells are gates only (NAND, NOR, AND, OR, inverter,
+       multiplexer, buffer), 32 groups of ten with their tie cells.
+     - scan shift check (every flop on a chain), register comparison with
+       no register added, and the floorplan check of the spare table
+       against the layout (``make checks-135``)
+   * - G4
+     - The scan port bounds stayed at 8.0 ns, while the grade's limits cap
+       every set_max_delay at 7.0 ns, so sign-off's sdc check fails in
+       shift mode.
+     - low
+     - Every set_max_delay in either mode of the grade is 7.0 ns.
+     - sign-off sdc check of the grade (``max_delays_ns`` 7)

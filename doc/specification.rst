@@ -883,6 +883,117 @@ Release 1.1 adds 85 cells to the placed layout and removes 24 (the ECO's own
 record gives the classes), so the layout of 1.1 has 37,487 placed cells, and
 its synthesis 26,711 cells with 9,365 registers.
 
+135 MHz grade
+-------------
+
+Release 1.2 is the function of release 1.1 laid out anew for a clk period of
+7.407 ns (135 MHz), for 1080p120 monitors. A 1080p120 line lasts 7.407 us,
+which is 1,000 cycles, against the 977 cycles that the block takes for a line
+of 1920. The grade keeps release 1.1's outline, ports, pin positions and pin
+order, and release 1.0's macro placement, which follows from the outline.
+pclk, the port budgets, the uncertainties, scan shift at 25 MHz and every
+other target are those of release 1.0. Every set_max_delay of the grade, in
+either mode, is 7.0 ns, below one clk period, which a two-stage synchronizer
+needs of a crossing wire. The outline is not resized for the new netlist, so
+utilization is recorded rather than held to 52% (53.31% on the layout).
+
+Read budget at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read is the floor of the grade. The rule is stated on the sign-off
+report, for the worst read path of each macro at the slow corner with the 5%
+derates: the capture register's clock arrival minus the macro's, plus the
+reconvergence credit, must be at least the A_CLK-to-D time plus setup plus
+the setup uncertainty minus the period, with 0.05 ns to spare.
+
+=========================================================== =========
+read path at the slow corner, sign-off report                ns
+=========================================================== =========
+A_CLK to D, no buffer on A_DOUT (5% late, nine macros)       6.777 to 6.785
+capture register setup                                       0.325
+setup uncertainty                                            0.26
+to spare                                                     0.05
+clock period                                                 -7.407
+offset plus credit needed                                    0.005 to 0.011
+=========================================================== =========
+
+A buffer on A_DOUT (sg13g2_buf_8, 0.185 ns on the released worst path) would
+raise the need to about 0.2 ns, so the capture registers stay at the pins and
+no buffer is placed there.
+
+Let M and C be the arrivals of A_CLK and of the capture register in the tree
+without derates, and S that of the last clock pin that their paths share.
+With 5% late on the macro's path and 5% early on the register's, offset plus
+credit is 0.95 (C - S) - 1.05 (M - S), or 0.95 L - 0.10 (M - S) with the tree
+lead L = C - M. Every nanosecond of clock path that the macro does not share
+with its capture register costs 0.1 ns. A macro that leaves the tree at the
+trunk (S about 0.7 ns, M about 2.0 ns) gives up 0.13 ns, and one that
+shares the branch of its capture registers down to 1.6 ns gives up 0.04 ns.
+
+Each A_CLK is therefore taken from the deepest clock net that all its
+capture registers share above their capture clock gate, and delayed by
+sg13g2_buf_1 cells until it leads the mean arrival of its channel registers
+by about 0.3 ns. A lead of 0.3 ns keeps the A_DIN hold margin of release 1.0
+(A_CLK 0.2 ns to 0.3 ns early), costs nothing on A_ADDR and A_DIN, whose setup
+is negative in the slow model and which keep 4 ns of slack, and leaves room
+in the skew limit. The register clock pins and the A_CLK pins together
+spread over 0.41 ns at the slow corner, against 0.6 ns. The capture
+registers are clocked at their unit's arrival, so the paths behind
+them need no budget for the offset.
+
+Release 1.2's read offsets on its sign-off parasitics, in ns (``make
+checks-135``, sign-off run 3 of the grade):
+
+=================== ========== ========== ========= ========= =========
+macro               A_CLK      capture    common    credit    margin
+                                          latency
+=================== ========== ========== ========= ========= =========
+strip bank 0        1.989      2.103      1.639     0.156     0.263
+strip bank 1        2.068      2.132      1.639     0.156     0.209
+strip bank 2        2.069      2.133      1.632     0.155     0.209
+strip bank 3        1.978      2.092      1.632     0.155     0.259
+strip bank 4        1.977      2.090      1.632     0.155     0.263
+line memory bank 0  2.075      2.134      1.649     0.157     0.205
+line memory bank 1  2.074      2.147      1.649     0.157     0.220
+line memory bank 2  1.995      2.048      1.571     0.150     0.198
+line memory bank 3  2.001      2.038      1.571     0.150     0.177
+=================== ========== ========== ========= ========= =========
+
+The arrivals are the report's, derated, so A_CLK carries 5% late and the
+capture register 5% early.
+
+Other paths at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 1.288 ns shorter than release 1.0's. The port budgets then
+leave the margins below, and the logic paths that had the least slack at
+115 MHz are watched in every layout run of the grade.
+
+=============================== ================================ ==========================
+path                            budget at the slow corner        margin left
+=============================== ================================ ==========================
+``coef_*`` inputs               3.5 ns outside                   3.32 ns to the register
+coef_ready                      3.5 ns outside                   3.65 ns from the register
+vid_tready                      4.4 ns outside                   2.42 ns to the register
+``vid_*`` outputs               4.4 ns outside                   2.75 ns from the register
+clk and pclk crossings          7 ns set_max_delay               about 6 ns, as in release
+                                                                 1.0
+hsynth align to the line-memory 7.407 ns                         +0.70 ns to +1.27 ns at
+address registers                                                115 MHz by layout
+hsynth column-order lookahead   7.407 ns                         +1.22 ns at 115 MHz
+strip write queue clock-gate    7.407 ns                         little more than 1.29 ns
+enables                                                          at 115 MHz
+=============================== ================================ ==========================
+
+The address registers sit in the pin channel between line-memory banks 2
+and 3 and above bank 3, and the placer puts the align stage's output
+registers (hv_valid, hv_abort and the rest) at the north end of the
+line-memory column, 75 um to 611 um from them, without a placement region.
+The watched paths are closed by synthesis at the new period, placement and
+sizing, never by a timing exception, and a path that three well-founded
+layout attempts miss stays open with its best figure, since an RTL change
+would make another release.
+
 Spare cells
 -----------
 
@@ -890,7 +1001,9 @@ The 135 MHz grade (release 1.2) carries 32 groups of spare gates for later
 metal-only changes, and they take no part in the function. Every input is
 tied low by a tie cell of the group, every output is left open, the gates,
 tie cells and tie nets are kept from repair and removal, and there are no
-spare flops. The table below is written by ``flow/spare_table.py`` from the
+spare flops. The groups are spread evenly over the rows outside the two
+macro columns and their pin channels, about one for each 300 um square of
+rows, and are fixed once placed. The table below is written by ``flow/spare_table.py`` from the
 grade's placed layout and gives each group's cells and the lower-left corner
 of its first gate, which the floorplan check holds to within 10 um.
 

@@ -61,9 +61,6 @@ place-check-eco: $(ECO_BUILD)/13_eco.def
 
 .PHONY: place-check-eco
 
-# the picture of the current release for the documents, cut to 32 colours so that it is small enough to commit
+# the picture of the release 1.1 layout
 $(ECO_BUILD)/13_eco.png: $(call flow_hash,flow/picture.tcl $(ECO_BUILD)/13_eco.def)
 	FLOW_IN=$(ECO_BUILD)/13_eco.def FLOW_OUT=$@ FLOW_PICTURE_WIDTH=640 $(VIEWER_RUN) flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/picture.log; exit 1; }
-
-doc/layout.png: $(ECO_BUILD)/13_eco.png
-	$(IMAGE_RUN) $< -colors 32 PNG8:$@

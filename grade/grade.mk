@@ -24,6 +24,14 @@ GRADE_STAGES = synth floorplan place place-report place-picture place-check cts 
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(ECO_SRC)/applied
 	@$(GRADE_MAKE) $*
 
+# files of the grade that other targets read, each made by its stage in the sub-make, which has the real rules
+ifneq ($(FLOW_BUILD),$(GRADE_BUILD))
+$(GRADE_BUILD)/1_synth.v: grade-synth ;
+$(GRADE_BUILD)/3_scan_swap.def $(GRADE_BUILD)/6_scan_stitch.chains $(GRADE_BUILD)/7_detail_place.def: grade-place ;
+$(GRADE_BUILD)/11_eco.def $(GRADE_BUILD)/11_eco.odb $(GRADE_BUILD)/11_eco.v: grade-eco ;
+$(GRADE_BUILD)/12_final.gds: grade-gds ;
+endif
+
 # the floorplan check on the grade also holds the spare groups to the table of the specification
 grade-place-check: GRADE_VARS += PLACE_CHECK="$(PLACE_CHECK) --spares doc/specification.rst"
 
@@ -48,3 +56,7 @@ grade-place-check-bad: $(GRADE_BUILD)/3_scan_swap.def $(GRADE_BUILD)/7_detail_pl
 	  "spare spare_g06_11 is a sequential cell" "spare spare_g06_11 (sg13g2_dfrbpq_1) is not in the spare table"; do \
 	  grep -qF "$$fault" $(GRADE_SPARES_BAD)/place_check.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
 	@echo "the floorplan check refused the faulty spare table and layout as expected"
+
+# the picture of the current release for the documents, cut to 32 colours so that it is small enough to commit
+doc/layout.png: grade-final-picture
+	$(IMAGE_RUN) $(GRADE_BUILD)/11_eco.png -colors 32 PNG8:$@

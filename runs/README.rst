@@ -39,11 +39,22 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.1 sign-off, brackets     sign-off     +1.145   0        +0.035    0        0     878,030    ``eco_release_1_1.rst``
 1.1 sign-off, scan enable  sign-off     +1.145   0        +0.035    0        0     878,030    ``eco_release_1_1.rst``
 1.1 sign-off 1             sign-off     +1.145   0        +0.035    0        0     878,015    ``signoff.rst``
+1.2 first placement        placement    -0.041   -0.041   -0.688    -        -     819,321    ``grade_1_2.rst``
+1.2 run 1, release clocks  final        +0.113   0        +0.055    0        0     884,086    ``grade_1_2.rst``
+1.2 sign-off 1             sign-off     +0.101   0        +0.052    0        0     884,086    ``grade_1_2.rst``
+1.2 run 2, lead 0.35       final        +0.213   0        +0.044    0        0     881,871    ``grade_1_2.rst``
+1.2 run 3, lead 0.30       final        +0.138   0        +0.055    0        0     880,793    ``grade_1_2.rst``
+1.2 run 4, spares spread   final        +0.139   0        +0.055    0        0     881,626    ``grade_1_2.rst``
+1.2 sign-off 2             sign-off     +0.166   0        +0.059    0        0     882,420    ``grade_1_2.rst``
+1.2 run 5, macro clock tap final        +0.227   0        +0.055    0        0     883,333    ``grade_1_2.rst``
+1.2 sign-off 3             sign-off     +0.228   0        +0.059    0        0     884,304    ``grade_1_2.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
 hold misses of the two rows of the SRAM views. Rows marked 1.1 are runs of the
-release 1.1 functional ECO on the released layout. The first gives the ECO
+release 1.1 functional ECO on the released layout. Rows marked 1.2 are
+layouts of the 135 MHz grade (clk at 7.407 ns) from synthesis, and the first
+placement row has ideal clocks. The first gives the ECO
 stage's own figures, and each sign-off row is named after the fault that it
 showed. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -18,6 +18,25 @@ neenah_idwt,setup_slack_ns,1.14502
 neenah_idwt,synth_cells,26633
 neenah_idwt,timed_endpoints,40890
 neenah_idwt,wire_length_um,3.27877e+06
+neenah_idwt_135,bench_cycles,18992
+neenah_idwt_135,bench_frame_end_ns,138229
+neenah_idwt_135,bench_frame_start_ns,22724
+neenah_idwt_135,bench_lanes,4
+neenah_idwt_135,bench_line_cycles,977
+neenah_idwt_135,cell_area_um2,884304
+neenah_idwt_135,core_area_um2,4.19279e+06
+neenah_idwt_135,die_area_um2,4.32099e+06
+neenah_idwt_135,excepted_endpoints,2811
+neenah_idwt_135,exceptions,18
+neenah_idwt_135,hold_slack_ns,0.058568
+neenah_idwt_135,lane_line_cycles,3908
+neenah_idwt_135,max_delays_ns,7
+neenah_idwt_135,period_ns,7.407
+neenah_idwt_135,power_mw,55.188
+neenah_idwt_135,setup_slack_ns,0.227533
+neenah_idwt_135,synth_cells,26670
+neenah_idwt_135,timed_endpoints,40918
+neenah_idwt_135,wire_length_um,3.32231e+06
 neenah_idwt_eco,bench_cycles,18969
 neenah_idwt_eco,bench_frame_end_ns,162115
 neenah_idwt_eco,bench_frame_start_ns,26527

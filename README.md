@@ -4,13 +4,48 @@ NEENAH-IDWT is the inverse wavelet transform and raster output reorderer of a
 JPEG XS decoder. It takes dequantized coefficients of 4:2:2 video (10 or 8 bits,
 up to 1920 wide, precincts of two lines, five horizontal levels and one
 vertical) and returns 4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat.
-It is one flat block, `neenah_idwt`, on IHP SG13G2 at 115 MHz, with four
-horizontal lifting lanes and nine 512x64 single-port SRAMs (four for the line
-memory of the vertical step, five for the strip buffer).
+It is one flat block, `neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0
+and 1.1) and at 135 MHz (release 1.2), with four horizontal lifting lanes and
+nine 512x64 single-port SRAMs (four for the line memory of the vertical step,
+five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
-The picture is the release 1.1 layout, generated from its signed DEF by `make picture`.
+The picture is the release 1.2 layout, generated from its signed DEF by `make picture`.
+
+## Release 1.2
+
+Release 1.2 is the 135 MHz speed grade: the function of release 1.1 (its RTL
+and testbench, unchanged) laid out anew for a clk period of 7.407 ns, so
+that a 1920-wide line fits the 1,000 cycles of a 1080p120 line. It keeps
+release 1.1's outline, ports, pin positions and pin order, so it drops into
+the chip's floorplan in place of 1.1, and it carries 32 groups of spare gates
+for later metal-only changes (`doc/specification.rst`, 135 MHz grade and
+Spare cells). The layout runs are recorded in `runs/grade_1_2.rst`. The
+figures below come from sign-off run 3 of the grade
+(`signoff/neenah_idwt_135.toml`, `--record`) on the layout that commit
+13beddf builds, and from the project's own checks of the grade
+(`make checks-135`) on that layout, unless the source column says otherwise.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup | 7.407 ns (135 MHz), slow corner with 5% OCV | +0.228 ns worst slack (line memory bank 3 read) | 1.2 sign-off run 3 |
+| hold, slow and fast | 0 ns | +0.059 ns worst (func, fast) | 1.2 sign-off run 3 |
+| SRAM read rule, every macro | offset plus credit at least A_CLK-to-D plus setup plus 0.26 ns minus 7.407 ns, with 0.05 ns to spare | 0.177 ns or more beyond the rule; no A_DOUT buffer; each A_CLK shares 1.57 to 1.65 ns of clock path with its capture registers | `make checks-135` (read offsets) |
+| scan shift | 25 MHz, 8 chains | setup +4.348 ns, hold +0.064 ns; 5 chains of 1,171 and 3 of 1,170 shift cleanly | 1.2 sign-off run 3, `make checks-135` |
+| clock insertion delay | 2.7 ns | 2.387 ns slow, 1.075 ns fast, on extracted wires | `make checks-135` |
+| core skew, SRAM clock pins included | 0.6 ns | 0.409 ns slow, 0.220 ns fast, on extracted wires | `make checks-135` |
+| port budgets | coef 3.5 ns, vid 4.4 ns, APB 9 ns | met at every corner; vid outputs keep +1.48 ns | 1.2 sign-off run 3 (sdc, slack) |
+| set_max_delay, both modes | 7.0 ns | 7.0 ns for every bound | 1.2 sign-off run 3 (sdc) |
+| static IR drop | 2.5% per rail, 1.0% of it the block's | 0.104% | 1.2 sign-off run 3 |
+| DRC, LVS, antennas | none | none | 1.2 sign-off run 3 |
+| outline, ports, pins, pin order of 1.1 | kept | 0 changes | 1.2 sign-off run 3 (frozen) |
+| 1080p120 line time | 1,000 cycles | 977 cycles a line (3,908 lane cycles, limit 4,000) | bench `test=workload` |
+| raster line latency | 8 cycles | 7 cycles on every one of 24 lines | `make checks-135` |
+| cells | 54,000 (size check on cells other than buffers and ties) | 25,479 counted by the size check, 38,504 placed, 1,374 of them hold cells, 320 spare gates and 96 spare tie cells | 1.2 sign-off run 3, `make cell-classes` on the grade |
+| utilization | recorded, the outline being kept | 52.06% after scan insertion, 53.31% on the layout | `make checks-135` |
+| power | about 55 mW planned | 55.2 mW on the workload at 135 MHz, typical corner | 1.2 sign-off run 3 |
+| testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | 1.2 sign-off run 3 |
 
 ## Release 1.1
 
@@ -70,6 +105,23 @@ column says otherwise. They stand for release 1.0 as released.
 
 ## Status
 
+Release 1.2: sign-off run 3 of the grade gave **SIGNOFF PASS** in the
+working tree, where the locked limits of the grade are compared, with its
+`[frozen]` table holding ports, pins, pin order and outline to the release
+1.1 layout. The project's own checks of the grade (`make checks-135`: scan
+shift through every chain with its lengths, the floorplan check with the
+spare table, four-state, line latency, clock on extracted wires, utilization,
+the register comparison against the release 1.1 sky130 netlist with no
+register added, the next-state proof and the read offsets of every macro)
+passed on the same layout, and `make handoff-135` wrote and checked its
+views. `signoff/pending` is empty.
+
+Closed in release 1.2: the grade's constraints with every bound at 7.0 ns
+(G4), its layout on the release 1.1 outline and pins, the SRAM read rule on
+sign-off terms with each macro clock tapped from its capture registers'
+branch (G1), the watched paths recorded by layout (G2), the spare gates with
+no spare flop (G3), and its hand-off views.
+
 Release 1.1: sign-off run 1 of release 1.1 gave **SIGNOFF PASS** in the
 working tree, where the locked limits are compared, with the same locked
 limits as release 1.0, its own `[frozen]` table against the released layout
@@ -102,6 +154,20 @@ before it applies the ECO, so every clean-checkout run signs off both.
 
 Known weaknesses, none of which a limit measures:
 
+- Release 1.2: the plan keeps hsynth align and the line-memory address
+  registers at the line-memory channel. The address registers are there, but
+  no placement region holds the align stage. Its output registers came to
+  the north end of the line-memory column, 75 to 611 um from the address
+  registers, and the path kept +0.45 to +1.30 ns of routed slack over the
+  five layout runs, so no region was added.
+- Release 1.2 reads ID version 0x02 like release 1.1, since its RTL is that
+  of 1.1, so software cannot tell the two apart.
+- The floorplan check traces scan chains on the placed layout of the grade.
+  On the routed layout the trace stops at hold delay cells in a chain, so
+  there the scan shift simulation of the routed netlist is the check.
+- Release 1.2's hold slack is +0.059 ns at the fast corner, with 1,374 hold
+  cells, and the layout has 3,157 tie cells, 1,883 of them on SRAM pins.
+
 - Six mutants survive the testbench in both releases (the sign-off notes list
   them), all in modules that release 1.1 does not change; each changes only
   an idle SRAM read, an index that a full flag overrides, or a value that is
@@ -131,10 +197,12 @@ Known weaknesses, none of which a limit measures:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants for both releases, flow through placement with its checks, early sign-off, equivalence of the placed netlist, and the release 1.1 register comparison with its faulty-report check |
-| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff` and of release 1.1, from the ECO layout, into `build/handoff_eco`, and checks each set against its DEF and its models against flat timing |
-| `make handoff-views`, `make handoff-eco` | the views of one release, 1.0 or 1.1 |
+| `make test` | the CI run: model self-test, bench with mutants for releases 1.0 and 1.1, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, and the release 1.1 register comparison with its faulty-report check |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and checks each set against its DEF and its models against flat timing |
+| `make handoff-views`, `make handoff-eco`, `make handoff-135` | the views of one release, 1.0, 1.1 or 1.2 |
+| `make grade-place`, `make grade-eco`, `make grade-gds`, `make grade-paths` | the grade's layout flow in `build/g135` up to a stage, and the slack of the path classes that its clock plan watches |
+| `make checks-135`, `make early-135`, `make spares-135` | the project's own checks of the grade, its early sign-off on the placed layout, and the spare table of the specification written from its layout |
 | `make eco-compare`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO: register comparison of the two syntheses, the ECO stage, its GDS |
 | `make checks-eco`, `make bench-eco` | the project's own checks of release 1.1, and its testbench with coverage and mutants |
 | `make drc-extra` | the kit's extra DRC rules on the signed layout, once |
@@ -158,10 +226,11 @@ Python 3. `build/` is a link to a scratch folder and is never committed.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever
   requests meet, for both releases.
 - `doc/integration.rst`: what the chip must provide, and what changed for it
-  in release 1.1.
+  in releases 1.1 and 1.2.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/reference_build.rst`: the sky130 reference build and the register
   comparison.
 - `runs/`: the run table and the records of the runs that decided something,
-  `runs/eco_release_1_1.rst` among them.
+  `runs/eco_release_1_1.rst` and `runs/grade_1_2.rst` among them.
+- `grade/`: the grade's settings, kept outline and pins, and make rules.
 - `eco/`: the release 1.1 patches and the make rules that apply them.
