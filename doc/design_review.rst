@@ -248,9 +248,12 @@ sound.
      - The path's spread by layout is recorded, the first placement is
        judged on worst slack, and a path missed after three well-founded
        attempts stays pending with its best figure. An RTL change would be
-       a separate release.
+       a separate release. The placer keeps the address registers and the
+       align stage's control registers at the channel; a run that held the
+       whole stage there by a placement region missed timing and was not
+       adopted.
      - placed and routed slack of the path in every grade run
-       (``make grade-paths``, ``runs/grade_1_2.rst``)
+       (``make grade-paths``, ``runs/grade_1_2.rst``, runs 1 to 6)
    * - G3
      - Spare scan flops would sit on no chain (9,365 of 9,397 flops
        scanned), a kept flop stops the tree builder, and the flops would

@@ -978,17 +978,24 @@ vid_tready                      4.4 ns outside                   2.42 ns to the 
 ``vid_*`` outputs               4.4 ns outside                   2.75 ns from the register
 clk and pclk crossings          7 ns set_max_delay               about 6 ns, as in release
                                                                  1.0
-hsynth align to the line-memory 7.407 ns                         +0.70 ns to +1.27 ns at
-address registers                                                115 MHz by layout
-hsynth column-order lookahead   7.407 ns                         +1.22 ns at 115 MHz
-strip write queue clock-gate    7.407 ns                         little more than 1.29 ns
-enables                                                          at 115 MHz
+hsynth align to the line-memory 7.407 ns                         +0.754 ns (+0.446 ns to
+address registers                                                +1.297 ns over five runs)
+hsynth column-order lookahead   7.407 ns                         +0.878 ns
+strip write queue clock-gate    7.407 ns                         +0.788 ns
+enables
 =============================== ================================ ==========================
+
+The three watched paths are given routed, at the slow corner on the flow's
+own extraction, for the release 1.2 layout (layout run 5 of the grade).
 
 The address registers sit in the pin channel between line-memory banks 2
 and 3 and above bank 3, and the placer puts the align stage's output
 registers (hv_valid, hv_abort and the rest) at the north end of the
 line-memory column, 75 um to 611 um from them, without a placement region.
+A layout run that held the whole align stage in a region at the west mouth
+of the bank 2/3 channel drew the address registers to the column's far end
+and lost 0.44 ns of routed worst slack, so the released layout has no such
+region (run records, release 1.2, run 6).
 The watched paths are closed by synthesis at the new period, placement and
 sizing, never by a timing exception, and a path that three well-founded
 layout attempts miss stays open with its best figure, since an RTL change

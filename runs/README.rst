@@ -48,6 +48,9 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.2 sign-off 2             sign-off     +0.166   0        +0.059    0        0     882,420    ``grade_1_2.rst``
 1.2 run 5, macro clock tap final        +0.227   0        +0.055    0        0     883,333    ``grade_1_2.rst``
 1.2 sign-off 3             sign-off     +0.228   0        +0.059    0        0     884,304    ``grade_1_2.rst``
+1.2 release, working tree  sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
+1.2 release, clean clone   sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
+1.2 run 6, align region    final        -0.209   -1.010   +0.011    0        0     894,000    ``grade_1_2.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the

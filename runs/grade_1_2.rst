@@ -7,8 +7,9 @@ The grade is release 1.1's function laid out anew at a clk period of
 order, read from ``grade/floorplan_1_1.txt``, and release 1.0's macro
 placement, which the floorplan stage derives from the outline. Its constraints
 are ``constraints/func_135.sdc`` and ``constraints/shift_135.sdc`` and its
-settings ``grade/settings.tcl``. Five layout runs decided something. Each ran
-in under three minutes on four threads, from synthesis to GDS, and each
+settings ``grade/settings.tcl``. Five layout runs decided something, and a
+sixth, after the release, tried the plan's placement of the align stage and
+was not adopted. Each ran in under three minutes on four threads, from synthesis to GDS, and each
 sign-off run took about 19 minutes.
 
 First placement at 135 MHz
@@ -200,3 +201,57 @@ needed a change to the layout.
 What was not tried: moving a macro. No report gave a reason, since every
 read, write and address path of every macro met the rule with the release
 1.0 placement.
+
+Run 6: align stage held at the channel (not adopted)
+----------------------------------------------------
+
+The plan keeps the align stage at the line-memory channel. The align stage
+is 1,427 cells in the released layout, 1,280 of its 1,414 flops in the two
+sample queues that feed the four lanes, and the placer puts it below line
+memory bank 0, beside the lanes, which stand west of the line-memory column.
+The channel between banks 2 and 3 is 81 um tall and holds the address and
+capture registers of those banks, so the stage cannot stand in it. Run 6
+held every cell of the stage (2,707 before placement, with synthesis
+buffers) in an inclusive placement region at the channel's west mouth, x 60
+to 412 um and y 860 to 1,330 um, and changed nothing else. It was a scratch
+run from run 5's database after the power grid, in a build folder of its
+own; the region came from this script, run on ``4_pdn.odb`` before ``make
+grade-place grade-paths`` with that folder as ``GRADE_BUILD``::
+
+    read_db $::env(EXP_IN)
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set region [odb::dbRegion_create $block align_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int(60*$dbu)}] [expr {int(860*$dbu)}] [expr {int(412*$dbu)}] [expr {int(1330*$dbu)}]
+    set group [odb::dbGroup_create $region align_group]
+    foreach inst [$block getInsts] {
+      if {[string match {u_hsynth.u_align.*} [$inst getName]]} { $group addInst $inst }
+    }
+    write_db $::env(EXP_OUT)
+
+================================= =========== ===========
+slow corner, ns                   run 5       run 6
+================================= =========== ===========
+worst placed, ideal clocks        -0.041      -0.736
+align to address, placed          +0.884      +1.394
+align to address, routed          +0.754      +0.137
+column-order lookahead, routed    +0.878      +0.785
+worst routed, flow extraction     +0.227      -0.209
+setup TNS routed                  0           -1.010
+hold WNS fast routed              +0.055      +0.011
+cells at the final stage          38,374      39,647
+================================= =========== ===========
+
+The worst placed path ran inside the stage (pair[2] to hv_high[27]), and the
+worst routed one from align's column[2] to lane 2. The align-to-address path
+gained at placement but lost 0.6 ns routed: with the stage held west of the
+column, the placer moved the address registers of all four banks from the
+2/3 channel (x 779 to 1,012 um, y 1,081 to 1,353 um in run 5) to the
+column's east end (x 1,207 to 1,245 um, y 556 to 945 um), so the path crossed
+the 785 um macro column. In run 5 the placer itself keeps the stage's
+control registers by the channel (hv_valid and hv_comp at x 1,020 to 1,057
+um, y 1,406 to 1,418 um, north of bank 3, and column[] at y 1,414 to 1,448
+um), while the 1,280 sample-queue flops stay by the lanes. The released
+layout (run 5) therefore leaves the stage to the placer, with the path at
++0.754 ns routed.

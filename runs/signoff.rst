@@ -351,3 +351,53 @@ of the commit in 13 minutes, with the machine loaded by the other two runs.
 The proof of the six next states on the patched synthesis
 (``make equiv-points-eco``, 33 s) joined ``make checks-eco`` in the next
 commit and passed in the working tree.
+
+Release 1.2: release run and a clean checkout
+---------------------------------------------
+
+At commit 5f80004, the release candidate of 1.2, ``signoff run
+signoff/neenah_idwt_135.toml --release`` in the working tree, on the layout of
+the grade's sign-off run 3, applied the release bars with ``signoff/pending``
+empty and gave ``SIGNOFF PASS neenah_idwt_135: 31 passed`` in 14 minutes,
+with the figures of run 3. The same command at the same commit on a second
+machine, after the ``make signoff`` in the working tree described below,
+gave the same line, ``SIGNOFF PASS neenah_idwt_135: 31 passed; not
+applicable: rebuilt, levels, faults``, with the same figures, in 22 minutes.
+
+On that second machine, ``make signoff`` in a fresh clone of the same commit
+(four layout threads, empty HOME) rebuilt and signed off all three releases
+in 81 minutes::
+
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The grade's figures equal those of sign-off run 3 to the last digit that
+``runs/signoff.csv`` holds (setup +0.2275 ns, hold +0.0586 ns, 55.188 mW,
+26,670 synthesized cells, 25,479 counted by the size check). Every own
+check of the three releases passed; for the grade (``make checks-135``):
+chains of 5 x 1,171 and 3 x 1,170 flops with the lockup latch, 2,359
+floorplan checks with the 32 spare groups, four-state, line latency 7 of 8
+cycles, clock insertion 2.387 and 1.075 ns and skew 0.409 and 0.220 ns on
+extracted wires, utilization 52.06% and 53.31%, 9,365 registers against the
+release 1.1 sky130 netlist with none added, the next-state proof (45 s) and
+read margins of 0.177 ns or more at every macro. ``make handoff handoff-bad
+handoff-models-bad handoff-eco-bad handoff-eco-models-bad handoff-135-bad
+handoff-135-models-bad`` then built the views of the three releases in the
+clone in 13 minutes, matched them to their DEFs (254 pins each; 38,116,
+38,177 and 38,874 nets), passed the model checks, listed the grade's 32
+spare groups (416 cells), and refused every faulty view, spare list and
+changed arc.
+
+Layouts compared on that machine: the DEF of release 1.0
+(``build/flow/11_eco.def``) built from clones of 8477c8b (the 1.0 release
+commit), b3eaba9 (the 1.1 release commit) and 5f80004 is the same file byte
+for byte, and the DEF of release 1.1 (``build/eco/13_eco.def``) built from
+b3eaba9 and from 5f80004 too. Their GDS files differ only in the time stamps
+of their records and compare equal in ``strmcmp``, which reports the first
+difference otherwise (1.0 against 1.1 fails it). A ``make signoff`` in the
+working tree at 5f80004 on the same machine built a grade DEF
+(``build/g135/11_eco.def``) and synthesis identical to the clone's, and gave
+the three SIGNOFF PASS lines with lock judged (30, 31 and 31 passed).
+CI (``.ci/run`` with an empty HOME) passed on a third clone of 5f80004 on
+that machine in 13 minutes, side by side with the release run.

@@ -116,6 +116,19 @@ register added, the next-state proof and the read offsets of every macro)
 passed on the same layout, and `make handoff-135` wrote and checked its
 views. `signoff/pending` is empty.
 
+Release 1.2 is tagged `v1.2` at commit 5f80004. Its release run
+(`signoff run signoff/neenah_idwt_135.toml --release`) gave **SIGNOFF PASS**
+(31 passed) with nothing pending, and gave it again on a second machine.
+`make signoff` from a clean checkout of
+that commit rebuilt release 1.0, release 1.1 and the grade and gave
+**SIGNOFF PASS** for each, with every own check of the three passing and the
+grade's figures equal to those of its sign-off run 3, in 81 minutes on four
+layout threads; `make handoff` and its faulty-view checks then passed in the
+same checkout. The 1.0 and 1.1 layouts that it builds are identical to those
+built from their release commits 8477c8b and b3eaba9 (DEF byte for byte, GDS
+equal but for time stamps; `runs/signoff.rst`, Release 1.2). Later commits
+change records only.
+
 Closed in release 1.2: the grade's constraints with every bound at 7.0 ns
 (G4), its layout on the release 1.1 outline and pins, the SRAM read rule on
 sign-off terms with each macro clock tapped from its capture registers'
@@ -155,11 +168,13 @@ before it applies the ECO, so every clean-checkout run signs off both.
 Known weaknesses, none of which a limit measures:
 
 - Release 1.2: the plan keeps hsynth align and the line-memory address
-  registers at the line-memory channel. The address registers are there, but
-  no placement region holds the align stage. Its output registers came to
-  the north end of the line-memory column, 75 to 611 um from the address
-  registers, and the path kept +0.45 to +1.30 ns of routed slack over the
-  five layout runs, so no region was added.
+  registers at the line-memory channel. The placer puts the address
+  registers and the align stage's control registers there, 75 to 611 um
+  apart, but no placement region holds the stage, whose 1,280 sample-queue
+  flops stay by the lanes; the path kept +0.45 to +1.30 ns of routed slack
+  over the five layout runs. A sixth run that held the whole stage in a
+  region at the channel's west mouth missed by 0.209 ns routed and was not
+  adopted (`runs/grade_1_2.rst`, run 6).
 - Release 1.2 reads ID version 0x02 like release 1.1, since its RTL is that
   of 1.1, so software cannot tell the two apart.
 - The floorplan check traces scan chains on the placed layout of the grade.
