@@ -11,6 +11,10 @@ include eco/checks.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/handoff.mk
+include eco/release_1_3/release.mk
+include tools/release_1_3.mk
+include eco/release_1_3/checks.mk
+include eco/release_1_3/place_check.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

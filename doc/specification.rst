@@ -1118,3 +1118,28 @@ g32   960.00    1617.84   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5
 ===== ========= ========= ======================================================================
 
 .. end of the spare table
+
+Release 1.3 uses two gates of group g32 for the ID term, and the other spares
+stay tied. The tables below give the net of every pin of the two gates and the
+loads that their new nets must reach, and the floorplan check of release 1.3
+holds the layout to them.
+
+.. used spares, release 1.3
+
+=========== ============== ==== ==================
+cell        master         pin  net
+=========== ============== ==== ==================
+spare_g32_7 sg13g2_inv_2   A    _02957_
+spare_g32_7 sg13g2_inv_2   Y    eco13_id_select
+spare_g32_6 sg13g2_or2_2   A    _02955_
+spare_g32_6 sg13g2_or2_2   B    eco13_id_select
+spare_g32_6 sg13g2_or2_2   X    eco13_read_low_8
+=========== ============== ==== ==================
+
+================ ============================ ====
+net              load                         pin
+================ ============================ ====
+eco13_read_low_8 u_regs.read_low[8]$_DFF_PP0_ D
+================ ============================ ====
+
+.. end of the used spares

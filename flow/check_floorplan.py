@@ -11,6 +11,10 @@ import spare_table
 
 LAYER_NAME = re.compile(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d)$")
 SPARE_TOLERANCE = 10.0
+THROUGH_FAMILIES = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
+USED_BEGIN = ".. used spares, release 1.3"
+USED_END = ".. end of the used spares"
+USED_TABLES = {("cell", "master", "pin", "net"): "pins", ("net", "load", "pin"): "loads"}
 
 
 def read_settings(path):
@@ -117,7 +121,15 @@ def read_def(path):
             pin["layer"] = words[words.index("LAYER") + 1]
         layout["pins"][name] = pin
     for words in statements(path, "NETS"):
-        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        # read connections only up to the first option outside parentheses, because the points of
+        # routed wiring, such as ( * 1632960 ), look like pins
+        depth, end = 0, len(words)
+        for at, word in enumerate(words):
+            depth += (word == "(") - (word == ")")
+            if word == "+" and depth == 0:
+                end = at
+                break
+        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[:end]))
         layout["nets"][words[1]] = [(owner, pin) for owner, pin in connections if not re.match(r"-?\d", owner)]
     for words in statements(path, "BLOCKAGES"):
         if "PLACEMENT" in words and "RECT" in words:
@@ -407,7 +419,7 @@ def check_chains(check, layout, masters, settings):
     return lengths
 
 
-def check_spares(check, layout, masters, settings, table):
+def check_spares(check, layout, masters, settings, table, used=()):
     components = layout["components"]
     spares = {plain(name): name for name in components if plain(name).startswith("spare_")}
     pins_of = collections.defaultdict(dict)
@@ -449,6 +461,8 @@ def check_spares(check, layout, masters, settings, table):
             continue
         pins = masters[master]["pins"]
         check.expect(not {"CLK", "GATE", "GATE_N"} & pins.keys(), f"spare {name} is a sequential cell ({master})")
+        if name in used:
+            continue
         for pin, direction in sorted(pins.items()):
             net = pins_of[key].get(pin)
             if direction == "OUTPUT":
@@ -463,17 +477,132 @@ def check_spares(check, layout, masters, settings, table):
                              f"{' and '.join(describe(*driver) for driver in drivers) or 'nothing'}, not by a tie cell")
 
 
-def buffer_output(owner, components, masters):
-    """The output pin of a buffer or inverter, or None for any other cell."""
+def read_used_spares(path):
+    """The used spare gates as cell: {master, pins (pin: net)}, and the loads that their nets must reach as (net, cell, pin)."""
+    lines = open(path).read().split("\n")
+    if lines.count(USED_BEGIN) != 1 or lines.count(USED_END) != 1 or lines.index(USED_BEGIN) > lines.index(USED_END):
+        raise ValueError(f"{path}: no single pair of used spares markers")
+    begin, end = lines.index(USED_BEGIN) + 1, lines.index(USED_END)
+
+    # simple tables, told apart by their headings
+    rows = {kind: [] for kind in USED_TABLES.values()}
+    state, kind, columns = "outside", None, 0
+    for number, line in enumerate(lines[begin:end], begin + 1):
+        words = line.split()
+        if not words:
+            continue
+        rule = re.fullmatch(r"=+( +=+)*", line.strip()) is not None
+        if state == "outside" and rule:
+            state, columns = "heading", len(words)
+        elif state == "heading" and not rule and tuple(words) in USED_TABLES and len(words) == columns:
+            state, kind = "ruled", USED_TABLES[tuple(words)]
+        elif state == "ruled" and rule:
+            state = "body"
+        elif state == "body" and rule:
+            state = "outside"
+        elif state == "body" and len(words) == columns:
+            rows[kind].append((number, words))
+        else:
+            raise ValueError(f"{path}:{number}: cannot read the used spares line: {line.strip()}")
+    if state != "outside":
+        raise ValueError(f"{path}: a used spares table is not closed before {USED_END}")
+
+    used = {}
+    for number, (cell, master, pin, net) in rows["pins"]:
+        entry = used.setdefault(cell, {"master": master, "pins": {}})
+        if entry["master"] != master:
+            raise ValueError(f"{path}:{number}: {cell} is listed as a {entry['master']} and as a {master}")
+        if pin in entry["pins"]:
+            raise ValueError(f"{path}:{number}: pin {pin} of {cell} is listed twice")
+        entry["pins"][pin] = net
+    if not used:
+        raise ValueError(f"{path}: the used spares table has no rows")
+    loads = [tuple(words) for _, words in rows["loads"]]
+    for number, words in rows["loads"]:
+        if loads.count(tuple(words)) > 1:
+            raise ValueError(f"{path}:{number}: the load {words[1]} {words[2]} of {words[0]} is listed twice")
+    return used, loads
+
+
+def check_used_spares(check, layout, masters, table, used, loads):
+    components = layout["components"]
+    cells = {plain(name): name for name in components}
+    nets = {plain(name): name for name in layout["nets"]}
+    nets_of = collections.defaultdict(list)
+    pins_of = collections.defaultdict(dict)
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            nets_of[owner, pin].append(plain(net))
+            pins_of[owner][pin] = net
+    listed = {name for row in table.values() for name in row["cells"]}
+
+    def direction(owner, pin):
+        return masters[components[owner]["master"]]["pins"].get(pin) if owner in components else None
+
+    # pins of the used gates on their listed nets
+    outputs = {}
+    for cell, entry in sorted(used.items()):
+        check.expect(cell in listed, f"used spare {cell} is not in the spare table")
+        key = cells.get(cell)
+        if key is None:
+            check.expect(False, f"used spare {cell} is not in the layout")
+            continue
+        master = components[key]["master"]
+        if master != entry["master"]:
+            check.expect(False, f"used spare {cell} is a {master}, the used spares table lists {entry['master']}")
+            continue
+        signals = {pin: way for pin, way in masters[master]["pins"].items() if way in ("INPUT", "OUTPUT")}
+        for pin in sorted(signals.keys() - entry["pins"].keys()):
+            check.expect(False, f"pin {pin} of used spare {cell} is not in the used spares table")
+        for pin in sorted(entry["pins"].keys() - signals.keys()):
+            check.expect(False, f"used spare {cell} ({master}) has no pin {pin}")
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in signals:
+                continue
+            found = nets_of[key, pin]
+            check.expect(found == [net], f"pin {pin} of used spare {cell} is on {' and '.join(found) or 'no net'}, "
+                         f"the used spares table lists {net}")
+            if signals[pin] == "OUTPUT":
+                outputs[net] = (cell, pin)
+
+    # drivers and loads of the new nets
+    for net, (cell, pin) in sorted(outputs.items()):
+        if net not in nets:
+            continue
+        others = [(owner, other) for owner, other in layout["nets"][nets[net]]
+                  if direction(owner, other) == "OUTPUT" and (plain(owner), other) != (cell, pin)]
+        check.expect(not others, f"net {net} of used spare {cell} is also driven by "
+                     f"{' and '.join(f'{plain(owner)} {other}' for owner, other in others)}")
+        inputs = [(name, other) for name, entry in used.items() for other, on in entry["pins"].items()
+                  if on == net and (name, other) != (cell, pin)]
+        check.expect(inputs or any(load[0] == net for load in loads),
+                     f"output {pin} of used spare {cell} drives {net}, which has no load in the used spares table")
+    for net, cell, pin in loads:
+        if net not in outputs:
+            check.expect(False, f"the load {cell} {pin} is listed on {net}, which no used spare drives")
+            continue
+        key = cells.get(cell)
+        if key is None:
+            check.expect(False, f"the load {cell} of {net} is not in the layout")
+            continue
+        reached = reached_nets(nets[net], layout["nets"], pins_of, components, masters) if net in nets else set()
+        check.expect(any((key, pin) in layout["nets"][current] for current in reached),
+                     f"{net} does not reach pin {pin} of {cell}, which is on {' and '.join(nets_of[key, pin]) or 'no net'}")
+
+
+def through_pins(owner, components, masters):
+    """The input and output pin of a buffer, inverter or delay cell, or None for any other cell."""
     master = components[owner]["master"]
-    if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+    if not master.startswith(THROUGH_FAMILIES):
         return None
-    outputs = [pin for pin, way in masters[master]["pins"].items() if way == "OUTPUT"]
-    return outputs[0] if len(outputs) == 1 else None
+    pins = masters[master]["pins"]
+    inputs = [pin for pin, way in pins.items() if way == "INPUT"]
+    outputs = [pin for pin, way in pins.items() if way == "OUTPUT"]
+    return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
 
 
 def reached_nets(net, readers, pins_of, components, masters):
-    """The net and every net behind buffers and inverters on it, as repair leaves them."""
+    """The net and every net behind buffers, inverters and delay cells on it, as repair leaves them."""
     found, waiting = set(), [net]
     while waiting:
         current = waiting.pop()
@@ -481,9 +610,9 @@ def reached_nets(net, readers, pins_of, components, masters):
             continue
         found.add(current)
         for owner, pin in readers.get(current, []):
-            output = buffer_output(owner, components, masters) if owner != "PIN" and pin == "A" else None
-            if output in pins_of[owner]:
-                waiting.append(pins_of[owner][output])
+            through = through_pins(owner, components, masters) if owner != "PIN" else None
+            if through and pin == through[0] and through[1] in pins_of[owner]:
+                waiting.append(pins_of[owner][through[1]])
     return found
 
 
@@ -499,7 +628,17 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--spares", help="document whose spare table the placed spare groups must match")
+    parser.add_argument("--used-spares", help="document whose used spares table the spare gates of a metal change must match")
+    parser.add_argument("--chain-lengths", help="counts and lengths of the scan chains, such as 5x1171,3x1170")
     arguments = parser.parse_args()
+    if arguments.used_spares and not arguments.spares:
+        parser.error("--used-spares needs --spares")
+    wanted = []
+    for group in arguments.chain_lengths.split(",") if arguments.chain_lengths else []:
+        count, _, length = group.partition("x")
+        if not (count.isdigit() and length.isdigit()):
+            parser.error(f"cannot read the chain lengths {arguments.chain_lengths}")
+        wanted += [int(length)] * int(count)
 
     settings = read_settings(arguments.settings)
     masters = read_lef(arguments.lef)
@@ -517,18 +656,28 @@ def main():
     check_pins(check, placed, settings)
     check_layers(check, placed, settings)
     lengths = check_chains(check, placed, masters, settings)
+    if wanted:
+        check.expect(sorted(lengths, reverse=True) == sorted(wanted, reverse=True),
+                     f"chain lengths {lengths}, not {arguments.chain_lengths}")
+    used, loads = {}, []
     if arguments.spares:
         try:
             table = spare_table.read_table(arguments.spares)
+            if arguments.used_spares:
+                used, loads = read_used_spares(arguments.used_spares)
         except (OSError, ValueError) as error:
             print(f"FAIL {error}")
             return 1
-        check_spares(check, placed, masters, settings, table)
+        check_spares(check, placed, masters, settings, table, used)
+        if arguments.used_spares:
+            check_used_spares(check, placed, masters, table, used, loads)
 
     print(f"utilization at the floorplan {utilization:.4f}")
     print(f"scan chains {lengths}")
     if arguments.spares:
         print(f"spare groups in the table {len(table)}")
+    if arguments.used_spares:
+        print(f"used spare gates {len(used)}, pins {sum(len(entry['pins']) for entry in used.values())}, loads {len(loads)}")
     for failure in check.failures:
         print(f"FAIL {failure}")
     print(f"{check.passed} checks passed, {len(check.failures)} failed")

@@ -15,7 +15,7 @@ yosys opt_dff -nodffe -nosdff {t:$aldff}
 yosys memory_map
 yosys techmap
 yosys opt_clean
-yosys splitnets
+yosys splitnets -ports
 yosys rename $top gold
 yosys design -stash gold
 
@@ -26,6 +26,7 @@ yosys read_verilog $::env(POINTS_NETLIST)
 yosys hierarchy -top $top
 yosys flatten -noscopeinfo
 yosys opt_clean
+yosys splitnets -ports
 yosys rename $top gate
 yosys design -stash gate
 
@@ -33,6 +34,8 @@ yosys design -copy-from gold -as gold gold
 yosys design -copy-from gate -as gate gate
 
 # a register of the same name in both is cut: its output becomes an input, its next state an output
+# a register that drives an output port is named by its port bit (apb_prdata[8] for u_regs.read_low[8]),
+# and expose cuts it only because the ports of both sides were split
 yosys expose -shared -evert-dff gold gate
 
 # only the next states of the points stay outputs
