@@ -50,7 +50,7 @@ equiv-bad: $(EQUIV_BUILD)/bad.refused
 SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
 # release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
-# then the 135 MHz grade is laid out anew from the 1.1 copy and signed off
+# then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, and release 1.3 is made on its routed layout
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
@@ -59,6 +59,8 @@ signoff:
 	$(MAKE) checks-eco
 	$(MAKE) signoff-135-run
 	$(MAKE) checks-135
+	$(MAKE) signoff-r13-run
+	$(MAKE) checks-r13
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
@@ -74,6 +76,11 @@ signoff-135-run: grade-gds
 early-135: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/7_detail_place.def --out build/signoff/early_135
 
+# release 1.3, the metal-only change on release 1.2's routed layout
+.PHONY: signoff-r13-run
+signoff-r13-run: r13-eco
+	signoff run $(R13_CONFIG) --out build/signoff/neenah_idwt_135_eco
+
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@mkdir -p build/signoff
@@ -85,7 +92,8 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 .PHONY: grade-flow-ci
 grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check
 
-ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135
+ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135 bench-r13 r13-compare \
+  r13-compare-bad
 
 test: ci
 

@@ -93,3 +93,48 @@ r13-layout: $(R13_BUILD)/13_metal.def $(R13_BUILD)/13_metal.check
 r13-gds: $(R13_BUILD)/14_final.gds
 r13-masks: $(R13_BUILD)/masks.txt
 r13-eco: r13-layout r13-gds r13-masks
+
+# the checks of the change must refuse a layout with a released via dropped and a new wire on Metal4,
+# a mask list limited to Metal1, Via1 and Metal2, and two equal layouts
+R13_BAD = build/checks_r13/metal_bad
+.PHONY: r13-eco-bad
+r13-eco-bad: $(R13_BUILD)/13_metal.check $(R13_BUILD)/masks.txt tests/cases/metal_eco_bad.awk
+	@mkdir -p $(R13_BAD)
+	awk -f tests/cases/metal_eco_bad.awk $(R13_BUILD)/13_metal.def > $(R13_BAD)/13_metal.def
+	@if cmp -s $(R13_BUILD)/13_metal.def $(R13_BAD)/13_metal.def; then echo "tests/cases/metal_eco_bad.awk left the layout unchanged"; exit 1; fi
+	@if python3 flow/metal_eco_check.py --before $(GRADE_BUILD)/11_eco.def --after $(R13_BAD)/13_metal.def --cut $(R13_BUILD)/12_cut.txt \
+	  --layers $(R13_WIRE_LAYERS) --record $(R13_BAD)/check.txt > $(R13_BAD)/check.log; then \
+	  echo "the layout check passed a dropped via and a Metal4 wire"; exit 1; fi
+	@grep '^FAIL' $(R13_BAD)/check.log
+	@grep -q '^FAIL net _02957_: released wiring .* is not kept' $(R13_BAD)/check.log && grep -q '^FAIL net eco13_read_low_8: new wiring on Metal4' $(R13_BAD)/check.log \
+	  || { echo "the layout check missed a fault"; exit 1; }
+	@if MASK_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map MASK_BEFORE=$(GRADE_BUILD)/12_final.gds MASK_AFTER=$(R13_BUILD)/14_final.gds MASK_TOP=$(FLOW_TOP) \
+	  MASK_ALLOWED="Metal1 Via1 Metal2" $(GDS_RUN) flow/mask_list.py > $(R13_BAD)/masks_limited.txt 2>&1; then \
+	  echo "the mask list passed Metal3 and Via2 outside Metal1 to Metal2"; exit 1; fi
+	@grep '^FAIL' $(R13_BAD)/masks_limited.txt
+	@grep -q '^FAIL masks outside .* changed: Metal3 Via2$$' $(R13_BAD)/masks_limited.txt || { echo "the mask list missed Metal3 and Via2"; exit 1; }
+	@if MASK_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map MASK_BEFORE=$(R13_BUILD)/14_final.gds MASK_AFTER=$(R13_BUILD)/14_final.gds MASK_TOP=$(FLOW_TOP) \
+	  MASK_ALLOWED="$(R13_MASKS_ALLOWED)" $(GDS_RUN) flow/mask_list.py > $(R13_BAD)/masks_equal.txt 2>&1; then \
+	  echo "the mask list passed two equal layouts"; exit 1; fi
+	@grep '^FAIL the layouts are equal' $(R13_BAD)/masks_equal.txt
+	@echo "the layout check and the mask list refused the faults as expected"
+
+# a copy of the 1.3 sources with ID version 0x07, whose synthesis changes read_low[10] too, which the comparison must refuse
+R13_WRONG = build/r13_wrong
+$(R13_WRONG)/src/applied: $(R13_SRC)/applied
+	rm -rf $(R13_WRONG)/src
+	mkdir -p $(R13_WRONG)/src
+	cp -r $(R13_SRC)/. $(R13_WRONG)/src/
+	sed -i "s/read_value\[15:8\]  = 8'h03;/read_value[15:8]  = 8'h07;/" $(R13_WRONG)/src/rtl/regs.sv
+	@grep -q "8'h07" $(R13_WRONG)/src/rtl/regs.sv || { echo "no ID version to change in $(R13_WRONG)/src/rtl/regs.sv"; exit 1; }
+	@touch $@
+
+.PHONY: r13-compare-bad
+r13-compare-bad: $(R13_WRONG)/src/applied
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(R13_WRONG) FLOW_SOURCES="$(addprefix $(R13_WRONG)/src/,$(FLOW_SOURCES))" FLOW_SDC_FUNC=$(GRADE_SDC_FUNC) synth
+	@if $(MAKE) --no-print-directory R13_COMPARE=$(R13_WRONG)/compare R13_COMPARE_PATCHED=$(R13_WRONG)/1_synth.v \
+	  $(R13_WRONG)/compare/changed.txt > $(R13_WRONG)/compare.log 2>&1; then \
+	  echo "the comparison passed a synthesis with ID version 0x07"; exit 1; fi
+	@grep -A3 'may change only' $(R13_WRONG)/compare.log
+	@grep -qF 'u_regs.read_low[10]$$_DFF_PP0_ D' $(R13_WRONG)/compare.log || { echo "the comparison missed read_low[10]"; exit 1; }
+	@echo "the comparison refused the synthesis with ID version 0x07 as expected"
