@@ -271,3 +271,55 @@ sound.
      - low
      - Every set_max_delay in either mode of the grade is 7.0 ns.
      - sign-off sdc check of the grade (``max_delays_ns`` 7)
+
+Release 1.3
+-----------
+
+The plan of the metal-only change was reviewed against the register block,
+the release 1.1 patches, the spare table and the grade's sign-off
+configuration before the change was made (cases M1 to M3). No 1.2 netlist
+or DEF was read in that review, so the nets and layers that it names were
+confirmed on the 1.2 layout by the change's own plan step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The standard ECO round destroys and reroutes every net whose pins
+       change, so a tapped net would have its Via3 and Metal4 wiring
+       redrawn, the frozen layers check would fail and the mask list would
+       grow from five masks to seven.
+     - high
+     - Every released shape stays, those of the touched nets included. The
+       wiring of a pin that leaves its net is cut only at its drop into
+       that pin, only the new branches are routed, on Metal1 to Metal3, and
+       the change's own check holds every other released shape to the new
+       layout.
+     - sign-off frozen check with base layers and Via3 to TopMetal1 held;
+       the layout check and the mask list from the GDS against 1.2
+       (``make r13-eco``, ``make r13-eco-bad``; ``runs/eco_release_1_3.rst``)
+   * - M2
+     - The decode fits one group only if suitable nets exist. Without an
+       address-valid net the term needs about twelve gates, two groups,
+       and a tapped net already at eight loads breaks the fanout limit.
+     - medium
+     - The nets are found by their truth table over apb_paddr[11:0] in the
+       1.2 netlist and recorded with loads and layers. Only the inverted
+       select exists (4 loads), so the change takes the group's inverter
+       and OR gate.
+     - the change's plan step and run record; sign-off fanout and slew
+       checks; sign-off equivalence against the 1.3 synthesis
+   * - M3
+     - The 1.3 hand-off had no sky130 reference, and the newest reference
+       would read 0x4944_0204 and fail the 1.3 testbench.
+     - medium
+     - Release 1.3 carries a sky130 netlist built from the 1.3 copy, its
+       testbench run and the register comparison of the two gate netlists.
+     - ``make sky130-bench-r13`` and ``make register-compare-r13``, and
+       the 1.3 hand-off (``make handoff-r13``)

@@ -9,7 +9,7 @@ can rely on.
 Releases
 --------
 
-Three releases of the block exist. Release 1.0 is the layout of the frozen
+Four releases of the block exist. Release 1.0 is the layout of the frozen
 RTL. Release 1.1 is a functional ECO on that layout that adds the
 start-of-frame interrupt. Both have the same ports, pins, outline, supply
 grid and clock tree, and each has its own set of hand-off views.
@@ -21,16 +21,28 @@ the specification lists. Its ports, pins, pin order and outline equal those of
 release 1.1, which its sign-off holds to the release 1.1 layout, so it drops
 into the chip's floorplan in place of 1.1.
 
-=========================== ===================================== ===================================== ===========================
-item                        release 1.0                           release 1.1                           release 1.2
-=========================== ===================================== ===================================== ===========================
-ID version                  0x01                                  0x02                                  0x02
-IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1
+Release 1.3 is release 1.2 with ID version 0x03, so that software can tell
+the 135 MHz grade from the 115 MHz part. It is a metal-only change on the
+routed layout of release 1.2 that uses two of its spare gates. Every base
+layer and every mask from Via3 up are those of release 1.2, so 1.3 drops in
+for 1.2 on the same base layers, and a chip made with 1.2 takes 1.3 on a
+respin of Metal1, Via1, Metal2, Via2 and Metal3. Its ports, pins, LEF, scan
+chains, clock tree and timing views are those of release 1.2 within the
+figures of its own sign-off run.
+
+=========================== ===================================== ===================================== =========================== ===========================
+item                        release 1.0                           release 1.1                           release 1.2                 release 1.3
+=========================== ===================================== ===================================== =========================== ===========================
+clk period                  8.695 ns                              8.695 ns                              7.407 ns                    7.407 ns
+ID version                  0x01                                  0x02                                  0x02                        0x03
+IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1              as release 1.1
                             writes                                with vid_tuser is accepted
-scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170
-layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``
-hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``
-=========================== ===================================== ===================================== ===========================
+scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170   as release 1.2
+masks against release 1.2                                                                                                           Metal1, Via1, Metal2, Via2,
+                                                                                                                                    Metal3
+layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``       ``build/r13/13_metal``
+hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``       ``build/handoff_r13``
+=========================== ===================================== ===================================== =========================== ===========================
 
 Software written for release 1.0 must be checked before it runs on 1.1. In
 1.1 a write to IRQ_ENABLE bit 3 takes effect, so software that does not use

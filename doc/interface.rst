@@ -158,7 +158,8 @@ high, returns 0 and changes nothing.
 offset register    access contents
 ====== =========== ====== ==================================================
 0x00   ID          RO     31:16 block code 0x4944, 15:8 version (0x01 in
-                          release 1.0, 0x02 in 1.1), 7:0 LANES
+                          release 1.0, 0x02 in 1.1 and 1.2, 0x03 in 1.3),
+                          7:0 LANES
 0x04   CTRL        RW     0 enable
 0x08   SIZE        RW     10:0 width, 27:16 height
 0x0C   FORMAT      RW     0 8-bit samples, 1 chroma repetition
@@ -212,6 +213,18 @@ write to IRQ_ENABLE bit 3 takes effect, so software that does not use frame
 start must write that bit 0. A 1.0 driver that writes all ones to IRQ_ENABLE
 and clears IRQ_STATUS with 0x7 would otherwise get an interrupt that it
 never clears.
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the 135 MHz grade (release 1.2) with ID version 0x03, so ID
+reads 0x4944_0304. Release 1.2 reads 0x4944_0204 like release 1.1, and a
+driver can only tell the 135 MHz grade from the 115 MHz part on 1.3. Every
+other register bit, every port and the timing of both streams are those of
+release 1.2. An offset that differs from 0x000 in one bit of
+``apb_paddr[11:5]`` or ``apb_paddr[1:0]`` is not an alias of ID: the access
+completes with ``apb_pslverr`` and reads zero, as for every offset outside
+the register map.
 
 Errors and aborts
 ~~~~~~~~~~~~~~~~~

@@ -1143,3 +1143,38 @@ eco13_read_low_8 u_regs.read_low[8]$_DFF_PP0_ D
 ================ ============================ ====
 
 .. end of the used spares
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ID version 0x03. It is made on release 1.2's
+routed layout as a metal-only change. No cell is added, removed, moved or
+resized, every base layer and every mask from Via3 up stay, and the chip
+takes the change on a respin of five masks (Metal1, Via1, Metal2, Via2 and
+Metal3).
+
+In the RTL the change is one constant of the register block's read value.
+Synthesis of the 1.3 sources at 7.407 ns differs from that of release 1.2
+only in the next state of read_low[8] (apb_prdata[8]), which now also goes
+high when ID is read. The term "ID selected with a valid address" is true only
+at offset 0x000, so it is found in the 1.2 netlist by its truth table over
+apb_paddr[11:0]. Only its inverse exists, as net _02957_, which feeds the ID
+bits of four read flops. The change therefore takes two spare gates of group
+g32, the group nearest to read_low[8] (60 um from the flop, 104 um from the
+apb_prdata[8] pin):
+
+- spare_g32_7 (sg13g2_inv_2) inverts _02957_ into eco13_id_select, which
+  takes _02957_ from 4 to 5 loads.
+- spare_g32_6 (sg13g2_or2_2) joins eco13_id_select with the old D logic of
+  read_low[8] (net _02955_) and drives the D pin on eco13_read_low_8.
+
+The tables under the spare table give every pin of both gates. The other
+spares of g32 and the 31 other groups stay tied.
+
+The released wiring stays, that of the touched nets included. The old D net is
+cut only where it drops from Metal3 into the D pin (Via2, its Metal2 patch and
+Via1), and the tie net of g32 only at the drops into the three inputs that it
+no longer drives. The new branches are routed on Metal1 to Metal3 and start
+from a pin or a segment of the tapped net. The new path has 7.77 ns of setup
+slack at the slow corner and 0.34 ns of hold slack at the fast one, so the
+group's spare buffer is not needed as a hold delay.

@@ -8,7 +8,7 @@ set spare_grid 30.0
 set spare_rounds 40
 set spare_macro_gap 5.0
 
-# macro clocks: each SRAM leads its channel registers by about 0.35 ns, which the read rule needs with the
+# macro clocks: each SRAM leads its channel registers by about 0.3 ns, which the read rule needs with the
 # derates (see the specification), and a trim buffer stays only where the read margin stays above 0.1 ns
 set macro_clock_lead 0.3
 set macro_clock_lead_max 0.36
