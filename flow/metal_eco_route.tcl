@@ -32,4 +32,5 @@ write_def $out.def
 write_verilog $out.v
 
 metal_eco_scenes $out.after
-metal_eco_report after $out.after $eco_register $eco_tap
+# the new term alone, through the OR gate's input that takes it
+metal_eco_report after $out.after $eco_register $eco_tap $eco_gate/B

@@ -21,7 +21,7 @@ proc metal_eco_scenes {prefix} {
 }
 
 # worst slack of each scene, of the register's data pin and of every path through the tapped net
-proc metal_eco_report {stage prefix register tap} {
+proc metal_eco_report {stage prefix register tap {term ""}} {
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     foreach side {max min} check {setup hold} {
       set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
@@ -45,6 +45,14 @@ proc metal_eco_report {stage prefix register tap} {
       }
       puts [format "%s %-10s %-5s through %s %.3f ns to %s" $stage $scene $check $tap [get_property $through slack] \
         [get_full_name [get_property $through endpoint]]]
+      if {$term ne ""} {
+        set new_path [lindex [find_timing_paths -path_delay $side -scenes $scene -through [get_pins $term] -to [get_pins "$register/D"]] 0]
+        if {$new_path eq ""} {
+          error "no $check path through $term in $scene"
+        }
+        puts [format "%s %-10s %-5s through %s %.3f ns" $stage $scene $check $term [get_property $new_path slack]]
+        report_checks -path_delay $side -scenes $scene -through [get_pins $term] -to [get_pins "$register/D"] -fields {slew cap fanout} -digits 3 >> $prefix.paths
+      }
       report_checks -path_delay $side -scenes $scene -to [get_pins "$register/D"] -fields {slew cap fanout} -digits 3 >> $prefix.paths
       report_checks -path_delay $side -scenes $scene -through [get_nets $tap] -fields {slew cap fanout} -digits 3 >> $prefix.paths
     }

@@ -138,3 +138,18 @@ r13-compare-bad: $(R13_WRONG)/src/applied
 	@grep -A3 'may change only' $(R13_WRONG)/compare.log
 	@grep -qF 'u_regs.read_low[10]$$_DFF_PP0_ D' $(R13_WRONG)/compare.log || { echo "the comparison missed read_low[10]"; exit 1; }
 	@echo "the comparison refused the synthesis with ID version 0x07 as expected"
+
+# the 1.3 testbench on release 1.2's synthesized and routed netlists, which must fail on the ID read
+R13_ON_1_2 = build/signoff/r13_on_1_2
+.PHONY: bench-r13-on-1-2
+bench-r13-on-1-2: $(R13_SRC)/applied $(GRADE_BUILD)/1_synth.v $(GRADE_BUILD)/11_eco.def
+	@mkdir -p $(R13_ON_1_2)_config
+	sed -e 's#^synth = .*#synth = "$(GRADE_BUILD)/1_synth.v"#' -e 's#^def = .*#def = "$(GRADE_BUILD)/11_eco.def"#' \
+	  -e 's#^gds = .*#gds = "$(GRADE_BUILD)/12_final.gds"#' $(R13_CONFIG) > $(R13_ON_1_2)_config/config.toml
+	@grep -q '^synth = "$(GRADE_BUILD)/1_synth.v"' $(R13_ON_1_2)_config/config.toml || { echo "no synthesis file to replace in $(R13_CONFIG)"; exit 1; }
+	@if signoff run $(R13_ON_1_2)_config/config.toml --only gatesim --out $(R13_ON_1_2) > $(R13_ON_1_2)_config/run.log 2>&1; then \
+	  tail -n 3 $(R13_ON_1_2)_config/run.log; echo "the 1.3 testbench passed on release 1.2's netlists"; exit 1; fi
+	@grep -E '^(FAIL|SIGNOFF)' $(R13_ON_1_2)_config/run.log
+	@grep -rqF 'ID reads 49440204, expected block code 0x4944 and version 0x03' $(R13_ON_1_2) \
+	  || { echo "the 1.3 testbench failed on release 1.2's netlists, but not on the ID read"; exit 1; }
+	@echo "the 1.3 testbench failed on the ID read of release 1.2's netlists as expected"
