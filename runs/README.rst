@@ -51,13 +51,17 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.2 release, working tree  sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
 1.2 release, clean clone   sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
 1.2 run 6, align region    final        -0.209   -1.010   +0.011    0        0     894,000    ``grade_1_2.rst``
+1.3 metal-only change      eco          +0.215   0        +0.058    0        0     884,304    ``eco_release_1_3.rst``
+1.3 sign-off 1             sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
 hold misses of the two rows of the SRAM views. Rows marked 1.1 are runs of the
 release 1.1 functional ECO on the released layout. Rows marked 1.2 are
 layouts of the 135 MHz grade (clk at 7.407 ns) from synthesis, and the first
-placement row has ideal clocks. The first gives the ECO
+placement row has ideal clocks. Rows marked 1.3 are the metal-only change on
+the routed layout of release 1.2; its eco row is the change's own extraction
+of the DEF, which reads 12 ps less setup slack than sign-off. The first gives the ECO
 stage's own figures, and each sign-off row is named after the fault that it
 showed. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -37,6 +37,25 @@ neenah_idwt_135,setup_slack_ns,0.227533
 neenah_idwt_135,synth_cells,26670
 neenah_idwt_135,timed_endpoints,40918
 neenah_idwt_135,wire_length_um,3.32231e+06
+neenah_idwt_135_eco,bench_cycles,18992
+neenah_idwt_135_eco,bench_frame_end_ns,138229
+neenah_idwt_135_eco,bench_frame_start_ns,22724
+neenah_idwt_135_eco,bench_lanes,4
+neenah_idwt_135_eco,bench_line_cycles,977
+neenah_idwt_135_eco,cell_area_um2,884304
+neenah_idwt_135_eco,core_area_um2,4.19279e+06
+neenah_idwt_135_eco,die_area_um2,4.32099e+06
+neenah_idwt_135_eco,excepted_endpoints,2811
+neenah_idwt_135_eco,exceptions,18
+neenah_idwt_135_eco,hold_slack_ns,0.058575
+neenah_idwt_135_eco,lane_line_cycles,3908
+neenah_idwt_135_eco,max_delays_ns,7
+neenah_idwt_135_eco,period_ns,7.407
+neenah_idwt_135_eco,power_mw,55.188
+neenah_idwt_135_eco,setup_slack_ns,0.227533
+neenah_idwt_135_eco,synth_cells,26651
+neenah_idwt_135_eco,timed_endpoints,40918
+neenah_idwt_135_eco,wire_length_um,3.32257e+06
 neenah_idwt_eco,bench_cycles,18969
 neenah_idwt_eco,bench_frame_end_ns,162115
 neenah_idwt_eco,bench_frame_start_ns,26527

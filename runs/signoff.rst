@@ -401,3 +401,34 @@ working tree at 5f80004 on the same machine built a grade DEF
 the three SIGNOFF PASS lines with lock judged (30, 31 and 31 passed).
 CI (``.ci/run`` with an empty HOME) passed on a third clone of 5f80004 on
 that machine in 13 minutes, side by side with the release run.
+
+Release 1.3
+-----------
+
+Sign-off run 1 of release 1.3 (``signoff/neenah_idwt_135_eco.toml``,
+``--record``) ran in the working tree at commit 995065f on the layout that
+``make r13-eco`` builds, in 13 minutes::
+
+    SIGNOFF PASS neenah_idwt_135_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found 0 changes on base layers, ports, pins, pin order,
+outline, clock tree and each of Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1. The goals read 0 cells added, removed, moved and resized, and 5
+nets rerouted against the bound of 5. Setup (+0.2275 ns), hold
+(+0.0586 ns), power (55.188 mW) and IR drop (0.104%) equal those of release
+1.2's sign-off run 3. The 1.3 testbench passed every run with 99.6% of lines
+and 99.7% of branches, and caught 26 of 30 and 18 of 20 mutants, and gatesim
+passed on the 1.3 synthesis and layout. ``make checks-r13`` then passed on
+the same layout: chains of 5 x 1,171 and 3 x 1,170 flops traced through the
+hold delay cells of the routed layout and shifted, 2,367 floorplan checks
+with the two used spares and their load, four-state, line latency 7 of 8
+cycles, clock insertion 2.387 and 1.075 ns and skew 0.409 ns (slow) on
+extracted wires, utilization 53.31%, 9,365 registers equal to release 1.2's
+and to the 1.3 sky130 netlist, the next-state proof of 7 points with
+apb_prdata[8] (18 s), the sky130 netlist under the 1.3 testbench in all 12
+runs, and read margins of 0.177 ns or more.
+
+The 1.3 testbench on release 1.2's netlists (``make bench-r13-on-1-2``,
+sign-off's gatesim on the 1.2 synthesis and layout) failed all 24 runs at
+bring-up with ``ID reads 49440204, expected block code 0x4944 and version
+0x03``.
