@@ -15,6 +15,7 @@ include eco/release_1_3/release.mk
 include tools/release_1_3.mk
 include eco/release_1_3/checks.mk
 include eco/release_1_3/place_check.mk
+include eco/release_1_3/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

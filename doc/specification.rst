@@ -1175,6 +1175,7 @@ The released wiring stays, that of the touched nets included. The old D net is
 cut only where it drops from Metal3 into the D pin (Via2, its Metal2 patch and
 Via1), and the tie net of g32 only at the drops into the three inputs that it
 no longer drives. The new branches are routed on Metal1 to Metal3 and start
-from a pin or a segment of the tapped net. The new path has 7.77 ns of setup
-slack at the slow corner and 0.34 ns of hold slack at the fast one, so the
-group's spare buffer is not needed as a hold delay.
+from a pin or a segment of the tapped net. The new term has 8.13 ns of setup
+slack at the slow corner and 0.46 ns of hold slack at the fast one on the
+change's own extraction (``runs/eco_release_1_3.rst``), so the group's spare
+buffer is not needed as a hold delay.

@@ -8,6 +8,8 @@ import sys
 BEGIN = ".. spare table, written by flow/spare_table.py from the grade's layout"
 END = ".. end of the spare table"
 SPARE_NAME = re.compile(r"spare_(g\d+)_(tie\d+|\d+)$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+CONNECTIONS_END = re.compile(r"(?:^|\s)[+;]")
 CELLS_WIDTH = 70
 
 
@@ -47,6 +49,54 @@ def read_spares(def_path):
     if not spares:
         raise SystemExit(f"FAIL {def_path}: no spare cells")
     return spares
+
+
+def read_spare_nets(def_path, spares):
+    """The nets of the DEF that reach a spare cell, as net: [(instance, pin)]."""
+    nets = {}
+    inside = False
+    connecting = False
+    for line in open(def_path):
+        if not inside:
+            inside = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            break
+        words = line.split()
+        if words[:1] == ["-"]:
+            net = words[1].replace("\\", "")
+            members = []
+            connecting = True
+            text = " ".join(words[2:])
+        elif connecting:
+            text = line
+        else:
+            continue
+        head = CONNECTIONS_END.split(text, 1)
+        members += [(instance.replace("\\", ""), pin) for instance, pin in CONNECTION.findall(head[0])]
+        if len(head) > 1:
+            connecting = False
+            if any(instance in spares for instance, _ in members):
+                nets[net] = members
+    if not inside:
+        raise SystemExit(f"FAIL {def_path}: no NETS section")
+    return nets
+
+
+def used_spares(def_path, spares):
+    """Spare cells with a pin on a net other than a tie net of their own group, as instance: nets."""
+    used = {}
+    for net, members in read_spare_nets(def_path, spares).items():
+        if len(members) < 2:
+            continue
+        groups = {spares[instance][0] if instance in spares else None for instance, _ in members}
+        ties = [instance for instance, _ in members if instance in spares and spares[instance][1].startswith("tie")]
+        if len(groups) == 1 and None not in groups and ties:
+            continue
+        for instance, _ in members:
+            if instance in spares:
+                used.setdefault(instance, set()).add(net)
+    return used
 
 
 def groups_of(spares):
@@ -135,27 +185,43 @@ def read_table(path):
     return groups
 
 
-def list_lines(spares):
-    lines = ["# group instance master x_um y_um orientation"]
+def list_lines(spares, used=None):
+    lines = ["# group instance master x_um y_um orientation" + (" used" if used is not None else "")]
     for name, (group, suffix, master, x, y, orientation) in sorted(spares.items(), key=lambda item: (item[1][0], suffix_order(item[1][1]))):
-        lines.append(f"{group} {name} {master} {x:.2f} {y:.2f} {orientation}")
+        mark = "" if used is None else " yes" if name in used else " no"
+        lines.append(f"{group} {name} {master} {x:.2f} {y:.2f} {orientation}{mark}")
     return lines
 
 
-def compare_list(path, spares):
+def compare_list(path, spares, used=None):
     faults = []
     listed = {}
+    marked = set()
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         try:
-            group, name, master, x, y, orientation = words
+            if used is None:
+                group, name, master, x, y, orientation = words
+            else:
+                group, name, master, x, y, orientation, mark = words
+                if mark not in ("yes", "no"):
+                    raise ValueError(mark)
+                if mark == "yes":
+                    marked.add(name)
             if name in listed:
                 faults.append(f"{name} is listed twice")
             listed[name] = (group, master, float(x), float(y), orientation)
         except ValueError:
             faults.append(f"{path}:{number}: cannot read the line: {line.strip()}")
+    if used is not None:
+        for name in sorted(marked - set(used)):
+            if name in spares:
+                faults.append(f"{name} is marked used, the DEF has it on its tie nets or open")
+        for name in sorted(set(used) - marked):
+            if name in listed:
+                faults.append(f"{name} is not marked used, the DEF has it on {' '.join(sorted(used[name]))}")
     for name, (group, _, master, x, y, orientation) in sorted(spares.items()):
         if name not in listed:
             faults.append(f"{name} is missing from the spare list")
@@ -176,15 +242,21 @@ def main():
     output = parser.add_mutually_exclusive_group(required=True)
     output.add_argument("--spec", help="document whose spare table is written between its markers")
     output.add_argument("--list", help="spare cell list of the hand-off")
+    parser.add_argument("--used", action="store_true", help="the spare list marks the cells that the DEF connects beyond their tie nets")
     parser.add_argument("--check", action="store_true", help="compare with the DEF instead of writing")
     args = parser.parse_args()
+    if args.used and not args.list:
+        parser.error("--used needs --list")
 
     spares = read_spares(args.def_path)
     groups = groups_of(spares)
+    used = used_spares(args.def_path, spares) if args.used else None
     summary = f"{len(groups)} spare groups, {len(spares)} cells"
+    if used is not None:
+        summary += f", {len(used)} used ({' '.join(sorted(used)) or 'none'})"
 
     if args.list and args.check:
-        faults = compare_list(args.list, spares)
+        faults = compare_list(args.list, spares, used)
         for fault in faults:
             print(f"FAIL {fault}")
         if faults:
@@ -194,7 +266,7 @@ def main():
         return 0
     if args.list:
         with open(args.list, "w") as out:
-            out.write("\n".join(list_lines(spares)) + "\n")
+            out.write("\n".join(list_lines(spares, used)) + "\n")
         print(f"wrote {args.list}: {summary} of {args.def_path}")
         return 0
 

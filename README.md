@@ -5,13 +5,46 @@ JPEG XS decoder. It takes dequantized coefficients of 4:2:2 video (10 or 8 bits,
 up to 1920 wide, precincts of two lines, five horizontal levels and one
 vertical) and returns 4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat.
 It is one flat block, `neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0
-and 1.1) and at 135 MHz (release 1.2), with four horizontal lifting lanes and
+and 1.1) and at 135 MHz (releases 1.2 and 1.3), with four horizontal lifting lanes and
 nine 512x64 single-port SRAMs (four for the line memory of the vertical step,
 five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
-The picture is the release 1.2 layout, generated from its signed DEF by `make picture`.
+The picture is the release 1.2 layout, generated from its signed DEF by `make picture`; release 1.3 differs from it only in a few wires on Metal1 to Metal3.
+
+## Release 1.3
+
+Release 1.3 is the 135 MHz grade with ID version 0x03 (ID reads 0x4944_0304),
+so that software can tell it from the 115 MHz part, and nothing else
+changes. It is a metal-only change on release 1.2's routed layout: the ID
+select term (found by its truth table in the 1.2 netlist, where only its
+inverse exists) goes through two spare gates of group g32, spare_g32_7
+(sg13g2_inv_2) and spare_g32_6 (sg13g2_or2_2), into read_low[8]'s D pin. No
+cell is added, removed, moved or resized, every released wire stays but the
+drops into the three pins that left their nets, and the new branches lie on
+Metal1 to Metal3. The chip takes 1.3 on a respin of five masks: Metal1,
+Via1, Metal2, Via2 and Metal3 (`runs/eco_release_1_3.rst`). The figures
+below come from sign-off run 1 of release 1.3
+(`signoff/neenah_idwt_135_eco.toml`, `--record`, commit 995065f) and the
+project's own checks of 1.3 (`make checks-r13`) on that layout, unless the
+source column says otherwise.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| ID | 0x4944_0304 | read by the 1.3 testbench; release 1.2's netlists fail it at the ID read in every run | 1.3 sign-off run 1 (bench, gatesim), `make bench-r13-on-1-2` |
+| masks against 1.2 | Metal1, Via1, Metal2, Via2, Metal3 only | exactly those five (6, 4, 24, 10 and 14 differing shapes) | `make r13-masks` |
+| base layers, Via3 to TopMetal1, ports, pins, outline, clock tree | kept from 1.2 | 0 changes | 1.3 sign-off run 1 (frozen) |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 1.3 sign-off run 1 (goals) |
+| nets rerouted | 5, derived before the first run | 5 | 1.3 sign-off run 1 (goals) |
+| synthesis against 1.2 | only read_low[8] differs | only read_low[8] differs; registers equal to 1.2's | `make r13-compare`, `make checks-r13` |
+| new term | setup and hold met at slow and fast | +8.13 ns setup (slow), +0.46 ns hold (fast); spare buffer not needed | ECO stage timing, `runs/eco_release_1_3.rst` |
+| core clock, setup | 7.407 ns (135 MHz), slow corner with 5% OCV | +0.228 ns worst slack, as in 1.2 | 1.3 sign-off run 1 |
+| hold, slow and fast | 0 ns | +0.059 ns worst (func, fast), as in 1.2 | 1.3 sign-off run 1 |
+| DRC, LVS, antennas | none, with no new diode | none | 1.3 sign-off run 1 |
+| static IR drop | 2.5% per rail, 1.0% of it the block's | 0.104% | 1.3 sign-off run 1 |
+| power | about 55 mW planned | 55.2 mW on the workload at 135 MHz, typical corner | 1.3 sign-off run 1 |
+| testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | 1.3 sign-off run 1 |
 
 ## Release 1.2
 
@@ -105,6 +138,18 @@ column says otherwise. They stand for release 1.0 as released.
 
 ## Status
 
+Release 1.3: sign-off run 1 of release 1.3 gave **SIGNOFF PASS** in the
+working tree, with the lock judged, the `[frozen]` table holding the base
+layers, ports, pins, pin order, outline, clock tree and every layer from Via3
+up to the release 1.2 layout, and the goals holding the cell counts at 0 and
+the rerouted nets at 5. The project's own checks of 1.3 (`make checks-r13`)
+passed on the same layout, with the floorplan check tracing the scan chains
+through the hold delay cells of the routed layout and holding the two used
+spares to their new connections. `make handoff-r13`, `make handoff-r13-bad`
+and `make handoff-r13-models-bad` wrote, checked and refused as planned.
+`signoff/pending` is empty, and no locked limit was found to misstate the
+requirements.
+
 Release 1.2: sign-off run 3 of the grade gave **SIGNOFF PASS** in the
 working tree, where the locked limits of the grade are compared, with its
 `[frozen]` table holding ports, pins, pin order and outline to the release
@@ -167,6 +212,15 @@ before it applies the ECO, so every clean-checkout run signs off both.
 
 Known weaknesses, none of which a limit measures:
 
+- Release 1.3: the LEF has every line of release 1.2's LEF, but the VDD and
+  VSS pin blocks come first instead of last, because the change's layout is
+  read from DEF; the hand-off check compares the pin blocks in name order.
+- Release 1.3: the 1.3 testbench accepts 3 or 4 lanes in ID, as the released
+  testbench does, and tests aliases of ID only at single-bit offsets.
+- Release 1.3: the changed wiring is checked against the released DEF
+  element by element; a released wire that the router extended (the old D
+  net's Metal3 wire, 40 um further west) counts as kept because it lies
+  inside the new one.
 - Release 1.2: the plan keeps hsynth align and the line-memory address
   registers at the line-memory channel. The placer puts the address
   registers and the align stage's control registers there, 75 to 611 um
@@ -176,10 +230,10 @@ Known weaknesses, none of which a limit measures:
   region at the channel's west mouth missed by 0.209 ns routed and was not
   adopted (`runs/grade_1_2.rst`, run 6).
 - Release 1.2 reads ID version 0x02 like release 1.1, since its RTL is that
-  of 1.1, so software cannot tell the two apart.
-- The floorplan check traces scan chains on the placed layout of the grade.
-  On the routed layout the trace stops at hold delay cells in a chain, so
-  there the scan shift simulation of the routed netlist is the check.
+  of 1.1, so software cannot tell the two apart. Release 1.3 mends this.
+- Releases 1.0 to 1.2 run the floorplan check on their placed layouts only.
+  Since release 1.3 the chain trace follows buffers, inverters and hold
+  delay cells, and it passes on the routed layouts of 1.2 and 1.3.
 - Release 1.2's hold slack is +0.059 ns at the fast corner, with 1,374 hold
   cells, and the layout has 3,157 tie cells, 1,883 of them on SRAM pins.
 
@@ -212,10 +266,12 @@ Known weaknesses, none of which a limit measures:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants for releases 1.0 and 1.1, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, and the release 1.1 register comparison with its faulty-report check |
-| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and checks each set against its DEF and its models against flat timing |
-| `make handoff-views`, `make handoff-eco`, `make handoff-135` | the views of one release, 1.0, 1.1 or 1.2 |
+| `make test` | the CI run: model self-test, bench with mutants for releases 1.0, 1.1 and 1.3, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, the release 1.1 register comparison with its faulty-report check, and the release 1.3 synthesis comparison with its faulty case |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks, and makes and signs off the metal-only change of release 1.3 with its own checks |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and of release 1.3, with its sky130 reference, spare list with the used gates marked and mask list, into `build/handoff_r13`, and checks each set against its DEF and its models against flat timing |
+| `make handoff-views`, `make handoff-eco`, `make handoff-135`, `make handoff-r13` | the views of one release, 1.0, 1.1, 1.2 or 1.3 |
+| `make r13-eco`, `make checks-r13`, `make bench-r13` | the release 1.3 change (plan, connections, cut, routing, layout check, GDS and mask list in `build/r13`), its own checks, and its testbench with coverage and mutants |
+| `make r13-eco-bad`, `make r13-compare-bad`, `make bench-r13-on-1-2`, `make checks-r13-bad` | the release 1.3 checks on faulty inputs, and the 1.3 testbench on release 1.2's netlists |
 | `make grade-place`, `make grade-eco`, `make grade-gds`, `make grade-paths` | the grade's layout flow in `build/g135` up to a stage, and the slack of the path classes that its clock plan watches |
 | `make checks-135`, `make early-135`, `make spares-135` | the project's own checks of the grade, its early sign-off on the placed layout, and the spare table of the specification written from its layout |
 | `make eco-compare`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO: register comparison of the two syntheses, the ECO stage, its GDS |
@@ -241,11 +297,13 @@ Python 3. `build/` is a link to a scratch folder and is never committed.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever
   requests meet, for both releases.
 - `doc/integration.rst`: what the chip must provide, and what changed for it
-  in releases 1.1 and 1.2.
+  in releases 1.1, 1.2 and 1.3.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/reference_build.rst`: the sky130 reference build and the register
   comparison.
 - `runs/`: the run table and the records of the runs that decided something,
-  `runs/eco_release_1_1.rst` and `runs/grade_1_2.rst` among them.
+  `runs/eco_release_1_1.rst`, `runs/grade_1_2.rst` and
+  `runs/eco_release_1_3.rst` among them.
 - `grade/`: the grade's settings, kept outline and pins, and make rules.
-- `eco/`: the release 1.1 patches and the make rules that apply them.
+- `eco/`: the release 1.1 patches and the make rules that apply them, and in
+  `eco/release_1_3/` the release 1.3 patches, design file and make rules.
