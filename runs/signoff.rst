@@ -432,3 +432,23 @@ The 1.3 testbench on release 1.2's netlists (``make bench-r13-on-1-2``,
 sign-off's gatesim on the 1.2 synthesis and layout) failed all 24 runs at
 bring-up with ``ID reads 49440204, expected block code 0x4944 and version
 0x03``.
+
+The release run (``signoff run signoff/neenah_idwt_135_eco.toml --release``)
+in the working tree at d51c470, the release 1.3 commit, gave
+``SIGNOFF PASS neenah_idwt_135_eco: 31 passed; not applicable: rebuilt,
+levels, faults`` with nothing pending and the figures of run 1. ``make
+signoff`` in a fresh clone of d51c470 (four layout threads, empty HOME)
+rebuilt and signed off all four releases in 47 minutes::
+
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+and every own check of the four passed. Its DEFs of releases 1.0, 1.1 and
+1.2 are byte for byte those that a clean clone of 5f80004 (v1.2) builds on
+the same machine, which earlier runs showed equal to those of 8477c8b (v1.0)
+and b3eaba9 (v1.1), and its 1.3 DEF equals the working tree's. ``make
+handoff`` was not run in that clone; the 1.3 views and their faulty-view
+checks passed in the working tree. CI (``.ci/run`` with an empty HOME)
+passed on a clone of d51c470 in 12 minutes.

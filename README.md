@@ -150,6 +150,13 @@ and `make handoff-r13-models-bad` wrote, checked and refused as planned.
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
 
+Release 1.3 is tagged `v1.3` at commit d51c470. Its release run gave
+**SIGNOFF PASS** (31 passed) with nothing pending, and `make signoff` from a
+clean checkout of that commit gave **SIGNOFF PASS** for releases 1.0, 1.1,
+1.2 and 1.3 with every own check passing, in 47 minutes, with the 1.0, 1.1
+and 1.2 layouts identical to those of their release commits
+(`runs/signoff.rst`). `make handoff` was run in the working tree only.
+
 Release 1.2: sign-off run 3 of the grade gave **SIGNOFF PASS** in the
 working tree, where the locked limits of the grade are compared, with its
 `[frozen]` table holding ports, pins, pin order and outline to the release
