@@ -17,9 +17,9 @@ USED_END = ".. end of the used spares"
 USED_TABLES = {("cell", "master", "pin", "net"): "pins", ("net", "load", "pin"): "loads"}
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
@@ -623,11 +623,12 @@ def behind_buffers(net, readers, pins_of, components, masters):
 
 def main():
     parser = argparse.ArgumentParser(description="holds a placed layout to the floorplan and scan targets")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, each read after the one before")
     parser.add_argument("--floorplan", required=True, help="DEF after scan insertion, before placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--spares", help="document whose spare table the placed spare groups must match")
+    parser.add_argument("--spare-table", choices=sorted(spare_table.TABLES), default="grade", help="which spare table of the document")
     parser.add_argument("--used-spares", help="document whose used spares table the spare gates of a metal change must match")
     parser.add_argument("--chain-lengths", help="counts and lengths of the scan chains, such as 5x1171,3x1170")
     arguments = parser.parse_args()
@@ -662,7 +663,7 @@ def main():
     used, loads = {}, []
     if arguments.spares:
         try:
-            table = spare_table.read_table(arguments.spares)
+            table = spare_table.read_table(arguments.spares, arguments.spare_table)
             if arguments.used_spares:
                 used, loads = read_used_spares(arguments.used_spares)
         except (OSError, ValueError) as error:

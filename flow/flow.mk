@@ -5,6 +5,8 @@ FLOW_BUILD ?= build/flow
 FLOW_SDC_FUNC ?= constraints/func.sdc
 FLOW_SDC_SHIFT ?= constraints/shift.sdc
 FLOW_SETTINGS_EXTRA ?=
+# files that the extra settings source in turn
+FLOW_SETTINGS_READ ?=
 FLOW_KEEP_FLOORPLAN ?=
 FLOW_SPARES ?= 0
 FLOW_HASH = $(FLOW_BUILD)/hash
@@ -77,7 +79,7 @@ $(FLOW_BUILD)/sky130/synth.v: $(call flow_hash,$(SKY130_SOURCES) tools/synth.tcl
 	@grep -E '^(cells|registers|area) ' $(FLOW_LOGS)/sky130_synth.log
 
 # layout stages, each from the database of the one before
-FLOW_SETTINGS = flow/settings.tcl flow/wire_rc.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
+FLOW_SETTINGS = flow/settings.tcl flow/wire_rc.tcl $(FLOW_SETTINGS_READ) $(FLOW_SETTINGS_EXTRA) $(FLOW_BUILD)/layout.vars $(MACRO_LIBS)
 FLOW_VARS_layout = "$(LAYOUT_RUN)" "$(PLATFORM_DIR)" "$(FLOW_TOP)"
 
 flow_stage = mkdir -p $(FLOW_LOGS) && $(4) FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(LAYOUT_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
@@ -194,9 +196,10 @@ signoff-run: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 PLACE_CHECK = python3 flow/check_floorplan.py --settings flow/settings.tcl
 
 paths: $(FLOW_BUILD)/7_detail_place.paths $(FLOW_BUILD)/11_final.paths
+place-paths: $(FLOW_BUILD)/7_detail_place.paths
 final-picture: $(FLOW_BUILD)/11_eco.png
 
-.PHONY: paths final-picture synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad gds gds-bad picture signoff-run flow-ci flow-clean
+.PHONY: paths place-paths final-picture synth synth-sky130 floorplan place place-report place-report-bad place-picture place-check place-check-bad cts route final eco eco-bad gds gds-bad picture signoff-run flow-ci flow-clean
 synth: $(FLOW_BUILD)/1_synth.v
 synth-sky130: $(FLOW_BUILD)/sky130/synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb

@@ -7,6 +7,11 @@ import sys
 
 BEGIN = ".. spare table, written by flow/spare_table.py from the grade's layout"
 END = ".. end of the spare table"
+# each layout with spare gates has its own table in the specification, between markers of its own
+TABLES = {
+    "grade": (BEGIN, END),
+    "compact": (".. spare table, written by flow/spare_table.py from the compact layout", ".. end of the compact spare table"),
+}
 SPARE_NAME = re.compile(r"spare_(g\d+)_(tie\d+|\d+)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CONNECTIONS_END = re.compile(r"(?:^|\s)[+;]")
@@ -139,16 +144,17 @@ def table_lines(groups):
     return lines
 
 
-def table_span(path, text):
+def table_span(path, text, table="grade"):
+    begin_marker, end_marker = TABLES[table]
     lines = text.split("\n")
-    if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(BEGIN) > lines.index(END):
-        raise ValueError(f"{path}: no single pair of spare table markers")
-    return lines, lines.index(BEGIN) + 1, lines.index(END)
+    if lines.count(begin_marker) != 1 or lines.count(end_marker) != 1 or lines.index(begin_marker) > lines.index(end_marker):
+        raise ValueError(f"{path}: no single pair of {table} spare table markers")
+    return lines, lines.index(begin_marker) + 1, lines.index(end_marker)
 
 
-def read_table(path):
+def read_table(path, table="grade"):
     """The groups of the spare table in a document, as group: {x, y, first, cells (instance: master)}."""
-    lines, begin, end = table_span(path, open(path).read())
+    lines, begin, end = table_span(path, open(path).read(), table)
     groups = {}
     row = None
     for number, line in enumerate(lines[begin:end], begin + 1):
@@ -244,6 +250,7 @@ def main():
     output.add_argument("--list", help="spare cell list of the hand-off")
     parser.add_argument("--used", action="store_true", help="the spare list marks the cells that the DEF connects beyond their tie nets")
     parser.add_argument("--check", action="store_true", help="compare with the DEF instead of writing")
+    parser.add_argument("--table", choices=sorted(TABLES), default="grade", help="which spare table of the document")
     args = parser.parse_args()
     if args.used and not args.list:
         parser.error("--used needs --list")
@@ -271,14 +278,14 @@ def main():
         return 0
 
     try:
-        lines, begin, end = table_span(args.spec, open(args.spec).read())
+        lines, begin, end = table_span(args.spec, open(args.spec).read(), args.table)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
     table = [""] + table_lines(groups) + [""]
     if args.check:
         if lines[begin:end] != table:
-            print(f"FAIL the spare table of {args.spec} differs from {args.def_path}; make spares-135 writes it again")
+            print(f"FAIL the spare table of {args.spec} differs from {args.def_path}; make spares-135 or spares-compact writes it again")
             for line in list(difflib.unified_diff(lines[begin:end], table, args.spec, args.def_path, lineterm="", n=0))[:12]:
                 print(line)
             return 1

@@ -38,15 +38,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, each read after the one before")
     parser.add_argument("--label", default="")
     parser.add_argument("--check", action="store_true", help="hold the figure to the starting utilization")
     parser.add_argument("--target", type=float)
     args = parser.parse_args()
 
-    settings = Path(args.settings).read_text()
-    target = float(re.search(r"set target_utilization ([\d.]+)", settings).group(1))
-    tolerance = float(re.search(r"set utilization_tolerance ([\d.]+)", settings).group(1))
+    settings = "\n".join(Path(path).read_text() for path in args.settings)
+    target = float(re.findall(r"^\s*set target_utilization ([\d.]+)", settings, re.M)[-1])
+    tolerance = float(re.findall(r"^\s*set utilization_tolerance ([\d.]+)", settings, re.M)[-1])
     if args.target is not None:
         target = args.target
 
