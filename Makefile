@@ -16,6 +16,8 @@ include tools/release_1_3.mk
 include eco/release_1_3/checks.mk
 include eco/release_1_3/place_check.mk
 include eco/release_1_3/handoff.mk
+include compact/compact.mk
+include compact/checks.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -1179,3 +1179,78 @@ from a pin or a segment of the tapped net. The new term has 8.13 ns of setup
 slack at the slow corner and 0.46 ns of hold slack at the fast one on the
 change's own extraction (``runs/eco_release_1_3.rst``), so the group's spare
 buffer is not needed as a hold delay.
+
+Compact outline (release 1.4)
+-----------------------------
+
+Spare cells of the compact layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact layout carries 18 groups of the grade's spare gates, about one
+group for each 300 um square of its rows, placed as in the grade. The table
+below is written by ``flow/spare_table.py`` from the compact layout's
+placement (``make spares-compact``) and compared with it by the floorplan
+check.
+
+.. spare table, written by flow/spare_table.py from the compact layout
+
+===== ========= ========= ======================================================================
+group x (um)    y (um)    cells, each master with its instance suffixes
+===== ========= ========= ======================================================================
+g01   1498.56   86.94     sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g02   300.00    117.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g03   656.16    117.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g04   1079.52   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g05   1949.28   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g06   118.56    294.84    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g07   1139.52   540.54    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g08   118.08    593.46    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g09   2100.00   657.72    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g10   118.08    929.88    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g11   1139.04   963.90    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g12   117.60    1258.74   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g13   2069.76   1258.74   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g14   600.00    1319.22   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g15   869.76    1319.22   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g16   1168.80   1323.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g17   327.84    1345.68   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g18   1645.92   1406.16   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+===== ========= ========= ======================================================================
+
+.. end of the compact spare table
