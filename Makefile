@@ -18,6 +18,7 @@ include eco/release_1_3/place_check.mk
 include eco/release_1_3/handoff.mk
 include compact/compact.mk
 include compact/checks.mk
+include compact/congestion.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
