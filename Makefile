@@ -19,6 +19,7 @@ include eco/release_1_3/handoff.mk
 include compact/compact.mk
 include compact/checks.mk
 include compact/congestion.mk
+include compact/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

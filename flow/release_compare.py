@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+EDGES = ("west", "east", "north", "south")
+CORNERS = ("slow", "typ", "fast")
+CLOCKS = ("clk", "pclk")
+RECT = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+PLACE = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+ARRIVAL = re.compile(r"^# (\w+) budgets count from the arrival at (\S+), (-?[\d.]+) ns early and (-?[\d.]+) ns late"
+                     r" at the (\w+) corner")
+SDC_SOURCE = re.compile(r"^# \S+ for the (\w+) corner of (\S+), written by flow/handoff_sdc.py$")
+# the centre of a pin shape placed with each DEF orientation, from its offset to the placement point
+ORIENT = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FW": lambda x, y: (-y, -x), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x),
+}
+
+
+class Fault(Exception):
+    pass
+
+
+def read_layout(path):
+    """Outline, core and signal pins of a DEF, in um; each pin as name: (edge, x, y, layer)."""
+    dbu = die = None
+    rows = []
+    pins = {}
+    statement = ""
+    inside = False
+    try:
+        with open(path) as def_file:
+            for line in def_file:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    dbu = float(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+                    die = numbers[:4]
+                elif line.startswith("ROW "):
+                    words = line.split()
+                    rows.append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+                elif line.startswith("PINS "):
+                    inside = True
+                elif line.startswith("END PINS"):
+                    break
+                elif inside:
+                    statement += " " + line.strip()
+                    if statement.endswith(";"):
+                        read_pin(path, statement, pins)
+                        statement = ""
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error.strerror}")
+    if dbu is None or die is None or not rows or not inside:
+        raise Fault(f"{path} has no units, outline, rows or PINS section")
+    if not pins:
+        raise Fault(f"{path} has no signal pins")
+    die = [value / dbu for value in die]
+    row_pitch = min(abs(b[1] - a[1]) for a, b in zip(rows, rows[1:]) if b[1] != a[1])
+    core = [min(row[0] for row in rows) / dbu, min(row[1] for row in rows) / dbu,
+            max(row[0] + row[2] * row[3] for row in rows) / dbu, (max(row[1] for row in rows) + row_pitch) / dbu]
+    placed = {}
+    for name, (layer, x, y) in pins.items():
+        x, y = x / dbu, y / dbu
+        gaps = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        placed[name] = (min(gaps, key=gaps.get), x, y, layer)
+    return {"path": path, "die": die, "core": core, "pins": placed}
+
+
+def read_pin(path, statement, pins):
+    words = statement.split()
+    if "SPECIAL" in words or "POWER" in words or "GROUND" in words:
+        return
+    name = words[1].replace("\\", "")
+    rects = RECT.findall(statement)
+    places = PLACE.findall(statement)
+    if statement.count("+ PORT") > 1 or len(rects) != 1 or len(places) != 1 or places[0][2] not in ORIENT:
+        raise Fault(f"{path}: cannot read pin {name}, which needs exactly one shape and one placement")
+    layer, x1, y1, x2, y2 = rects[0]
+    dx, dy = ORIENT[places[0][2]]((int(x1) + int(x2)) / 2, (int(y1) + int(y2)) / 2)
+    pins[name] = (layer, int(places[0][0]) + dx, int(places[0][1]) + dy)
+
+
+def along(edge, x, y):
+    return y if edge in ("west", "east") else x
+
+
+def edge_order(layout):
+    """The signal pins of each edge, south to north or west to east."""
+    order = {edge: [] for edge in EDGES}
+    for name, (edge, x, y, layer) in layout["pins"].items():
+        order[edge].append((along(edge, x, y), name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}
+
+
+def compare_order(layout, released, label, released_label):
+    faults = []
+    mine, theirs = edge_order(layout), edge_order(released)
+    for name in sorted(set(layout["pins"]) ^ set(released["pins"])):
+        owner = label if name in layout["pins"] else released_label
+        faults.append(f"pin {name} is in release {owner} only")
+    for name in sorted(set(layout["pins"]) & set(released["pins"])):
+        if layout["pins"][name][0] != released["pins"][name][0]:
+            faults.append(f"pin {name} is on the {layout['pins'][name][0]} edge in release {label}"
+                          f" and on the {released['pins'][name][0]} edge in release {released_label}")
+    for edge in EDGES:
+        common = set(mine[edge]) & set(theirs[edge])
+        ours = [name for name in mine[edge] if name in common]
+        others = [name for name in theirs[edge] if name in common]
+        start = "south" if edge in ("west", "east") else "west"
+        for place, (one, other) in enumerate(zip(ours, others), 1):
+            if one != other:
+                faults.append(f"{edge} edge, pin {place} from the {start} end: {one} in release {label},"
+                              f" {other} in release {released_label}")
+    return faults
+
+
+def write_ports(path, layout, released, label, released_label):
+    order = edge_order(layout)
+    with open(path, "w") as table:
+        table.write("\t".join(["pin", "edge", "x", "y", "layer", f"edge_{released_label}", f"x_{released_label}",
+                               f"y_{released_label}", f"layer_{released_label}"]) + "\n")
+        names = [name for edge in EDGES for name in order[edge]]
+        names += sorted(set(released["pins"]) - set(layout["pins"]))
+        for name in names:
+            cells = [name]
+            for source in (layout, released):
+                if name in source["pins"]:
+                    edge, x, y, layer = source["pins"][name]
+                    cells += [edge, f"{x:.3f}", f"{y:.3f}", layer]
+                else:
+                    cells += ["-"] * 4
+            table.write("\t".join(cells) + "\n")
+    return len(names)
+
+
+def read_arrivals(path):
+    """Each clock's early and late arrival at its port register in a hand-off SDC, and the layout it names."""
+    arrivals = {}
+    layout = corner = None
+    try:
+        with open(path) as sdc:
+            for line in sdc:
+                match = SDC_SOURCE.match(line.rstrip("\n"))
+                if match:
+                    corner, layout = match.groups()
+                match = ARRIVAL.match(line)
+                if match:
+                    arrivals[match.group(1)] = (float(match.group(3)), float(match.group(4)))
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error.strerror}")
+    missing = [clock for clock in CLOCKS if clock not in arrivals]
+    if layout is None or missing:
+        raise Fault(f"{path} has no layout line or no arrival of {', '.join(missing) or 'its corner'}")
+    return corner, layout, arrivals
+
+
+def short_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:12]
+
+
+def simple_table(header, rows):
+    widths = [max(len(str(line[column])) for line in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    text = lambda line: " ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
+    return [rule, text(header), rule] + [text(line) for line in rows] + [rule]
+
+
+def doc_tables(releases):
+    """The outline, pin range and arrival tables of two releases, as name: lines."""
+    (old_label, old), (new_label, new) = releases
+    tables = {}
+    outline = []
+    for item, value in (("die (um)", lambda d: f"{d['die'][2] - d['die'][0]:,.2f} x {d['die'][3] - d['die'][1]:,.2f}"),
+                        ("core (um)", lambda d: f"{d['core'][0]:.2f}, {d['core'][1]:.2f} to {d['core'][2]:,.2f}, {d['core'][3]:,.2f}"),
+                        ("die area (mm2)", lambda d: f"{(d['die'][2] - d['die'][0]) * (d['die'][3] - d['die'][1]) / 1e6:.3f}"),
+                        ("core area (mm2)", lambda d: f"{(d['core'][2] - d['core'][0]) * (d['core'][3] - d['core'][1]) / 1e6:.3f}")):
+        outline.append([item, value(old["layout"]), value(new["layout"])])
+    tables["outline"] = simple_table(["item", f"release {old_label}", f"release {new_label}"], outline)
+
+    ranges = []
+    old_order, new_order = edge_order(old["layout"]), edge_order(new["layout"])
+    for edge in EDGES:
+        if old_order[edge] != new_order[edge]:
+            raise Fault(f"the {edge} edge has other pins or another order in release {new_label}: run the port comparison")
+        row = [edge, len(new_order[edge])]
+        for name in (new_order[edge][0], new_order[edge][-1]):
+            row.append(name)
+            for source in (old, new):
+                edge_name, x, y, _ = source["layout"]["pins"][name]
+                row.append(f"{along(edge_name, x, y):,.2f}")
+        ranges.append(row)
+    tables["pins"] = simple_table(["edge", "pins", "first pin", f"{old_label} (um)", f"{new_label} (um)", "last pin",
+                                   f"{old_label} (um)", f"{new_label} (um)"], ranges)
+
+    arrivals = []
+    for corner in CORNERS:
+        row = [corner]
+        for clock in CLOCKS:
+            for source in (old, new):
+                early, late = source["arrivals"][corner][clock]
+                row.append(f"{early:.3f} and {late:.3f}")
+        arrivals.append(row)
+    tables["arrivals"] = simple_table(["corner", f"clk in {old_label}", f"clk in {new_label}", f"pclk in {old_label}",
+                                       f"pclk in {new_label}"], arrivals)
+
+    layouts = " and ".join(f"``{source['name']}.def`` (sha256 {source['sum']}...)" for _, source in releases)
+    views = " and ".join(f"the hand-off of ``{source['name']}`` with the parasitics of ``{source['signoff']}``"
+                         for _, source in releases)
+    notes = {"outline": f"Read from {layouts}.", "pins": f"Read from {layouts}.",
+             "arrivals": f"Read from the functional SDCs of {views}."}
+    for key in tables:
+        tables[key] = [""] + tables[key] + [""] + wrap(notes[key]) + [""]
+    return tables
+
+
+def wrap(text, width=78):
+    lines, line = [], ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    return lines + [line]
+
+
+def markers(name):
+    return (f".. release 1.4 {name} table, written by flow/release_compare.py", f".. end of the release 1.4 {name} table")
+
+
+def release_source(layout, sdc_base, signoff):
+    """A release's layout and hand-off SDC figures, held to each other."""
+    source = {"layout": read_layout(layout), "signoff": signoff, "arrivals": {}}
+    source["name"] = "build/" + os.path.relpath(os.path.splitext(os.path.realpath(layout))[0], os.path.realpath("build"))
+    source["sum"] = short_sum(layout)
+    for corner in CORNERS:
+        path = f"{sdc_base}_func_{corner}.sdc"
+        sdc_corner, sdc_layout, arrivals = read_arrivals(path)
+        if sdc_corner != corner or os.path.realpath(sdc_layout + ".def") != os.path.realpath(layout):
+            raise Fault(f"{path} is for the {sdc_corner} corner of {sdc_layout}, not for the {corner} corner of {layout}")
+        source["arrivals"][corner] = arrivals
+    return source
+
+
+def ports(args):
+    layout, released = read_layout(args.def_path), read_layout(args.released)
+    count = write_ports(args.out, layout, released, args.label, args.released_label)
+    print(f"wrote {args.out}: {count} signal pins of {args.def_path} and {args.released}")
+    faults = compare_order(layout, released, args.label, args.released_label)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"{args.def_path}: {len(faults)} faults against {args.released}")
+        return 1
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in edge_order(layout).items())
+    print(f"PASS every edge of {args.def_path} has the pins of {args.released} in the same order ({counts})")
+    return 0
+
+
+def doc(args):
+    releases = [(args.released_label, release_source(args.released, args.released_views, args.released_signoff)),
+                (args.label, release_source(args.def_path, args.views, args.signoff))]
+    tables = doc_tables(releases)
+    try:
+        lines = open(args.spec).read().split("\n")
+    except OSError as error:
+        raise Fault(f"cannot read {args.spec}: {error.strerror}")
+    stale = []
+    for name, table in tables.items():
+        begin, end = markers(name)
+        if lines.count(begin) != 1 or lines.count(end) != 1 or lines.index(begin) > lines.index(end):
+            raise Fault(f"{args.spec} has no single pair of markers for the release 1.4 {name} table")
+        first, last = lines.index(begin) + 1, lines.index(end)
+        if lines[first:last] != table:
+            stale.append(name)
+            lines[first:last] = table
+    if args.check:
+        for name in stale:
+            print(f"FAIL the release 1.4 {name} table of {args.spec} differs from the hand-offs; make handoff-compact-doc writes it again")
+        if stale:
+            return 1
+        print(f"PASS the release 1.4 tables of {args.spec} hold the figures of the hand-offs")
+        return 0
+    with open(args.spec, "w") as out:
+        out.write("\n".join(lines))
+    print(f"wrote the release 1.4 tables of {args.spec}: {', '.join(tables)}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    for command in ("ports", "doc"):
+        sub = commands.add_parser(command)
+        sub.add_argument("--def", dest="def_path", required=True)
+        sub.add_argument("--released", required=True, help="DEF of the release compared with")
+        sub.add_argument("--label", default="1.4")
+        sub.add_argument("--released-label", default="1.3")
+    commands.choices["ports"].add_argument("--out", required=True)
+    doc_parser = commands.choices["doc"]
+    doc_parser.add_argument("--views", required=True, help="hand-off base name of --def, such as build/handoff_compact/neenah_idwt")
+    doc_parser.add_argument("--released-views", required=True)
+    doc_parser.add_argument("--signoff", required=True)
+    doc_parser.add_argument("--released-signoff", required=True)
+    doc_parser.add_argument("--spec", required=True)
+    doc_parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    try:
+        return ports(args) if args.command == "ports" else doc(args)
+    except Fault as error:
+        print(f"FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
