@@ -323,3 +323,42 @@ confirmed on the 1.2 layout by the change's own plan step.
        testbench run and the register comparison of the two gate netlists.
      - ``make sky130-bench-r13`` and ``make register-compare-r13``, and
        the 1.3 hand-off (``make handoff-r13``)
+
+Release 1.4
+-----------
+
+The plan of the compact outline was reviewed against the grade's settings,
+its spare table and its sign-off configuration before the first compact
+layout (cases D1 and D2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The grade's floorplan check holds utilization to 52% within 1.5
+       points, read from the base settings, and the spares to the grade's
+       32 groups, 11 of which lie outside the compact die. Setting the base
+       file to 70% would change the outlines of releases 1.0 to 1.3.
+     - medium
+     - The compact settings file, read after the base and grade settings,
+       holds the 70% target and 18 spare groups. Release 1.4 has its own
+       spare table in the specification, written from its layout, and the
+       floorplan and utilization checks read the compact settings for 1.4.
+     - ``make compact-place-check`` and ``make utilization-compact`` on the
+       1.4 layout, with ``make compact-place-check-bad`` refusing the
+       grade's target and table; the floorplan checks of releases 1.0 to
+       1.3 in ``make signoff``, unchanged
+   * - D2
+     - Power of at most 55.2 mW and the block's IR drop share of 1.0% had
+       no bar. The limits judge only the chip's 2.5% and report power, so a
+       layout at 56 mW or with 1.6% of drop would sign off.
+     - medium
+     - The 1.4 configuration's own goals hold power_mw at 55.2 or less and
+       ir_drop_pct at 1.0 or less.
+     - sign-off goals of ``signoff/neenah_idwt_135_compact.toml``

@@ -1183,6 +1183,215 @@ buffer is not needed as a hold delay.
 Compact outline (release 1.4)
 -----------------------------
 
+Release 1.4 is the 135 MHz grade of release 1.3, with the same RTL, synthesis
+and constraints, laid out again on a smaller die. compact/settings.tcl is read
+after the flow's and the grade's settings and changes the target utilization
+from 0.52 to 0.70 and the spare groups from 32 to 18. The figures below are
+those of the first compact layout (build/compact, placement of layout run 1
+of release 1.4), from its floorplan, its placed layout and, for the pin
+channels, its layout after the ECO, and are measured again on a rerun.
+
+Outline
+~~~~~~~
+
+The margin of 15.12 um is snapped to the site (0.48 um) across and to the
+row (3.78 um) up, and the die height h solves (1.5 h - 2 m) (h - 2 m) = core
+area, with m the mean of the two margins.
+
+================ ===================================================== ==================
+quantity         arithmetic                                            value
+================ ===================================================== ==================
+standard cells   synthesized netlist with tie cells                    696,189 um2
+scan growth      9,365 flops to their scan equivalents                 135,935 um2
+macros           9 x 784.48 x 191.34 um                                1,350,922 um2
+placed area      696,189 + 135,935 + 1,350,922                         2,183,045 um2
+core area        2,183,045 / 0.70                                      3,118,636 um2
+core margins     32 x 0.48 um across, 4 x 3.78 um up                   15.36 um, 15.12 um
+die height       root of the equation above, m = 15.24 um              1,467.31 um
+core height      1,467.31 - 2 x 15.12 = 1,437.07, down to 380 rows     1,436.40 um
+die height       1,436.40 + 2 x 15.12                                  1,466.64 um
+die width        1.5 x 1,466.64 = 2,199.96, down to 4,583 sites        2,199.84 um
+core width       2,199.84 - 2 x 15.36, 4,519 sites                     2,169.12 um
+die area         2,199.84 x 1,466.64                                   3,226,373 um2
+core area        2,169.12 x 1,436.40                                   3,115,724 um2
+utilization      2,183,045 / 3,115,724                                 70.07%
+================ ===================================================== ==================
+
+The core height and the die width both round down, so the core is 2,912 um2
+short of the target. The die area lies inside the release 1.4 sign-off limits of 3,213,000 to 3,245,000 um2.
+
+============== ========================= ========================= =========
+quantity       release 1.3               release 1.4               1.4 / 1.3
+============== ========================= ========================= =========
+die            2,545.92 x 1,697.22 um    2,199.84 x 1,466.64 um    0.864
+core           2,515.20 x 1,666.98 um    2,169.12 x 1,436.40 um    0.862
+die area       4,320,986 um2             3,226,373 um2             0.747
+core area      4,192,788 um2             3,115,724 um2             0.743
+utilization    52.06%                    70.07%
+============== ========================= ========================= =========
+
+Macro columns and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns keep the banks, orientations and spaces of the Macro columns
+table, each space rounded up to whole rows from the macro below it. Since
+191.34 um is not a whole number of rows, a pin channel becomes 80.82 um, a gap
+20.34 um and the channel under strip bank 0, which starts on the row grid,
+83.16 um. The line-memory column is then 4 x 191.34 + 2 x 80.82 + 20.34 =
+947.34 um high and the strip column 5 x 191.34 + 83.16 + 2 x 80.82 +
+2 x 20.34 = 1,242.18 um, against 945.4 um and 1,236.7 um. Each is centred in
+the core height, with (1,436.40 - 947.34) / 2 = 244.53 um rounded up to
+245.70 um below the line memory and (1,436.40 - 1,242.18) / 2 = 97.11 um to
+98.28 um below the strip column.
+
+============ ======================== ======================== ========== ==========
+column       macros in x (um)         macros in y (um)         core left  core left
+                                                               south      north
+============ ======================== ======================== ========== ==========
+line memory  267.84 to 1,052.32       260.82 to 1,208.16       245.70 um  243.36 um
+strip        1,250.40 to 2,034.88     196.56 to 1,355.58       181.44 um  95.94 um
+============ ======================== ======================== ========== ==========
+
+The core spans y = 15.12 um to 1,451.52 um. South of the strip macros lie
+98.28 um of rows and the channel of bank 0, open to them.
+
+The flow settings give the west band 0.42 and the gap 0.33 of the free width
+(west_band_share and middle_band_share), each rounded up to whole sites.
+
+=================== ====================================================== =========
+band                arithmetic                                             width
+=================== ====================================================== =========
+free width          2,169.12 - 2 x 784.48                                  600.16 um
+west band           0.42 x 600.16 = 252.07, up to 526 sites                252.48 um
+gap                 784.48 + 0.33 x 600.16 = 982.53, up to 2,047 sites,    198.08 um
+                    less 784.48
+east band           600.16 - 252.48 - 198.08                               149.60 um
+=================== ====================================================== =========
+
+The columns thus start at x = 267.84 um and 1,250.40 um, as placed. Below,
+each region has the rows left after the cut around the macros and the placed
+cells whose centres it holds. The bands run the full core height, and the
+other regions lie within a column's width. Units are identified by
+instance-name prefix, which synthesized gates and repair buffers lack, so 63% to 84% of a
+region's cell area is named (75% over the core).
+
+======================= ========= ========= ======= ==============================
+region                  rows      cells     density leading units, share of the
+                        (um2)     (um2)             region's cell area
+======================= ========= ========= ======= ==============================
+west band               354,013   187,883   0.531   u_hsynth 76%
+south of line memory    183,851   97,941    0.533   u_hsynth 79%
+north of line memory    180,885   97,412    0.539   u_hsynth 70%
+line-memory channels    88,960    47,759    0.537   u_vlift 83%
+between the columns     264,815   133,300   0.503   u_vlift 33%, u_strip 20%,
+                                                    u_hsynth 16%
+south of strip          133,440   65,237    0.489   u_hsynth 42%, u_strip 31%
+north of strip          65,237    38,609    0.592   u_strip 43%, u_regs 19%
+strip channels          88,960    48,428    0.544   u_strip 74%
+east band               203,760   100,612   0.494   u_raster 33%, u_strip 29%,
+                                                    u_chroma 10%
+all rows                1,563,922 817,180   0.523
+======================= ========= ========= ======= ==============================
+
+As placed, hsynth takes the west band and the rows north and south of the
+line memory, vlift and the strip write path (75% of u_strip.u_write) the gap,
+and the strip read path, chroma and raster the east band. The register block
+sits at the north edge above the strip column and the gap. Two units depart
+from this. The align stage of hsynth (u_hsynth.u_align, 90,203 um2) runs east
+along the south edge, 46% south of the line memory, 21% in the gap and 30%
+south of the strip column, where it leads. The strip read path lies 54% in
+the east band and 40% south of the strip column, near bank 0, whose pins face
+south. The rows north of the strip column are the densest region at 0.592,
+against 0.489 to 0.544 elsewhere and the placement density of 0.62.
+
+Channels
+~~~~~~~~
+
+The grade's channels of 80 um and gaps of 20 um become 80.82 um and
+20.34 um, and a gap has no rows. A channel has 15 rows of 784.48 um
+(11,767 um) and 354 Metal1, Metal3 and Metal5 tracks after the router's
+adjustment. The cells within the column's width are counted after the ECO,
+fillers left out, and the wires are taken from the crossing report below.
+
+================================ ========== ========== ========== ==========
+one channel, two macros          line       line       strip      strip
+                                 banks 0, 1 banks 2, 3 banks 1, 2 banks 3, 4
+================================ ========== ========== ========== ==========
+registers                        262        277        238        238
+hold cells                       247        275        204        149
+tie cells                        451        458        457        461
+buffers, gates and clock gates   610        375        840        837
+row length of these cells        7,971 um   7,920 um   7,962 um   7,809 um
+share of the 15 rows             68%        67%        68%        66%
+wires across the centre line     169        67         123        120
+share of the 354 tracks          48%        19%        35%        34%
+================================ ========== ========== ========== ==========
+
+The channels hold, with a third of the row length and half of the tracks
+left. Registers, hold cells and tie cells take 5,540 um to 6,703 um of row,
+about the length planned for release 1.0, since fewer registers and hold
+cells make up for a tie cell at each tied macro pin (414 in a line-memory
+channel, 421 in a strip channel). Buffers and gates take the other 1,217 um
+to 2,269 um. The channel between line-memory banks 0 and 1 has
+the most wires and, at its east mouth, the fullest channel tile of the
+congestion map (0.73 horizontal). The 211 tie cells of strip bank 0 and the
+60 registers and 43 hold cells on its pin nets are placed south of it.
+
+Routing across the macro columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4, and TopMetal1 runs north to south, so a
+net that crosses a column takes Metal5 over a macro, a channel or gap, or the
+rows north or south. Over a macro, 104 of the 456 Metal5 tracks lie under the
+straps, which leaves 352, or 299 after the router's adjustment of 0.15.
+
+flow/column_crossings.py counts on the global route of the placed layout
+(``make compact-congestion``) the nets with pins both west and east of a
+column, following them through buffers, inverters and delay cells, and the
+wires of all nets that pass the column's centre line. The tracks are the free
+Metal1, Metal3 and Metal5 tracks after the router's adjustment.
+
+================= ======= ======= ======= ======= ======= =======
+path              line    line    line    strip   strip   strip
+                  nets    wires   tracks  nets    wires   tracks
+================= ======= ======= ======= ======= ======= =======
+rows south        7       242     1,076   3       190     819
+over the macros   5       29      1,197   27      42      1,496
+pin channels      7       236     709     15      243     709
+20 um gaps        0       0       113     13      21      226
+rows north        1       164     1,070   1       115     481
+all paths         20      671     4,164   59      611     3,731
+================= ======= ======= ======= ======= ======= =======
+
+A net is counted on each path it takes, so the line memory has 18 crossing
+nets (85 connections) and the strip 53 (78). Of the line
+memory's 85, 69 run from the lanes of hsynth to its align stage, and 69 cross
+in the rows south, where most of the align stage is placed. At the strip, 40
+run from the write path to the banks and 21 from bank to bank. The wires over
+the macros use 2.4% and 2.8% of their free Metal5, no path uses more than
+48%, and all paths together use 16.1% and 16.4% of the tracks.
+
+flow/congestion_map.py spreads the same guides over tiles of 50 um and sets
+the demand against the free track length of each layer after the router's
+adjustment. Over the die, Metal2 carries 49.6% of its capacity, Metal3
+39.8%, Metal4 28.8%, TopMetal1 18.2% and Metal5 13.6%.
+
+========================= ======= ========== ========= ========= =========
+region                    area    horizontal vertical  tiles     tiles
+                          (mm2)                        over 0.6  over 0.8
+========================= ======= ========== ========= ========= =========
+west of the line memory   0.393   0.14       0.49      41.9%     14.3%
+line-memory channels      0.143   0.29       0.17      5.9%      0
+between the columns       0.291   0.13       0.42      33.0%     0.9%
+east of the strip         0.242   0.11       0.49      39.6%     4.1%
+whole die                 3.226                        12.1%     2.0%
+========================= ======= ========== ========= ========= =========
+
+The tile shares are of the region's area, in the worse direction. The strip
+channels and the rows north and south of the strip column have no tile over
+0.6, and no tile is over 0.9. The fullest, at 0.86 vertical, lie in the west
+band between x = 100 um and 250 um and y = 550 um and 600 um.
+
 Spare cells of the compact layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
