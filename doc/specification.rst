@@ -735,9 +735,12 @@ flow draws nothing on it.
 Placement bands
 ~~~~~~~~~~~~~~~
 
-The width left beside the two columns, 2,428 - 2 x 784.5 = 859 um, is split
-0.36, 0.28 and 0.36 into a west band of 309 um, a gap of 241 um between the
-columns and an east band of 309 um.
+The width left beside the two columns, 2,515.20 - 2 x 784.48 = 946.24 um on
+the frozen outline, is split 0.42, 0.33 and 0.25 (``west_band_share`` and
+``middle_band_share`` of the settings) into a west band of 397.44 um, a gap
+of 312.32 um between the columns and an east band of 236.48 um, after
+snapping to sites. The line-memory column then stands at x = 412.80 um and
+the strip column at x = 1,509.60 um.
 
 =================================================== ===================== ===========================
 unit                                                band                  next to
