@@ -9,7 +9,7 @@ can rely on.
 Releases
 --------
 
-Four releases of the block exist. Release 1.0 is the layout of the frozen
+Five releases of the block exist. Release 1.0 is the layout of the frozen
 RTL. Release 1.1 is a functional ECO on that layout that adds the
 start-of-frame interrupt. Both have the same ports, pins, outline, supply
 grid and clock tree, and each has its own set of hand-off views.
@@ -30,25 +30,125 @@ respin of Metal1, Via1, Metal2, Via2 and Metal3. Its ports, pins, LEF, scan
 chains, clock tree and timing views are those of release 1.2 within the
 figures of its own sign-off run.
 
-=========================== ===================================== ===================================== =========================== ===========================
-item                        release 1.0                           release 1.1                           release 1.2                 release 1.3
-=========================== ===================================== ===================================== =========================== ===========================
-clk period                  8.695 ns                              8.695 ns                              7.407 ns                    7.407 ns
-ID version                  0x01                                  0x02                                  0x02                        0x03
-IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1              as release 1.1
+=========================== ===================================== ===================================== =========================== =========================== ===========================
+item                        release 1.0                           release 1.1                           release 1.2                 release 1.3                 release 1.4
+=========================== ===================================== ===================================== =========================== =========================== ===========================
+clk period                  8.695 ns                              8.695 ns                              7.407 ns                    7.407 ns                    7.407 ns
+ID version                  0x01                                  0x02                                  0x02                        0x03                        0x03
+IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1              as release 1.1              as release 1.1
                             writes                                with vid_tuser is accepted
-scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170   as release 1.2
-masks against release 1.2                                                                                                           Metal1, Via1, Metal2, Via2,
+scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170   as release 1.2              5 of 1,171 and 3 of 1,170
+masks against release 1.2                                                                                                           Metal1, Via1, Metal2, Via2, all (new layout)
                                                                                                                                     Metal3
-layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``       ``build/r13/13_metal``
-hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``       ``build/handoff_r13``
-=========================== ===================================== ===================================== =========================== ===========================
+layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``       ``build/r13/13_metal``      ``build/compact/11_eco``
+hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``       ``build/handoff_r13``       ``build/handoff_compact``
+=========================== ===================================== ===================================== =========================== =========================== ===========================
 
 Software written for release 1.0 must be checked before it runs on 1.1. In
 1.1 a write to IRQ_ENABLE bit 3 takes effect, so software that does not use
 frame start must write that bit 0. A 1.0 driver that writes all ones to
 IRQ_ENABLE and clears IRQ_STATUS with 0x7 gets an interrupt on 1.1 that it
 never clears.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the 135 MHz grade of release 1.3 laid out anew on a smaller
+outline. It is placed and routed from the synthesis of release 1.3
+(``build/r13/1_synth.v``) with the same constraints
+(``constraints/func_135.sdc`` and ``constraints/shift_135.sdc``), so it has
+the function, registers and ID of release 1.3, and ID reads 0x4944_0304 in
+both. Software cannot tell the two apart and needs no change. Placement,
+clock tree, scan stitch and routing are new, and so are the outline and
+every pin position. Release 1.4 is therefore not a drop-in for 1.3, and the
+chip needs a floorplan of its own for it. Its sign-off holds its ports and
+their order along each edge to the layout of release 1.3.
+
+The outline is sized for 70% utilization at the floorplan, against the
+grade's 52%.
+
+.. release 1.4 outline table, written by flow/release_compare.py
+
+=============== ================================== ==================================
+item            release 1.3                        release 1.4
+=============== ================================== ==================================
+die (um)        2,545.92 x 1,697.22                2,199.84 x 1,466.64
+core (um)       15.36, 15.12 to 2,530.56, 1,682.10 15.36, 15.12 to 2,184.48, 1,451.52
+die area (mm2)  4.321                              3.226
+core area (mm2) 4.193                              3.116
+=============== ================================== ==================================
+
+Read from ``build/r13/13_metal.def`` (sha256 121424f2c808...) and
+``build/compact/11_eco.def`` (sha256 9daa176e7322...).
+
+.. end of the release 1.4 outline table
+
+Every pin stays on its edge and layer of release 1.3 (Metal3 on the west and
+east edges, Metal2 on the north and south edges), and each edge has the pins
+of 1.3 in the same order. The positions are new. The table gives the first
+and last pin of each edge with the position of its centre along the edge,
+measured from the south end on the west and east edges and from the west end
+on the north and south edges. The hand-off file ``ports.tsv`` gives the edge,
+centre and layer of every signal pin in both releases, and
+``make handoff-compact-ports`` checks the order on each edge.
+
+.. release 1.4 pins table, written by flow/release_compare.py
+
+===== ==== ============ ======== ======== ========== ======== ========
+edge  pins first pin    1.3 (um) 1.4 (um) last pin   1.3 (um) 1.4 (um)
+===== ==== ============ ======== ======== ========== ======== ========
+west  84   rst_n        73.50    73.50    coef_valid 1,546.02 1,182.30
+east  68   vid_tdata[0] 981.54   960.54   vid_tvalid 1,037.82 1,016.82
+north 84   apb_paddr[0] 1,007.52 1,296.48 presetn    1,087.20 1,376.16
+south 18   scan_en      1,260.96 1,117.92 test_mode  1,277.28 1,134.24
+===== ==== ============ ======== ======== ========== ======== ========
+
+Read from ``build/r13/13_metal.def`` (sha256 121424f2c808...) and
+``build/compact/11_eco.def`` (sha256 9daa176e7322...).
+
+.. end of the release 1.4 pins table
+
+The clock tree is new, so the clock arrivals at the port registers, which
+the port budgets count from, differ from those of 1.3. The chip must balance
+its clocks against the arrivals of the release it places, which the
+hand-off SDC of each corner gives. The table lists them, early and late, in
+ns.
+
+.. release 1.4 arrivals table, written by flow/release_compare.py
+
+====== =============== =============== =============== ===============
+corner clk in 1.3      clk in 1.4      pclk in 1.3     pclk in 1.4
+====== =============== =============== =============== ===============
+slow   2.034 and 2.248 2.039 and 2.254 0.651 and 0.720 0.860 and 0.950
+typ    1.304 and 1.441 1.329 and 1.469 0.416 and 0.460 0.546 and 0.604
+fast   0.885 and 0.979 0.918 and 1.014 0.279 and 0.309 0.366 and 0.405
+====== =============== =============== =============== ===============
+
+Read from the functional SDCs of the hand-off of ``build/r13/13_metal`` with
+the parasitics of ``build/signoff/neenah_idwt_135_eco`` and the hand-off of
+``build/compact/11_eco`` with the parasitics of
+``build/signoff/neenah_idwt_135_compact``.
+
+.. end of the release 1.4 arrivals table
+
+The tables of this section are written by ``flow/release_compare.py`` from
+the DEFs and the hand-off SDCs of both releases (``make
+handoff-compact-doc``), and ``make handoff-compact-doc-check`` compares them
+with the current views.
+
+The views of release 1.4 are those of release 1.2 under the same file names,
+in ``build/handoff_compact`` (``make handoff-compact``), with the spare cell
+list (18 groups, none used) and ``ports.tsv``. They come from the compact
+layout (``build/compact/11_eco`` and ``build/compact/12_final.gds``), from the
+parasitics of the release 1.4 sign-off run in
+``build/signoff/neenah_idwt_135_compact``, and from the chain file of its scan
+stitch (``build/compact/6_scan_stitch.chains``). The hand-off refuses a
+sign-off run whose ``layout/final.def`` differs from the compact layout, whose
+report lists steps not run or a parasitics step that did not pass, or whose
+GDS is not the one in ``build/compact``. ``make handoff-compact-bad`` and
+``make handoff-compact-models-bad`` refuse the faults of release 1.2, and
+``make handoff-compact-ports-bad`` a DEF with coef_sof and coef_band[0]
+swapped.
 
 Pins
 ----
@@ -303,9 +403,13 @@ file                           content                               written by 
 ``neenah_idwt_sky130.v``       sky130 reference netlist              ``make synth-sky130``            the RTL
 ``registers/registers.tsv``,   register comparison of the IHP and    ``make register-compare``        ``build/flow/1_synth.v`` and the sky130
 ``registers/differences.txt``  sky130 netlists                                                        netlist
-``neenah_idwt.spares``         release 1.2 only: each spare cell     ``flow/spare_table.py``          ``HANDOFF_LAYOUT.def``
+``neenah_idwt.spares``         releases 1.2 to 1.4: each spare cell  ``flow/spare_table.py``          ``HANDOFF_LAYOUT.def``
                                with its group, master, lower-left
-                               corner in um and orientation
+                               corner in um and orientation, in 1.3
+                               also whether it is used
+``ports.tsv``                  release 1.4 only: edge, centre in um  ``flow/release_compare.py``      ``HANDOFF_LAYOUT.def`` and
+                               and layer of every signal pin, beside                                  ``build/r13/13_metal.def``
+                               those of release 1.3
 ============================== ===================================== ================================ ======================================
 
 ========= ================================ ======================================= ==============================
