@@ -55,7 +55,8 @@ equiv-bad: $(EQUIV_BUILD)/bad.refused
 SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
 # release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
-# then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, and release 1.3 is made on its routed layout
+# then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, release 1.3 is made on its routed layout,
+# and release 1.4 is laid out anew from the 1.3 synthesis on the compact outline
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
@@ -66,6 +67,8 @@ signoff:
 	$(MAKE) checks-135
 	$(MAKE) signoff-r13-run
 	$(MAKE) checks-r13
+	$(MAKE) signoff-compact-run
+	$(MAKE) checks-compact
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
@@ -86,6 +89,11 @@ early-135: grade-place
 signoff-r13-run: r13-eco
 	signoff run $(R13_CONFIG) --out build/signoff/neenah_idwt_135_eco
 
+# release 1.4, the grade laid out anew on the compact outline
+.PHONY: signoff-compact-run
+signoff-compact-run: compact-gds
+	signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF)
+
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@mkdir -p build/signoff
@@ -98,7 +106,7 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check
 
 ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135 bench-r13 r13-compare \
-  r13-compare-bad
+  r13-compare-bad compact-flow-ci
 
 test: ci
 

@@ -23,7 +23,7 @@ compact-synth-same: compact-synth $(R13_BUILD)/1_synth.v
 
 ifneq ($(FLOW_BUILD),$(COMPACT_BUILD))
 $(COMPACT_BUILD)/1_synth.v: compact-synth ;
-$(COMPACT_BUILD)/3_scan_swap.def $(COMPACT_BUILD)/6_scan_stitch.chains $(COMPACT_BUILD)/7_detail_place.def: compact-place ;
+$(COMPACT_BUILD)/3_scan_swap.def $(COMPACT_BUILD)/6_scan_stitch.chains $(COMPACT_BUILD)/7_detail_place.def $(COMPACT_BUILD)/7_detail_place.odb: compact-place ;
 $(COMPACT_BUILD)/11_eco.def $(COMPACT_BUILD)/11_eco.odb $(COMPACT_BUILD)/11_eco.v: compact-eco ;
 $(COMPACT_BUILD)/12_final.gds: compact-gds ;
 endif
@@ -33,10 +33,12 @@ COMPACT_PLACE_CHECK = python3 flow/check_floorplan.py $(COMPACT_SETTINGS_FILES) 
   --lef $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef --chain-lengths $(GRADE_CHAIN_LENGTHS)
 COMPACT_SPARE_LOGS = build/checks_compact/spares
 
-.PHONY: compact-place-check compact-place-check-bad compact-place-check-grade-bad
-compact-place-check: $(COMPACT_BUILD)/3_scan_swap.def $(COMPACT_BUILD)/7_detail_place.def $(COMPACT_BUILD)/11_eco.def
+.PHONY: compact-place-check compact-place-check-placed compact-place-check-bad
+compact-place-check-placed: $(COMPACT_BUILD)/3_scan_swap.def $(COMPACT_BUILD)/7_detail_place.def
 	$(COMPACT_PLACE_CHECK) --floorplan $(COMPACT_BUILD)/3_scan_swap.def --placed $(COMPACT_BUILD)/7_detail_place.def \
 	  --spares doc/specification.rst --spare-table compact
+
+compact-place-check: compact-place-check-placed $(COMPACT_BUILD)/11_eco.def
 	$(COMPACT_PLACE_CHECK) --floorplan $(COMPACT_BUILD)/3_scan_swap.def --placed $(COMPACT_BUILD)/11_eco.def \
 	  --spares doc/specification.rst --spare-table compact
 
@@ -77,3 +79,25 @@ spares-compact: $(COMPACT_BUILD)/7_detail_place.def
 
 spares-compact-check: $(COMPACT_BUILD)/7_detail_place.def
 	$(COMPACT_SPARE_TABLE) --spec doc/specification.rst --check
+
+# constraints of the compact layout on its placement
+.PHONY: early-compact compact-flow-ci
+early-compact: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/7_detail_place.def --out build/signoff/early_compact
+
+# the compact flow through placement with its report, paths, congestion, spare table and floorplan checks
+compact-flow-ci: compact-place-report compact-place-paths compact-congestion compact-congestion-bad spares-compact-check \
+  compact-place-check-placed compact-place-check-bad early-compact
+
+# pictures of the compact layout for the documents, cut to 32 colours so that they are small enough to commit
+.PHONY: compact-pictures
+compact-pictures: doc/compact_layout.png doc/compact_placement.png doc/compact_congestion.png
+
+doc/compact_layout.png: compact-final-picture
+	$(IMAGE_RUN) $(COMPACT_BUILD)/11_eco.png -colors 32 PNG8:$@
+
+doc/compact_placement.png: compact-place-picture
+	$(IMAGE_RUN) $(COMPACT_BUILD)/7_detail_place.png -resize 800x -colors 32 PNG8:$@
+
+doc/compact_congestion.png: compact-congestion
+	$(IMAGE_RUN) $(CONGESTION_DIR)/congestion.png -resize 800x -colors 32 PNG8:$@
