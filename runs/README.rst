@@ -53,6 +53,9 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.2 run 6, align region    final        -0.209   -1.010   +0.011    0        0     894,000    ``grade_1_2.rst``
 1.3 metal-only change      eco          +0.215   0        +0.058    0        0     884,304    ``eco_release_1_3.rst``
 1.3 sign-off 1             sign-off     +0.228   0        +0.059    0        0     884,304    ``signoff.rst``
+1.4 first placement        placement    +0.024   0        -0.676    -        -     817,180    ``compact_1_4.rst``
+1.4 run 1                  final        -0.145   -0.205   +0.057    0        0     888,232    ``compact_1_4.rst``
+1.4 sign-off 1             sign-off     +0.223   0        +0.063    0        0     888,425    ``compact_1_4.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -63,5 +66,7 @@ placement row has ideal clocks. Rows marked 1.3 are the metal-only change on
 the routed layout of release 1.2; its eco row is the change's own extraction
 of the DEF, which reads 12 ps less setup slack than sign-off. The first gives the ECO
 stage's own figures, and each sign-off row is named after the fault that it
-showed. Tie cells are recorded in
+showed. Rows marked 1.4 are the grade laid out on the compact outline from
+release 1.3's synthesis, and its final row is read before the ECO stage,
+which repaired the two setup misses. Tie cells are recorded in
 ``tie_cells.rst``.

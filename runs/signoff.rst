@@ -452,3 +452,33 @@ and b3eaba9 (v1.1), and its 1.3 DEF equals the working tree's. ``make
 handoff`` was not run in that clone; the 1.3 views and their faulty-view
 checks passed in the working tree. CI (``.ci/run`` with an empty HOME)
 passed on a clone of d51c470 in 12 minutes.
+
+Release 1.4
+-----------
+
+Sign-off run 1 of release 1.4 (``signoff run
+signoff/neenah_idwt_135_compact.toml --record``, working tree on commit
+3bf933c, 22 minutes) passed every check but the power goal, which the
+pending row holds open::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail power_mw: 55.738 (at most 55.2)
+    SIGNOFF OPEN neenah_idwt_135_compact (not signed off): 29 passed; open: goals
+
+The frozen check held the ports and their order on each edge to release
+1.3's routed DEF. The other goals passed: die area 3,226,373 um2, static
+IR drop 0.203% against the block's 1.0%, line cycles 977 and lane cycles
+3,908. Setup +0.223 ns, hold +0.063 ns, shift setup +4.423 ns, hold
++0.063 ns and recovery +1.627 ns, func recovery +1.981 ns and removal
++0.336 ns, DRC, LVS and antennas clean. The causes of the power miss and the
+runs that tried it are in ``compact_1_4.rst``. ``make checks-compact`` passed
+on the same layout and parasitics: scan shift through all 8 chains (5 of
+1,171 and 3 of 1,170 flops, one lockup latch), the floorplan check with the
+compact settings and spare table (1,632 checks, placed and routed), four-state,
+line latency 7 of 8 cycles, clock insertion 2.428 and 1.126 ns and skew
+0.522 and 0.266 ns (slow and fast) with the SRAM clock pins, utilization
+70.07% at the floorplan against 70% and 71.87% routed, 9,365 registers and
+one lockup latch equal to release 1.3's routed netlist in reset, scan, enable
+and edge, and read margins of 0.173 ns or more. ``make checks-compact-bad``
+refused every fault, among them the compact floorplan held to the grade's
+52% and spare table.

@@ -1,0 +1,148 @@
+Release 1.4, the compact outline
+================================
+
+Release 1.4 is release 1.3's synthesis (``build/r13/1_synth.v``, which the
+compact flow's own synthesis must equal byte for byte) laid out anew in
+``build/compact`` on an outline that the floorplan script computes at 70%
+utilization. The settings are ``compact/settings.tcl``, read after the base
+and grade settings, and the constraints are the grade's. One layout run
+decided the release. Eight scratch runs after it looked for the power that
+the compact layout adds and did not find enough of it. Each layout run took
+about 2.5 minutes on four threads from synthesis to GDS, and the whole
+sign-off run about 22 minutes.
+
+Outline
+-------
+
+The floorplan script gave a die of 2,199.84 x 1,466.64 um (3,226,373 um2,
+inside the limits' band of 3,213,000 to 3,245,000 um2) and 70.07% at the
+floorplan, from 696,189 um2 of cells, 135,935 um2 of scan growth and
+1,350,922 um2 of macros (``build/compact/2_floorplan.floorplan``). The
+derivation, the regions and the channels are in the specification, section
+"Compact outline (release 1.4)".
+
+First placement
+---------------
+
+The first placement was judged before routing on its picture
+(``doc/compact_placement.png``), the congestion map of a global route of the
+placed database (``make compact-congestion``, ``doc/compact_congestion.png``)
+and the worst paths (``make compact-place-paths``).
+
+The router's global route of the placement left 18 gcell edges over the
+adjusted capacity, all with free tracks. On 50 um tiles no tile reaches its
+capacity. The worst tile is at 0.86 of its vertical tracks west of the
+line-memory column, where the hsynth lanes stand::
+
+    tiles over 1.0: horizontal 0.0 %, vertical 0.0 %; worst tile 0.86 at (150, 550) um
+
+The macro columns are crossed by 85 connections at the line memory, 69 of
+them from the lanes to the align stage through the rows south of the column,
+and 78 at the strip buffer, 27 of them on Metal5 over the macros, against
+299 free Metal5 tracks a macro after the straps and the router's adjustment
+(``build/compact/congestion/column_crossings.txt``).
+
+With ideal clocks the placement repair started from -0.790 ns at the lanes
+(211 endpoints, against -0.534 ns and 41 endpoints in release 1.2) and ended
+at +0.024 ns, the worst class being the SRAM reads, as in the grade::
+
+    read u_vlift.u_linemem.bank[3]          0.024  .../A_DOUT[61]  .../captured[61]$_DFF_P_/D
+    hsynth align to line-memory address     1.241
+    hsynth column-order lookahead           0.084
+    strip write queue clock-gate enables    1.135
+
+Nothing in these reports asked for a change before routing.
+
+Run 1
+-----
+
+After the tree the flow's repair started from -1.781 ns at a strip write
+clock-gate enable (-0.982 ns in release 1.2) and reached +0.206 ns. The
+routed layout had two setup misses on the flow's extraction at the strip
+write queue's clock-gate enables (-0.145 ns), which the ECO stage repaired
+with 3 buffers and 4 resized cells (34 cells changed, 70 nets rerouted),
+leaving +0.107 ns. The router left no DRC marker and no antenna violation.
+
+Sign-off run 1 (``signoff run signoff/neenah_idwt_135_compact.toml
+--record``, working tree at commit 3bf933c with the pending row) passed
+every check but one goal::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail power_mw: 55.738 (at most 55.2)
+    SIGNOFF OPEN neenah_idwt_135_compact (not signed off): 29 passed; open: goals
+
+======================================== ====================== ======================
+figure                                   release 1.3            release 1.4
+======================================== ====================== ======================
+die area, um2                            4,320,986              3,226,373
+utilization at the floorplan             52.06%                 70.07%
+utilization of the routed layout         53.31%                 71.87%
+setup WNS, func, slow, ns                +0.228                 +0.223
+hold WNS, func, ns                       +0.059                 +0.063
+shift setup, hold, recovery, ns          +4.128, +0.064, +2.125 +4.423, +0.063, +1.627
+func recovery, removal, ns               +2.363, +0.340         +1.981, +0.336
+clk insertion, skew, slow, extracted, ns 2.387, 0.409           2.428, 0.522
+least SRAM read margin, ns               +0.177                 +0.173
+routed wire length, m                    3.323                  3.741
+wire capacitance, slow, pF               530                    604
+power, mW                                55.188                 55.738
+switching, internal power, mW            13.22, 41.96           13.92, 41.80
+static IR drop                           0.104%                 0.203%
+======================================== ====================== ======================
+
+The clock figures are those of the project's clock check on sign-off's
+parasitics (``make clock-check-compact``, with the SRAM clock pins). Every
+own check of the grade passed on the compact layout (``make
+checks-compact``), and each refused its fault (``make checks-compact-bad``).
+
+Power
+-----
+
+The compact layout draws 0.55 mW more than release 1.3, 1.0% over the
+55.2 mW goal. Switching power rose by 0.71 mW and internal power fell by
+0.16 mW. The cause is wire: the routed layout has 12.6% more wire and 14%
+more wire capacitance than release 1.3's, although the die is 25% smaller.
+At 52% utilization each unit of release 1.3 packs at the placer's density of
+0.62 and leaves rows empty. At 70% the rows outside the macros are 52% full
+and each unit is spread over nearly all of them, so the hsynth lanes wrap
+round the line-memory column and the align stage runs along the south edge
+(the specification gives the shares by region). Global placement gave a
+wire length (HPWL) of 2.625 m against 2.298 m for release 1.2. Repair then
+added more buffers: 3,510 rebuffer cells against 3,184, switching 2.22 mW
+against 1.89 mW.
+
+Eight scratch runs, each in a build folder of its own from the release
+settings with one change (a settings file that sources
+``compact/settings.tcl`` and sets the line given, or for the leaf buffers an
+option of the tree builder), tried the three parts of that cause. Each was
+judged on sign-off's slack, power and clocks checks.
+
+============================================== ========= ======= ========= ========= ======== ==========
+change, and the cause it answers               wire, m   power   clock     setup     hold     latency /
+                                                         mW      power mW  ns        ns       skew ns
+============================================== ========= ======= ========= ========= ======== ==========
+run 1, release settings                        3.741     55.74   10.26     +0.223    +0.063   2.146/0.328
+place_density 0.70, spread units               3.554     56.31   10.91     +0.238    +0.060   -
+place_density 0.76, spread units               3.503     56.45   10.94     +0.176    +0.071   -
+west_band_share 0.46, middle 0.29, hsynth room 3.632     56.51   10.51     +0.230    +0.036   2.119/0.326
+clock_buffers buf_4 and buf_8, clock tree      3.707     55.40   10.01     +0.041    -0.004   2.393/0.348
+clock_root_buffer buf_8, gated tree roots      -         56.13   10.33     +0.185    +0.011   2.057/0.257
+clock_root_buffer buf_4, gated tree roots      3.738     55.70   10.06     +0.212    +0.070   2.202/0.243
+leaf buffers buf_4 and buf_8                   -         55.89   10.22     +0.205    +0.059   2.130/0.322
+leaf buffer buf_4                              -         56.34   10.52     +0.218    +0.064   2.094/0.302
+============================================== ========= ======= ========= ========= ======== ==========
+
+A denser placement took 5% to 6% of the wire back, but its clock tree drew
+0.65 mW more, and the data nets gave back only about 0.15 mW. More room for
+hsynth on the west did not shorten the wire. The tree without buf_16 came
+closest (55.40 mW), but at +0.041 ns setup, a hold miss of 4 ps and 2.39 ns
+of latency, so it is no layout to release. The clock power moved by about
+0.9 mW between runs whose changes did not touch the tree, more than any
+change gained. None of the runs met the goal, so the goal stays open with
+the release 1 figure in ``signoff/pending``, and release 1.4 is the layout of
+run 1.
+
+Not tried: a larger outline (the limits hold the die to 3,245,000 um2, 0.6%
+over this one), regions for the units (release 1.2's run 6 held the align
+stage in a region and lost 0.6 ns), and changes to the RTL, which release 1.4
+keeps.
