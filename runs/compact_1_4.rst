@@ -6,7 +6,7 @@ compact flow's own synthesis must equal byte for byte) laid out anew in
 ``build/compact`` on an outline that the floorplan script computes at 70%
 utilization. The settings are ``compact/settings.tcl``, read after the base
 and grade settings, and the constraints are the grade's. One layout run
-decided the release. Eight scratch runs after it looked for the power that
+decided the release. Ten scratch runs after it looked for the power that
 the compact layout adds and did not find enough of it. Each layout run took
 about 2.5 minutes on four threads from synthesis to GDS, and the whole
 sign-off run about 22 minutes.
@@ -111,26 +111,29 @@ wire length (HPWL) of 2.625 m against 2.298 m for release 1.2. Repair then
 added more buffers: 3,510 rebuffer cells against 3,184, switching 2.22 mW
 against 1.89 mW.
 
-Eight scratch runs, each in a build folder of its own from the release
+Ten scratch runs, each in a build folder of its own from the release
 settings with one change (a settings file that sources
-``compact/settings.tcl`` and sets the line given, or for the leaf buffers an
-option of the tree builder), tried the three parts of that cause. Each was
+``compact/settings.tcl`` and sets the line given, for the leaf buffers an
+option of the tree builder, and for power recovery a scratch copy of the
+tree stage that gives the setup slack above the margin shown to power after
+the setup repair), tried the parts of that cause. Each was
 judged on sign-off's slack, power and clocks checks.
 
-============================================== ========= ======= ========= ========= ======== ==========
-change, and the cause it answers               wire, m   power   clock     setup     hold     latency /
-                                                         mW      power mW  ns        ns       skew ns
-============================================== ========= ======= ========= ========= ======== ==========
-run 1, release settings                        3.741     55.74   10.26     +0.223    +0.063   2.146/0.328
-place_density 0.70, spread units               3.554     56.31   10.91     +0.238    +0.060   -
-place_density 0.76, spread units               3.503     56.45   10.94     +0.176    +0.071   -
-west_band_share 0.46, middle 0.29, hsynth room 3.632     56.51   10.51     +0.230    +0.036   2.119/0.326
-clock_buffers buf_4 and buf_8, clock tree      3.707     55.40   10.01     +0.041    -0.004   2.393/0.348
-clock_root_buffer buf_8, gated tree roots      -         56.13   10.33     +0.185    +0.011   2.057/0.257
-clock_root_buffer buf_4, gated tree roots      3.738     55.70   10.06     +0.212    +0.070   2.202/0.243
-leaf buffers buf_4 and buf_8                   -         55.89   10.22     +0.205    +0.059   2.130/0.322
-leaf buffer buf_4                              -         56.34   10.52     +0.218    +0.064   2.094/0.302
-============================================== ========= ======= ========= ========= ======== ==========
+============================================== ======= ======== ============== ======== ======= ================
+change, and the cause it answers               wire, m power mW clock power mW setup ns hold ns latency, skew ns
+============================================== ======= ======== ============== ======== ======= ================
+run 1, release settings                        3.741   55.74    10.26          +0.223   +0.063  2.146, 0.328
+place_density 0.70, spread units               3.554   56.31    10.91          +0.238   +0.060  -
+place_density 0.76, spread units               3.503   56.45    10.94          +0.176   +0.071  -
+west_band_share 0.46, middle 0.29, hsynth room 3.632   56.51    10.51          +0.230   +0.036  2.119, 0.326
+clock_buffers buf_4 and buf_8, clock tree      3.707   55.40    10.01          +0.041   -0.004  2.393, 0.348
+clock_root_buffer buf_8, gated tree roots      3.740   56.13    10.33          +0.185   +0.011  2.057, 0.257
+clock_root_buffer buf_4, gated tree roots      3.738   55.70    10.06          +0.212   +0.070  2.202, 0.243
+leaf buffers buf_4 and buf_8                   3.734   55.89    10.22          +0.205   +0.059  2.130, 0.322
+leaf buffer buf_4                              3.743   56.34    10.52          +0.218   +0.064  2.094, 0.302
+power recovery above 0.30 ns, cell sizes       3.751   55.77    10.26          +0.195   +0.061  2.140, 0.317
+power recovery above 0.15 ns, cell sizes       3.722   55.86    10.25          +0.224   +0.065  2.141, 0.330
+============================================== ======= ======== ============== ======== ======= ================
 
 A denser placement took 5% to 6% of the wire back, but its clock tree drew
 0.65 mW more, and the data nets gave back only about 0.15 mW. More room for
@@ -138,7 +141,9 @@ hsynth on the west did not shorten the wire. The tree without buf_16 came
 closest (55.40 mW), but at +0.041 ns setup, a hold miss of 4 ps and 2.39 ns
 of latency, so it is no layout to release. The clock power moved by about
 0.9 mW between runs whose changes did not touch the tree, more than any
-change gained. None of the runs met the goal, so the goal stays open with
+change gained. Power recovery after the tree resized 619 and 712 cells, most
+of them down, and gained nothing measurable, because the power is in the
+wires and not in the cells' sizes. None of the runs met the goal, so the goal stays open with
 the release 1 figure in ``signoff/pending``, and release 1.4 is the layout of
 run 1.
 
