@@ -155,7 +155,11 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set free_width [expr {$core_width - 2.0 * $macro_width}]
 set linemem_x [expr {$core_x0 + [snap_up [expr {$west_band_share * $free_width}] $site_width]}]
 set strip_x [expr {$linemem_x + [snap_up [expr {$macro_width + $middle_band_share * $free_width}] $site_width]}]
-set linemem_y [expr {$core_y0 + [snap_up [expr {($core_height - $linemem_height) / 2.0}] $row_height]}]
+if {[info exists linemem_south_share]} {
+  set linemem_y [expr {$core_y0 + [snap_up [expr {($core_height - $linemem_height) * $linemem_south_share}] $row_height]}]
+} else {
+  set linemem_y [expr {$core_y0 + [snap_up [expr {($core_height - $linemem_height) / 2.0}] $row_height]}]
+}
 set strip_y [expr {$core_y0 + [snap_up [expr {($core_height - $strip_height) / 2.0}] $row_height]}]
 
 foreach inst $linemem offset $linemem_offsets orient $linemem_orient {
