@@ -93,9 +93,33 @@ proc summary {found} {
   return $total
 }
 
+# input ports that meet logic with no buffer between, which setup repair leaves where it takes out a port's buffer
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && ([string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]])} {
+      continue
+    }
+    lappend found $net
+  }
+  return $found
+}
+
 puts "violations before the eco, slack under $eco_setup_margin ns setup or $eco_hold_margin ns hold:"
 set before [violations before]
 set total [summary $before]
+set port_nets [unbuffered_inputs]
+puts "input ports without a buffer: [llength $port_nets] [lmap net $port_nets {$net getName}]"
+incr total [llength $port_nets]
 
 # a clean layout passes through as exact copies of its files
 if {$total == 0} {
@@ -130,6 +154,9 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+foreach net $port_nets {
+  insert_buffer -buffer_cell $scan_out_buffer -net [$net getName] -buffer_name port_buffer -net_name port_buffer_net
+}
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -206,4 +233,7 @@ foreach corner {slow fast} {
 }
 puts "violations after the eco:"
 set after [summary [violations after]]
+set port_nets [unbuffered_inputs]
+puts "input ports without a buffer: [llength $port_nets] [lmap net $port_nets {$net getName}]"
+incr after [llength $port_nets]
 puts "violations before $total, after $after"
