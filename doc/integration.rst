@@ -79,7 +79,7 @@ core area (mm2) 4.193                              3.116
 =============== ================================== ==================================
 
 Read from ``build/r13/13_metal.def`` (sha256 121424f2c808...) and
-``build/compact/11_eco.def`` (sha256 9daa176e7322...).
+``build/compact/11_eco.def`` (sha256 a01d50879728...).
 
 .. end of the release 1.4 outline table
 
@@ -97,14 +97,14 @@ centre and layer of every signal pin in both releases, and
 ===== ==== ============ ======== ======== ========== ======== ========
 edge  pins first pin    1.3 (um) 1.4 (um) last pin   1.3 (um) 1.4 (um)
 ===== ==== ============ ======== ======== ========== ======== ========
-west  84   rst_n        73.50    73.50    coef_valid 1,546.02 1,182.30
-east  68   vid_tdata[0] 981.54   960.54   vid_tvalid 1,037.82 1,016.82
-north 84   apb_paddr[0] 1,007.52 1,296.48 presetn    1,087.20 1,376.16
-south 18   scan_en      1,260.96 1,117.92 test_mode  1,277.28 1,134.24
+west  84   rst_n        73.50    73.50    coef_valid 1,546.02 1,418.34
+east  68   vid_tdata[0] 981.54   76.86    vid_tvalid 1,037.82 133.14
+north 84   apb_paddr[0] 1,007.52 1,441.44 presetn    1,087.20 1,521.12
+south 18   scan_en      1,260.96 1,120.80 test_mode  1,277.28 1,137.12
 ===== ==== ============ ======== ======== ========== ======== ========
 
 Read from ``build/r13/13_metal.def`` (sha256 121424f2c808...) and
-``build/compact/11_eco.def`` (sha256 9daa176e7322...).
+``build/compact/11_eco.def`` (sha256 a01d50879728...).
 
 .. end of the release 1.4 pins table
 
@@ -119,9 +119,9 @@ ns.
 ====== =============== =============== =============== ===============
 corner clk in 1.3      clk in 1.4      pclk in 1.3     pclk in 1.4
 ====== =============== =============== =============== ===============
-slow   2.034 and 2.248 2.039 and 2.254 0.651 and 0.720 0.860 and 0.950
-typ    1.304 and 1.441 1.329 and 1.469 0.416 and 0.460 0.546 and 0.604
-fast   0.885 and 0.979 0.918 and 1.014 0.279 and 0.309 0.366 and 0.405
+slow   2.034 and 2.248 1.948 and 2.153 0.651 and 0.720 0.798 and 0.882
+typ    1.304 and 1.441 1.252 and 1.384 0.416 and 0.460 0.507 and 0.560
+fast   0.885 and 0.979 0.852 and 0.942 0.279 and 0.309 0.338 and 0.374
 ====== =============== =============== =============== ===============
 
 Read from the functional SDCs of the hand-off of ``build/r13/13_metal`` with

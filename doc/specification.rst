@@ -1188,11 +1188,12 @@ Compact outline (release 1.4)
 
 Release 1.4 is the 135 MHz grade of release 1.3, with the same RTL, synthesis
 and constraints, laid out again on a smaller die. compact/settings.tcl is read
-after the flow's and the grade's settings and changes the target utilization
-from 0.52 to 0.70 and the spare groups from 32 to 18. The figures below are
-those of the first compact layout (build/compact, placement of layout run 1
-of release 1.4), from its floorplan, its placed layout and, for the pin
-channels, its layout after the ECO, and are measured again on a rerun.
+after the flow's and the grade's settings. It changes the target utilization
+from 0.52 to 0.70 and the spare groups from 32 to 18, and it places the
+line-memory column on the south edge of the core. The figures below are those
+of layout run 2 of release 1.4 (build/compact), from its floorplan, its placed
+layout and, for the pin channels, its layout after the ECO, and are measured
+again on a rerun.
 
 Outline
 ~~~~~~~
@@ -1242,21 +1243,30 @@ table, each space rounded up to whole rows from the macro below it. Since
 20.34 um and the channel under strip bank 0, which starts on the row grid,
 83.16 um. The line-memory column is then 4 x 191.34 + 2 x 80.82 + 20.34 =
 947.34 um high and the strip column 5 x 191.34 + 83.16 + 2 x 80.82 +
-2 x 20.34 = 1,242.18 um, against 945.4 um and 1,236.7 um. Each is centred in
-the core height, with (1,436.40 - 947.34) / 2 = 244.53 um rounded up to
-245.70 um below the line memory and (1,436.40 - 1,242.18) / 2 = 97.11 um to
-98.28 um below the strip column.
+2 x 20.34 = 1,242.18 um, against 945.4 um and 1,236.7 um. The strip column is
+centred in the core height, with (1,436.40 - 1,242.18) / 2 = 97.11 um rounded
+up to 98.28 um below it.
+
+The line-memory column stands on the south edge of the core. The floorplan
+puts the share ``linemem_south_share`` of the height left beside the column
+south of it, rounded up to whole rows, and the compact settings set it to 0.0,
+so all of the 1,436.40 - 947.34 = 489.06 um lies north of the column.
+Centred, the column split hsynth into rows north and south of it, and the
+lanes reached the align stage through the rows under the column. The south
+placement was adopted in layout run 2 of release 1.4 because it took 6% of
+the routed wire and 1.0 mW of power off run 1.
 
 ============ ======================== ======================== ========== ==========
 column       macros in x (um)         macros in y (um)         core left  core left
                                                                south      north
 ============ ======================== ======================== ========== ==========
-line memory  267.84 to 1,052.32       260.82 to 1,208.16       245.70 um  243.36 um
+line memory  267.84 to 1,052.32       15.12 to 962.46          0 um       489.06 um
 strip        1,250.40 to 2,034.88     196.56 to 1,355.58       181.44 um  95.94 um
 ============ ======================== ======================== ========== ==========
 
-The core spans y = 15.12 um to 1,451.52 um. South of the strip macros lie
-98.28 um of rows and the channel of bank 0, open to them.
+The core spans y = 15.12 um to 1,451.52 um, and line-memory bank 0 rests on
+its south edge. South of the strip macros lie 98.28 um of rows and the
+channel of bank 0, open to them.
 
 The flow settings give the west band 0.42 and the gap 0.33 of the free width
 (west_band_share and middle_band_share), each rounded up to whole sites.
@@ -1274,38 +1284,43 @@ east band           600.16 - 252.48 - 198.08                               149.6
 The columns thus start at x = 267.84 um and 1,250.40 um, as placed. Below,
 each region has the rows left after the cut around the macros and the placed
 cells whose centres it holds. The bands run the full core height, and the
-other regions lie within a column's width. Units are identified by
-instance-name prefix, which synthesized gates and repair buffers lack, so 63% to 84% of a
-region's cell area is named (75% over the core).
+other regions lie within a column's width. No rows lie south of the line
+memory. Units are identified by instance-name prefix, which synthesized gates
+and repair buffers lack, so 67% to 84% of a region's cell area is named (75%
+over the core).
 
 ======================= ========= ========= ======= ==============================
 region                  rows      cells     density leading units, share of the
                         (um2)     (um2)             region's cell area
 ======================= ========= ========= ======= ==============================
-west band               354,013   187,883   0.531   u_hsynth 76%
-south of line memory    183,851   97,941    0.533   u_hsynth 79%
-north of line memory    180,885   97,412    0.539   u_hsynth 70%
-line-memory channels    88,960    47,759    0.537   u_vlift 83%
-between the columns     264,815   133,300   0.503   u_vlift 33%, u_strip 20%,
-                                                    u_hsynth 16%
-south of strip          133,440   65,237    0.489   u_hsynth 42%, u_strip 31%
-north of strip          65,237    38,609    0.592   u_strip 43%, u_regs 19%
-strip channels          88,960    48,428    0.544   u_strip 74%
-east band               203,760   100,612   0.494   u_raster 33%, u_strip 29%,
-                                                    u_chroma 10%
-all rows                1,563,922 817,180   0.523
+west band               354,127   180,741   0.510   u_hsynth 79%
+north of line memory    373,632   205,209   0.549   u_hsynth 75%
+line-memory channels    88,960    49,488    0.556   u_vlift 84%
+between the columns     264,933   124,929   0.472   u_vlift 30%, u_hsynth 23%,
+                                                    u_strip 16%
+south of strip          133,440   69,956    0.524   u_strip 59%
+north of strip          65,237    35,085    0.538   u_regs 37%, u_hsynth 30%
+strip channels          88,960    50,177    0.564   u_strip 67%
+east band               203,760   100,957   0.495   u_strip 33%, u_raster 29%,
+                                                    u_chroma 9%
+all rows                1,573,050 816,542   0.519
 ======================= ========= ========= ======= ==============================
 
-As placed, hsynth takes the west band and the rows north and south of the
-line memory, vlift and the strip write path (75% of u_strip.u_write) the gap,
-and the strip read path, chroma and raster the east band. The register block
-sits at the north edge above the strip column and the gap. Two units depart
-from this. The align stage of hsynth (u_hsynth.u_align, 90,203 um2) runs east
-along the south edge, 46% south of the line memory, 21% in the gap and 30%
-south of the strip column, where it leads. The strip read path lies 54% in
-the east band and 40% south of the strip column, near bank 0, whose pins face
-south. The rows north of the strip column are the densest region at 0.592,
-against 0.489 to 0.544 elsewhere and the placement density of 0.62.
+As placed, hsynth takes the west band and the rows north of the line memory.
+Its lanes lie 66% in the west band and 34% north of the column, and its align
+stage (u_hsynth.u_align, 90,203 um2) lies 89% north of the column and 10% in
+the gap beside it. vlift fills the line-memory channels and leads the gap, and
+the strip read path (72%), chroma (96%) and raster (89%) lie in the east band.
+The register block sits at the north edge above the strip column. Two units
+depart from this. The strip write path (u_strip.u_write, 16,126 um2) lies 45%
+in the south part of the gap and 54% in the rows south of the strip column,
+next to bank 0, whose pins face south. With 22% of the strip read path and
+the banks' own logic there, the strip takes 59% of those rows. The order
+stage of hsynth (u_hsynth.u_order, 21,111 um2) lies 55% at the north end of
+the gap and 38% in the rows north of the strip column, which gives hsynth 23%
+of the gap and 30% of the rows north of the strip. The pin channels are the
+densest regions at 0.556 and 0.564, against 0.472 to 0.549 elsewhere and the
+placement density of 0.62.
 
 Channels
 ~~~~~~~~
@@ -1320,25 +1335,27 @@ fillers left out, and the wires are taken from the crossing report below.
 one channel, two macros          line       line       strip      strip
                                  banks 0, 1 banks 2, 3 banks 1, 2 banks 3, 4
 ================================ ========== ========== ========== ==========
-registers                        262        277        238        238
-hold cells                       247        275        204        149
-tie cells                        451        458        457        461
-buffers, gates and clock gates   610        375        840        837
-row length of these cells        7,971 um   7,920 um   7,962 um   7,809 um
-share of the 15 rows             68%        67%        68%        66%
-wires across the centre line     169        67         123        120
-share of the 354 tracks          48%        19%        35%        34%
+registers                        272        300        251        195
+hold cells                       118        137        185        130
+tie cells                        467        463        455        458
+buffers, gates and clock gates   802        388        936        1,062
+row length of these cells        8,107 um   7,585 um   8,311 um   7,337 um
+share of the 15 rows             69%        64%        71%        62%
+wires across the centre line     152        82         103        156
+share of the 354 tracks          43%        23%        29%        44%
 ================================ ========== ========== ========== ==========
 
-The channels hold, with a third of the row length and half of the tracks
-left. Registers, hold cells and tie cells take 5,540 um to 6,703 um of row,
-about the length planned for release 1.0, since fewer registers and hold
-cells make up for a tie cell at each tied macro pin (414 in a line-memory
-channel, 421 in a strip channel). Buffers and gates take the other 1,217 um
-to 2,269 um. The channel between line-memory banks 0 and 1 has
-the most wires and, at its east mouth, the fullest channel tile of the
-congestion map (0.73 horizontal). The 211 tie cells of strip bank 0 and the
-60 registers and 43 hold cells on its pin nets are placed south of it.
+The channels hold, with about a third of the row length and more than half of
+the tracks left. Registers, hold cells and tie cells take 4,710 um to
+6,521 um of row, up to about the length planned for release 1.0, since fewer
+registers and hold cells make up for a tie cell at each tied macro pin (414
+in a line-memory channel, 421 in a strip channel). Buffers and gates take the
+other 1,064 um to 2,627 um. The channel between strip banks 3 and 4 has the
+most wires, and the fullest channel tiles of the congestion map
+(0.57 horizontal) lie at its east mouth and at the east mouth of the channel
+between line-memory banks 0 and 1. Bank 0 of the strip buffer faces the
+rows south of the column, and the tie cells, registers and hold cells on its
+pin nets are placed there, but for a few in the gap and the east band.
 
 Routing across the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1358,42 +1375,47 @@ Metal1, Metal3 and Metal5 tracks after the router's adjustment.
 path              line    line    line    strip   strip   strip
                   nets    wires   tracks  nets    wires   tracks
 ================= ======= ======= ======= ======= ======= =======
-rows south        7       242     1,076   3       190     819
-over the macros   5       29      1,197   27      42      1,496
-pin channels      7       236     709     15      243     709
-20 um gaps        0       0       113     13      21      226
-rows north        1       164     1,070   1       115     481
-all paths         20      671     4,164   59      611     3,731
+rows south        0       0       82      18      260     819
+over the macros   13      38      1,197   7       29      1,496
+pin channels      10      234     709     12      259     709
+20 um gaps        2       7       113     1       8       226
+rows north        2       483     2,052   1       113     481
+all paths         27      762     4,152   39      669     3,731
 ================= ======= ======= ======= ======= ======= =======
 
-A net is counted on each path it takes, so the line memory has 18 crossing
-nets (85 connections) and the strip 53 (78). Of the line
-memory's 85, 69 run from the lanes of hsynth to its align stage, and 69 cross
-in the rows south, where most of the align stage is placed. At the strip, 40
-run from the write path to the banks and 21 from bank to bank. The wires over
-the macros use 2.4% and 2.8% of their free Metal5, no path uses more than
-48%, and all paths together use 16.1% and 16.4% of the tracks.
+A net is counted on each path it takes, so the line memory has 26 crossing
+nets (48 connections) and the strip 26 (51). South of the line memory only
+the core margin of 15.12 um is left, and no net crosses there. Of the line
+memory's 48 connections, 13 run from the lanes of hsynth to its align stage,
+and all 13 cross in the rows north of the column. Another 10 run from vlift to
+the line memory, 8 of them over bank 0. At the strip, 20 run from the write
+path to the banks and 20 from bank to bank, and 35 of these cross in the rows
+south of the column, next to the write path. The wires over the macros use
+3.2% and 1.9% of their free Metal5, no path uses more than 44%, and all paths
+together use 18.4% and 17.9% of the tracks.
 
 flow/congestion_map.py spreads the same guides over tiles of 50 um and sets
 the demand against the free track length of each layer after the router's
-adjustment. Over the die, Metal2 carries 49.6% of its capacity, Metal3
-39.8%, Metal4 28.8%, TopMetal1 18.2% and Metal5 13.6%.
+adjustment. Over the die, Metal2 carries 48.2% of its capacity, Metal3
+38.8%, Metal4 27.3%, TopMetal1 15.8% and Metal5 12.6%.
 
 ========================= ======= ========== ========= ========= =========
 region                    area    horizontal vertical  tiles     tiles
                           (mm2)                        over 0.6  over 0.8
 ========================= ======= ========== ========= ========= =========
-west of the line memory   0.393   0.14       0.49      41.9%     14.3%
-line-memory channels      0.143   0.29       0.17      5.9%      0
-between the columns       0.291   0.13       0.42      33.0%     0.9%
-east of the strip         0.242   0.11       0.49      39.6%     4.1%
-whole die                 3.226                        12.1%     2.0%
+west of the line memory   0.393   0.12       0.37      20.4%     0.9%
+line-memory channels      0.143   0.27       0.15      0         0
+between the columns       0.291   0.11       0.45      33.0%     5.9%
+east of the strip         0.242   0.11       0.47      31.0%     4.1%
+whole die                 3.226                        8.8%      1.0%
 ========================= ======= ========== ========= ========= =========
 
-The tile shares are of the region's area, in the worse direction. The strip
-channels and the rows north and south of the strip column have no tile over
-0.6, and no tile is over 0.9. The fullest, at 0.86 vertical, lie in the west
-band between x = 100 um and 250 um and y = 550 um and 600 um.
+The tile shares are of the region's area, in the worse direction. The
+channels of both columns and the rows north and south of the strip column
+have no tile over 0.6, and no tile is over 0.9. The fullest, at 0.83
+vertical, lie along both sides of the gap (x = 1,050 um to 1,100 um and
+1,200 um to 1,250 um) and just east of the strip column (x = 2,050 um to
+2,100 um).
 
 Spare cells of the compact layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
