@@ -56,6 +56,10 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.4 first placement        placement    +0.024   0        -0.676    -        -     817,180    ``compact_1_4.rst``
 1.4 run 1                  final        -0.145   -0.205   +0.057    0        0     888,232    ``compact_1_4.rst``
 1.4 sign-off 1             sign-off     +0.223   0        +0.063    0        0     888,425    ``compact_1_4.rst``
+1.4 run 2, line mem south  final        +0.230   0        +0.037    0        0     879,456    ``compact_1_4.rst``
+1.4 sign-off 2             sign-off     +0.242   0        +0.030    0        0     879,456    ``compact_1_4.rst``
+1.4 run 2, port buffer     eco          +0.232   0        +0.065    0        0     880,361    ``compact_1_4.rst``
+1.4 sign-off 3             sign-off     +0.243   0        +0.061    0        0     880,361    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -67,6 +71,8 @@ the routed layout of release 1.2; its eco row is the change's own extraction
 of the DEF, which reads 12 ps less setup slack than sign-off. The first gives the ECO
 stage's own figures, and each sign-off row is named after the fault that it
 showed. Rows marked 1.4 are the grade laid out on the compact outline from
-release 1.3's synthesis, and its final row is read before the ECO stage,
-which repaired the two setup misses. Tie cells are recorded in
+release 1.3's synthesis, its final rows are read before the ECO stage,
+and its eco row is the stage's own extraction after it put back presetn's
+port buffer. Sign-off 1 missed the power goal and sign-off 2 the port
+buffer. Tie cells are recorded in
 ``tie_cells.rst``.

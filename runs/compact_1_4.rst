@@ -5,10 +5,14 @@ Release 1.4 is release 1.3's synthesis (``build/r13/1_synth.v``, which the
 compact flow's own synthesis must equal byte for byte) laid out anew in
 ``build/compact`` on an outline that the floorplan script computes at 70%
 utilization. The settings are ``compact/settings.tcl``, read after the base
-and grade settings, and the constraints are the grade's. One layout run
-decided the release. Ten scratch runs after it looked for the power that
-the compact layout adds and did not find enough of it. Each layout run took
-about 2.5 minutes on four threads from synthesis to GDS, and the whole
+and grade settings, and the constraints are the grade's. Run 1, with the
+line-memory column centred in the core height as in the grade, met every
+limit but drew 55.74 mW against the goal of 55.2 mW. Ten scratch runs looked
+for that power in the cells and the clock tree and did not find it. Run 2
+put the line-memory column on the south edge of the core, which removed the
+wire that the power came from, and after an ECO stage that put back a port
+buffer it is the layout of release 1.4. Each layout
+run took 2.5 to 4 minutes on four threads from synthesis to GDS, and a whole
 sign-off run about 22 minutes.
 
 Outline
@@ -21,8 +25,8 @@ floorplan, from 696,189 um2 of cells, 135,935 um2 of scan growth and
 derivation, the regions and the channels are in the specification, section
 "Compact outline (release 1.4)".
 
-First placement
----------------
+First placement (run 1)
+-----------------------
 
 The first placement was judged before routing on its picture
 (``doc/compact_placement.png``), the congestion map of a global route of the
@@ -64,15 +68,15 @@ with 3 buffers and 4 resized cells (34 cells changed, 70 nets rerouted),
 leaving +0.107 ns. The router left no DRC marker and no antenna violation.
 
 Sign-off run 1 (``signoff run signoff/neenah_idwt_135_compact.toml
---record``, working tree at commit 3bf933c with the pending row) passed
-every check but one goal::
+--record``, working tree on commit 3bf933c, with the power goal in a pending
+row) passed every check but that goal::
 
     OPEN  goals        5 of 6 items passed, 0 s
             fail power_mw: 55.738 (at most 55.2)
     SIGNOFF OPEN neenah_idwt_135_compact (not signed off): 29 passed; open: goals
 
 ======================================== ====================== ======================
-figure                                   release 1.3            release 1.4
+figure                                   release 1.3            1.4, run 1
 ======================================== ====================== ======================
 die area, um2                            4,320,986              3,226,373
 utilization at the floorplan             52.06%                 70.07%
@@ -95,8 +99,8 @@ parasitics (``make clock-check-compact``, with the SRAM clock pins). Every
 own check of the grade passed on the compact layout (``make
 checks-compact``), and each refused its fault (``make checks-compact-bad``).
 
-Power
------
+Power of run 1
+--------------
 
 The compact layout draws 0.55 mW more than release 1.3, 1.0% over the
 55.2 mW goal. Switching power rose by 0.71 mW and internal power fell by
@@ -143,9 +147,82 @@ of latency, so it is no layout to release. The clock power moved by about
 0.9 mW between runs whose changes did not touch the tree, more than any
 change gained. Power recovery after the tree resized 619 and 712 cells, most
 of them down, and gained nothing measurable, because the power is in the
-wires and not in the cells' sizes. None of the runs met the goal, so the goal stays open with
-the release 1 figure in ``signoff/pending``, and release 1.4 is the layout of
-run 1.
+wires and not in the cells' sizes. None of these runs met the goal.
+
+Run 2: line memory on the south edge
+------------------------------------
+
+The wire that the power comes from runs round the line-memory column.
+Centred in the core height, the column leaves about 245 um of rows south and
+north of it, and hsynth fills the west band and both, so the lanes reach the
+align stage through the rows south of the column (69 of its 85 crossing
+connections in run 1) and the align stage runs east along the south edge.
+The floorplan script now takes a setting, ``linemem_south_share``, the share
+of the height left beside the column that lies south of it (outlines without
+the setting keep the column centred, as releases 1.0 to 1.3 do), and the
+compact settings set it to 0, so that the column stands on the south edge
+and hsynth has one region, the west band and the 489 um of rows north of the
+column. The strip column stays centred.
+
+The first placement of run 2 had 6% less wire (HPWL 2.469 m against
+2.625 m) and started its repair from -0.353 ns (48 endpoints) against
+-0.790 ns (211). The global route of the placement left 6 gcell edges over
+the adjusted capacity, all with free tracks, and no tile over capacity::
+
+    tiles over 1.0: horizontal 0.0 %, vertical 0.0 %; worst tile 0.83 at (1050, 650) um
+
+The line-memory column is now crossed by 48 connections, none through rows
+south of it, and the strip column by 51. The routed layout met every timing
+target on the flow's extraction (+0.230 ns setup, +0.037 ns hold). Run 2 was
+first built as a scratch run with the setting in a scratch file, then in
+``build/compact`` from the committed settings, and both DEFs are byte for
+byte the same.
+
+Sign-off run 2 (``--record``, working tree on commit acd9461) drew
+54.736 mW and passed the goals, but failed one electrical item::
+
+    FAIL  electrical   18 of 19 items passed, 190 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+
+The placement step puts a buffer on every input port and then repairs setup,
+and the repair took out presetn's buffer, so the port drove the APB reset
+synchronizer and a multiplexer directly. Run 1 had kept it. The ECO stage now
+counts input ports that meet logic with no buffer or delay cell as
+violations, puts a buffer after each, and reports none left after the
+repair (commit 20040df); a layout with every port buffered still passes
+through unchanged, as releases 1.0 to 1.3 do. On run 2's routed layout it
+found presetn alone, and its repair changed 140 cells and rerouted 261 nets,
+since the stage's hold repair also padded the fast-corner paths under its
+margin::
+
+    input ports without a buffer: 1 presetn
+    cells changed: 140, nets rerouted: 261
+    func_fast    setup 0 (worst 1.825 ns)  hold 0 (worst 0.065 ns)  slew 0  capacitance 0
+    input ports without a buffer: 0
+    violations before 1, after 0
+
+============================================== ============ ============
+figure                                         run 1        run 2
+============================================== ============ ============
+HPWL after global placement, m                 2.625        2.469
+placed WNS before repair, ideal clocks, ns     -0.790       -0.353
+WNS after the tree before repair, ns           -1.781       -0.775
+routed wire length, m                          3.741        3.521
+cells of the routed layout                     38,647       38,259
+power, mW                                      55.738       54.795
+clock power, sign-off, mW                      10.26        9.63
+setup WNS, sign-off, ns                        +0.223       +0.243
+hold WNS, sign-off, ns                         +0.063       +0.061
+============================================== ============ ============
+
+The run 2 column is sign-off run 3 (``--record``, working tree on commit
+20040df), on run 2's layout after the ECO stage's port buffer, which gave
+SIGNOFF PASS (30 passed) and is the layout of release 1.4::
+
+    PASS  electrical   19 of 19 items passed, 159 s
+    SIGNOFF PASS neenah_idwt_135_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Against run 1, switching power fell from 13.92 to 13.17 mW with the wire.
 
 Not tried: a larger outline (the limits hold the die to 3,245,000 um2, 0.6%
 over this one), regions for the units (release 1.2's run 6 held the align

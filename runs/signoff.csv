@@ -42,20 +42,20 @@ neenah_idwt_135_compact,bench_frame_end_ns,138229
 neenah_idwt_135_compact,bench_frame_start_ns,22724
 neenah_idwt_135_compact,bench_lanes,4
 neenah_idwt_135_compact,bench_line_cycles,977
-neenah_idwt_135_compact,cell_area_um2,888425
+neenah_idwt_135_compact,cell_area_um2,880361
 neenah_idwt_135_compact,core_area_um2,3.11572e+06
 neenah_idwt_135_compact,die_area_um2,3.22637e+06
 neenah_idwt_135_compact,excepted_endpoints,2811
 neenah_idwt_135_compact,exceptions,18
-neenah_idwt_135_compact,hold_slack_ns,0.062825
+neenah_idwt_135_compact,hold_slack_ns,0.061069
 neenah_idwt_135_compact,lane_line_cycles,3908
 neenah_idwt_135_compact,max_delays_ns,7
 neenah_idwt_135_compact,period_ns,7.407
-neenah_idwt_135_compact,power_mw,55.7376
-neenah_idwt_135_compact,setup_slack_ns,0.22302
+neenah_idwt_135_compact,power_mw,54.795
+neenah_idwt_135_compact,setup_slack_ns,0.24272
 neenah_idwt_135_compact,synth_cells,26651
 neenah_idwt_135_compact,timed_endpoints,40918
-neenah_idwt_135_compact,wire_length_um,3.7413e+06
+neenah_idwt_135_compact,wire_length_um,3.52071e+06
 neenah_idwt_135_eco,bench_cycles,18992
 neenah_idwt_135_eco,bench_frame_end_ns,138229
 neenah_idwt_135_eco,bench_frame_start_ns,22724

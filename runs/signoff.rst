@@ -456,29 +456,32 @@ passed on a clone of d51c470 in 12 minutes.
 Release 1.4
 -----------
 
-Sign-off run 1 of release 1.4 (``signoff run
-signoff/neenah_idwt_135_compact.toml --record``, working tree on commit
-3bf933c, 22 minutes) passed every check but the power goal, which the
-pending row holds open::
+Three sign-off runs of release 1.4 were made with ``signoff run
+signoff/neenah_idwt_135_compact.toml --record`` in the working tree, each in
+about 22 minutes (``compact_1_4.rst`` gives the layouts). Run 1, on the
+centred floorplan, passed every check but the power goal (55.738 mW against
+55.2 mW), which was held open in a pending row. Run 2, on the floorplan with
+the line memory on the south edge, met the goal at 54.736 mW and failed the
+port buffer item on presetn, whose buffer the placement's setup repair had
+taken out. Run 3, after the ECO stage put the buffer back (working tree on
+commit 20040df, nothing pending), signed off::
 
-    OPEN  goals        5 of 6 items passed, 0 s
-            fail power_mw: 55.738 (at most 55.2)
-    SIGNOFF OPEN neenah_idwt_135_compact (not signed off): 29 passed; open: goals
+    PASS  electrical   19 of 19 items passed, 159 s
+    PASS  frozen       2 of 2 items passed, 414 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS neenah_idwt_135_compact: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The frozen check held the ports and their order on each edge to release
-1.3's routed DEF. The other goals passed: die area 3,226,373 um2, static
-IR drop 0.203% against the block's 1.0%, line cycles 977 and lane cycles
-3,908. Setup +0.223 ns, hold +0.063 ns, shift setup +4.423 ns, hold
-+0.063 ns and recovery +1.627 ns, func recovery +1.981 ns and removal
-+0.336 ns, DRC, LVS and antennas clean. The causes of the power miss and the
-runs that tried it are in ``compact_1_4.rst``. ``make checks-compact`` passed
-on the same layout and parasitics: scan shift through all 8 chains (5 of
-1,171 and 3 of 1,170 flops, one lockup latch), the floorplan check with the
-compact settings and spare table (1,632 checks, placed and routed), four-state,
-line latency 7 of 8 cycles, clock insertion 2.428 and 1.126 ns and skew
-0.522 and 0.266 ns (slow and fast) with the SRAM clock pins, utilization
-70.07% at the floorplan against 70% and 71.87% routed, 9,365 registers and
-one lockup latch equal to release 1.3's routed netlist in reset, scan, enable
-and edge, and read margins of 0.173 ns or more. ``make checks-compact-bad``
-refused every fault, among them the compact floorplan held to the grade's
-52% and spare table.
+with power 54.795 mW, static IR drop 0.109%, die area 3,226,373 um2, setup
++0.243 ns and hold +0.061 ns, shift setup +3.636 ns, hold +0.089 ns and
+recovery +1.535 ns, func recovery +2.081 ns and removal +0.310 ns, and DRC,
+LVS and antennas clean. ``make checks-compact`` passed on the same layout and
+parasitics: scan shift through all 8 chains (5 of 1,171 and 3 of 1,170
+flops, one lockup latch), the floorplan check with the compact settings and
+spare table (1,632 checks, placed and routed), four-state, line latency 7 of
+8 cycles, clock insertion 2.312 and 1.042 ns and skew 0.470 and 0.240 ns
+(slow and fast) with the SRAM clock pins, utilization 70.07% at the
+floorplan against 70% and 71.61% routed, 9,365 registers and one lockup latch
+equal to release 1.3's routed netlist in reset, scan, enable and edge, and
+read margins of 0.192 ns or more. ``make checks-compact-bad`` refused every
+fault, among them the compact floorplan held to the grade's 52% and spare
+table.
