@@ -105,11 +105,13 @@ proc unbuffered_inputs {} {
     if {[llength $loads] == 0} {
       continue
     }
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && ([string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]])} {
-      continue
+    foreach load $loads {
+      set master [[[$load getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        lappend found $net
+        break
+      }
     }
-    lappend found $net
   }
   return $found
 }
