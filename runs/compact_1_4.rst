@@ -189,8 +189,13 @@ and the repair took out presetn's buffer, so the port drove the APB reset
 synchronizer and a multiplexer directly. Run 1 had kept it. The ECO stage now
 counts input ports that meet logic with no buffer or delay cell as
 violations, puts a buffer after each, and reports none left after the
-repair (commit 20040df); a layout with every port buffered still passes
-through unchanged, as releases 1.0 to 1.3 do. On run 2's routed layout it
+repair (commit 20040df). That first form wanted a single buffer at each
+port, and a clean checkout showed it reworking release 1.0, whose presetn
+drives two buffers, which sign-off accepts. The rule now takes a port as
+buffered when every load is a buffer or delay cell, as sign-off does
+(commit 1ad7e1e). With it releases 1.0 and 1.2 pass through the stage
+unchanged (their DEFs rebuilt byte for byte) and the compact layout is the
+same as with the first form. On run 2's routed layout it
 found presetn alone, and its repair changed 140 cells and rerouted 261 nets,
 since the stage's hold repair also padded the fast-corner paths under its
 margin::

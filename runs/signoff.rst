@@ -485,3 +485,15 @@ equal to release 1.3's routed netlist in reset, scan, enable and edge, and
 read margins of 0.192 ns or more. ``make checks-compact-bad`` refused every
 fault, among them the compact floorplan held to the grade's 52% and spare
 table.
+
+The release run (``signoff run signoff/neenah_idwt_135_compact.toml
+--release``) in the working tree at aabbf78, on the same layout, gave
+``SIGNOFF PASS neenah_idwt_135_compact: 31 passed; not applicable: rebuilt,
+levels, faults`` with nothing pending. CI (``.ci/run`` with an empty HOME)
+passed on a clone of aabbf78 in 23 minutes, with two sign-off runs and a
+clean-checkout rebuild beside it on the machine. The ECO stage's port rule
+was then corrected (1ad7e1e, see ``compact_1_4.rst``), which leaves every
+layout as signed. ``make signoff`` and ``make handoff`` from a clean
+checkout of 1ad7e1e were started after that commit; their result is not in
+this record.
+
