@@ -195,10 +195,10 @@ to misstate the requirements.
 Release 1.4's release run (`signoff run signoff/neenah_idwt_135_compact.toml
 --release`, working tree at aabbf78) gave **SIGNOFF PASS** (31 passed) with
 nothing pending, and CI passed on a clone of that commit. A clean checkout
-of 1ad7e1e, which corrects the ECO stage's port rule and changes no layout,
-rebuilt the compact layout byte for byte in an earlier clone of aabbf78, but
-`make signoff` and `make handoff` from a clean checkout of the release commit
-had not finished when this was written, so release 1.4 is not tagged yet.
+of aabbf78 rebuilt the compact layout byte for byte. Commit 1ad7e1e then
+corrected the ECO stage's port rule, which changes no layout, and `make
+signoff` and `make handoff` from a clean checkout of 1ad7e1e had not
+finished when this was written, so release 1.4 is not tagged yet.
 
 Release 1.3: sign-off run 1 of release 1.3 gave **SIGNOFF PASS** in the
 working tree, with the lock judged, the `[frozen]` table holding the base
