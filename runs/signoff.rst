@@ -494,6 +494,18 @@ passed on a clone of aabbf78 in 23 minutes, with two sign-off runs and a
 clean-checkout rebuild beside it on the machine. The ECO stage's port rule
 was then corrected (1ad7e1e, see ``compact_1_4.rst``), which leaves every
 layout as signed. ``make signoff`` and ``make handoff`` from a clean
-checkout of 1ad7e1e were started after that commit; their result is not in
-this record.
+checkout of 1ad7e1e (four layout threads) rebuilt and signed off all five
+releases in 120 minutes::
+
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with every own check of the five and every hand-off and faulty-view check
+passing. Its DEFs of releases 1.0 to 1.3 are byte for byte those of their
+release commits (md5 414819d5, 78e975b9, f1619b3c and 1bcfa1d9, as recorded
+for v1.3), and its 1.4 DEF equals the signed one of the working tree
+(16d9b4ad). Release 1.4 is tagged v1.4 at 1ad7e1e.
 

@@ -194,11 +194,13 @@ to misstate the requirements.
 
 Release 1.4's release run (`signoff run signoff/neenah_idwt_135_compact.toml
 --release`, working tree at aabbf78) gave **SIGNOFF PASS** (31 passed) with
-nothing pending, and CI passed on a clone of that commit. A clean checkout
-of aabbf78 rebuilt the compact layout byte for byte. Commit 1ad7e1e then
-corrected the ECO stage's port rule, which changes no layout, and `make
-signoff` and `make handoff` from a clean checkout of 1ad7e1e had not
-finished when this was written, so release 1.4 is not tagged yet.
+nothing pending, and CI passed on a clone of that commit. Commit 1ad7e1e
+then corrected the ECO stage's port rule, which changes no layout, and
+release 1.4 is tagged `v1.4` there. `make signoff` and `make handoff` from a
+clean checkout of 1ad7e1e gave **SIGNOFF PASS** for releases 1.0, 1.1, 1.2,
+1.3 and 1.4 with every own check and hand-off check passing, in 120 minutes,
+with the 1.0 to 1.3 layouts byte for byte those of their release commits and
+the 1.4 layout that of the signed working tree (`runs/signoff.rst`).
 
 Release 1.3: sign-off run 1 of release 1.3 gave **SIGNOFF PASS** in the
 working tree, with the lock judged, the `[frozen]` table holding the base
