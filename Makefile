@@ -20,6 +20,9 @@ include compact/compact.mk
 include compact/checks.mk
 include compact/congestion.mk
 include compact/handoff.mk
+include eco/release_1_5/release.mk
+include eco/release_1_5/checks.mk
+include eco/release_1_5/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
@@ -56,7 +59,7 @@ SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
 # release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
 # then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, release 1.3 is made on its routed layout,
-# and release 1.4 is laid out anew from the 1.3 synthesis on the compact outline
+# release 1.4 is laid out anew from the 1.3 synthesis on the compact outline, and release 1.5 is a power eco on its routed layout
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
@@ -69,6 +72,8 @@ signoff:
 	$(MAKE) checks-r13
 	$(MAKE) signoff-compact-run
 	$(MAKE) checks-compact
+	$(MAKE) signoff-r15-run
+	$(MAKE) checks-r15
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
@@ -93,6 +98,11 @@ signoff-r13-run: r13-eco
 .PHONY: signoff-compact-run
 signoff-compact-run: compact-gds
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF)
+
+# release 1.5, the power eco on release 1.4's routed layout
+.PHONY: signoff-r15-run
+signoff-r15-run: r15-gds
+	signoff run $(R15_CONFIG) --out $(R15_SIGNOFF)
 
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds

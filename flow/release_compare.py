@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import sys
@@ -231,8 +232,21 @@ def wrap(text, width=78):
     return lines + [line]
 
 
-def markers(name):
-    return (f".. release 1.4 {name} table, written by flow/release_compare.py", f".. end of the release 1.4 {name} table")
+def markers(name, label):
+    return (f".. release {label} {name} table, written by flow/release_compare.py", f".. end of the release {label} {name} table")
+
+
+def signed_power(signoff):
+    """The workload power of a sign-off run, in mW, from its report."""
+    path = os.path.join(signoff, "report.json")
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise Fault(f"cannot read {path}: {error}")
+    figure = report.get("figures", {}).get("power_mw")
+    if not isinstance(figure, (int, float)):
+        raise Fault(f"{path} gives no power_mw figure")
+    return float(figure)
 
 
 def release_source(layout, sdc_base, signoff):
@@ -268,29 +282,57 @@ def doc(args):
     releases = [(args.released_label, release_source(args.released, args.released_views, args.released_signoff)),
                 (args.label, release_source(args.def_path, args.views, args.signoff))]
     tables = doc_tables(releases)
+    if args.power:
+        old_power, new_power = signed_power(args.released_signoff), signed_power(args.signoff)
+        rows = [["workload at 135 MHz, typical corner", f"{old_power:.3f}", f"{new_power:.3f}",
+                 f"{100 * (new_power - old_power) / old_power:+.1f}%"]]
+        tables["power"] = [""] + simple_table(["power (mW)", f"release {args.released_label}", f"release {args.label}", "change"], rows) + [""] \
+            + wrap(f"Read from the reports of ``{args.released_signoff}`` and ``{args.signoff}``.") + [""]
     try:
         lines = open(args.spec).read().split("\n")
     except OSError as error:
         raise Fault(f"cannot read {args.spec}: {error.strerror}")
     stale = []
     for name, table in tables.items():
-        begin, end = markers(name)
+        begin, end = markers(name, args.label)
         if lines.count(begin) != 1 or lines.count(end) != 1 or lines.index(begin) > lines.index(end):
-            raise Fault(f"{args.spec} has no single pair of markers for the release 1.4 {name} table")
+            raise Fault(f"{args.spec} has no single pair of markers for the release {args.label} {name} table")
         first, last = lines.index(begin) + 1, lines.index(end)
         if lines[first:last] != table:
             stale.append(name)
             lines[first:last] = table
     if args.check:
         for name in stale:
-            print(f"FAIL the release 1.4 {name} table of {args.spec} differs from the hand-offs; make handoff-compact-doc writes it again")
+            print(f"FAIL the release {args.label} {name} table of {args.spec} differs from the hand-offs; its doc target writes it again")
         if stale:
             return 1
-        print(f"PASS the release 1.4 tables of {args.spec} hold the figures of the hand-offs")
+        print(f"PASS the release {args.label} tables of {args.spec} hold the figures of the hand-offs")
         return 0
     with open(args.spec, "w") as out:
         out.write("\n".join(lines))
-    print(f"wrote the release 1.4 tables of {args.spec}: {', '.join(tables)}")
+    print(f"wrote the release {args.label} tables of {args.spec}: {', '.join(tables)}")
+    return 0
+
+
+def arrivals(args):
+    """Each clock's arrivals at its port register, held to those of the released hand-off at every corner."""
+    faults = []
+    for corner in CORNERS:
+        _, _, new = read_arrivals(f"{args.views}_func_{corner}.sdc")
+        _, _, old = read_arrivals(f"{args.released_views}_func_{corner}.sdc")
+        for clock in CLOCKS:
+            for side, new_value, old_value in zip(("early", "late"), new[clock], old[clock]):
+                shift = new_value - old_value
+                verdict = "FAIL" if abs(shift) > args.tolerance else "ok"
+                print(f"{verdict:4} {corner:4} {clock:4} {side:5} release {args.label} {new_value:.4f} ns, "
+                      f"release {args.released_label} {old_value:.4f} ns, {shift:+.4f} ns")
+                if abs(shift) > args.tolerance:
+                    faults.append(f"{corner} {clock} {side}")
+    if faults:
+        print(f"FAIL {len(faults)} arrivals of release {args.label} are more than {args.tolerance} ns from release "
+              f"{args.released_label}'s: {', '.join(faults)}")
+        return 1
+    print(f"PASS every arrival of release {args.label} is within {args.tolerance} ns of release {args.released_label}'s")
     return 0
 
 
@@ -311,9 +353,16 @@ def main():
     doc_parser.add_argument("--released-signoff", required=True)
     doc_parser.add_argument("--spec", required=True)
     doc_parser.add_argument("--check", action="store_true")
+    doc_parser.add_argument("--power", action="store_true", help="add the workload power of both sign-off runs")
+    arrival_parser = commands.add_parser("arrivals")
+    arrival_parser.add_argument("--views", required=True)
+    arrival_parser.add_argument("--released-views", required=True)
+    arrival_parser.add_argument("--label", default="1.5")
+    arrival_parser.add_argument("--released-label", default="1.4")
+    arrival_parser.add_argument("--tolerance", type=float, default=0.02)
     args = parser.parse_args()
     try:
-        return ports(args) if args.command == "ports" else doc(args)
+        return {"ports": ports, "doc": doc, "arrivals": arrivals}[args.command](args)
     except Fault as error:
         print(f"FAIL {error}")
         return 1

@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--check", action="store_true", help="hold the figure to the starting utilization")
     parser.add_argument("--target", type=float)
+    parser.add_argument("--added", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="an eco's layouts: cells of AFTER that BEFORE lacks are counted as if placed at the floorplan")
     args = parser.parse_args()
 
     settings = "\n".join(Path(path).read_text() for path in args.settings)
@@ -55,6 +57,17 @@ def main():
     if not rows or not components:
         print(f"FAIL utilization: {args.layout} has no rows or no components")
         return 1
+    added = 0
+    if args.added:
+        _, _, before = read_def(args.added[0])
+        _, later_rows, later = read_def(args.added[1])
+        if later_rows != rows:
+            print(f"FAIL utilization: the rows of {args.added[1]} differ from those of {args.layout}")
+            return 1
+        names = {name for name, _, _ in before}
+        extra = [component for component in later if component[0] not in names and not FILLERS.search(component[1])]
+        components = components + extra
+        added = len(extra)
 
     # core: the outline of the rows, which are cut around the macros
     left = bottom = float("inf")
@@ -91,7 +104,8 @@ def main():
     utilization = (cell_area + macro_area) / core
     label = f"_{args.label}" if args.label else ""
     print(f"utilization {args.layout}: core {(right - left) / units:.2f} x {(top - bottom) / units:.2f} um, "
-          f"{macros} macros {macro_area / 1e6:.3f} mm2, {cells} cells {cell_area / 1e6:.3f} mm2, {skipped} fill and tap cells left out")
+          f"{macros} macros {macro_area / 1e6:.3f} mm2, {cells} cells {cell_area / 1e6:.3f} mm2, {skipped} fill and tap cells left out"
+          + (f", {added} cells added by the eco in {args.added[1]}" if args.added else ""))
     print(f"FIGURE core_area_mm2{label} {core / 1e6:.3f}")
     print(f"FIGURE cell_area_mm2{label} {cell_area / 1e6:.3f}")
     print(f"FIGURE macro_area_mm2{label} {macro_area / 1e6:.3f}")
