@@ -21,8 +21,11 @@ include compact/checks.mk
 include compact/congestion.mk
 include compact/handoff.mk
 include eco/release_1_5/release.mk
+include tools/release_1_5.mk
+include eco/release_1_5/reference.mk
 include eco/release_1_5/checks.mk
 include eco/release_1_5/handoff.mk
+include eco/release_1_5/power.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -82,3 +82,13 @@ r15-place: $(R15_BUILD)/12_place.placed.def $(R15_BUILD)/12_place.placed.png
 r15-layout: $(R15_BUILD)/13_eco.def
 r15-gds: $(R15_BUILD)/14_final.gds
 r15-pictures: $(R15_BUILD)/12_place.placed.png $(R15_BUILD)/13_eco.png
+
+# the cells that the eco added and moved, over the macros, against release 1.4's layout
+R15_MACRO_SIZE = $$(awk '/^MACRO $(IHP_MACRO)$$/ {found = 1} found && $$1 == "SIZE" {print $$2 "," $$4; exit}' $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef)
+
+$(R15_BUILD)/%.cells.png: flow/eco_picture.py $(R15_BASE).def $(R15_BUILD)/%.def
+	python3 flow/eco_picture.py --before $(R15_BASE).def --after $(R15_BUILD)/$*.def --macro $(IHP_MACRO) --macro-size $(R15_MACRO_SIZE) \
+	  --out $(R15_BUILD)/$*.cells.svg
+	$(IMAGE_RUN) $(R15_BUILD)/$*.cells.svg -resize 1000x -colors 32 PNG8:$@
+
+r15-pictures: $(R15_BUILD)/12_place.placed.cells.png $(R15_BUILD)/13_eco.cells.png
