@@ -148,11 +148,13 @@ proc patch_net {reference} {
   }
 }
 
-# isolating cells and select cones, then the registers onto the isolated data
+# isolating cells and select cones, then the registers onto the isolated data. A cell keeps its synthesis name with
+# the brackets escaped, as the database holds every other name, or the parasitics' writer and reader take them for a
+# bus index and leave the cell's nets unannotated.
 set new_insts {}
 foreach entry $eco_cells {
   lassign $entry name master wiring
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "could not create $name as $master"
   }
