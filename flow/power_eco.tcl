@@ -383,15 +383,8 @@ foreach report [list $out.drc.rpt $out.antenna.rpt] {
   }
 }
 
+# the routed layout is timed on its own extraction by the repair stage that reads it, since this session's timer
+# still holds the global-route estimates of the placement judgement
 write_db $out.odb
 write_def $out.def
 write_verilog -remove_cells $fill_cells $out.v
-
-# timing of the patched layout on its own extraction
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $out.spef
-foreach corner {slow fast} {
-  corner_spef $out.spef [dict get $rc_scale $corner] $out.$corner.spef
-  read_spef -name $corner $out.$corner.spef
-}
-worst_slacks after

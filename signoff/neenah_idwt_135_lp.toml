@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/r15/1_synth.v"
-def = "build/r15/13_eco.def"
-gds = "build/r15/14_final.gds"
+def = "build/r15/14_fix.def"
+gds = "build/r15/15_final.gds"
 
 [frozen]
 start = "build/compact/11_eco.def"

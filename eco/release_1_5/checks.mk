@@ -1,6 +1,6 @@
 # release 1.5 checks, by the compact grade's rules, on the 1.5 copy, its synthesis and the power eco's layout
 R15_CHECKS ?= build/checks_r15
-R15_LAYOUT ?= $(R15_BUILD)/13_eco
+R15_LAYOUT ?= $(R15_BUILD)/14_fix
 R15_SIGNOFF ?= build/signoff/neenah_idwt_135_lp
 R15_PARASITICS = $(R15_SIGNOFF)/parasitics
 

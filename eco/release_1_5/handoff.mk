@@ -8,8 +8,8 @@ R15_SPARE_LIST = $(R15_HANDOFF_VIEW).spares
 # The hand-off takes the eco's layout as it stands and the guard holds it to its sign-off run. Every layout file
 # is named by absolute path, which leaves neither make a rule to remake the eco's layout or that of release 1.4.
 R15_HANDOFF_BUILD = $(abspath $(R15_BUILD))
-R15_HANDOFF_LAYOUT = $(R15_HANDOFF_BUILD)/13_eco
-R15_HANDOFF_GDS = $(R15_HANDOFF_BUILD)/14_final.gds
+R15_HANDOFF_LAYOUT = $(R15_HANDOFF_BUILD)/14_fix
+R15_HANDOFF_GDS = $(R15_HANDOFF_BUILD)/15_final.gds
 R15_RELEASED_DEF = $(abspath $(COMPACT_BUILD))/11_eco.def
 
 R15_HANDOFF_VARS = FLOW_BUILD=$(R15_HANDOFF)/work HANDOFF=$(R15_HANDOFF) HANDOFF_LAYOUT=$(R15_HANDOFF_LAYOUT) \
@@ -24,7 +24,7 @@ R15_REPORT = $(R15_HANDOFF_SIGNOFF)/report.json
 .PHONY: handoff-r15-parasitics
 handoff-r15-parasitics:
 	@cmp -s $(R15_HANDOFF_SIGNOFF)/layout/final.def $(R15_HANDOFF_LAYOUT).def || { echo "$(R15_HANDOFF_SIGNOFF) did not sign off" \
-	  "$(R15_BUILD)/13_eco.def: sign it off first with signoff run $(R15_CONFIG) --out $(R15_HANDOFF_SIGNOFF)"; exit 1; }
+	  "$(R15_BUILD)/14_fix.def: sign it off first with signoff run $(R15_CONFIG) --out $(R15_HANDOFF_SIGNOFF)"; exit 1; }
 	@test -f $(R15_REPORT) || { echo "$(R15_HANDOFF_SIGNOFF) has no report.json: the sign-off run is not complete"; exit 1; }
 	@python3 -c 'import json, sys; steps = json.load(open(sys.argv[1]))["not_run"]; \
 	  sys.exit("%s is not a complete sign-off run, its report has %d steps not run: %s" % (sys.argv[2], len(steps), ", ".join(steps)) if steps else None)' \
@@ -32,8 +32,8 @@ handoff-r15-parasitics:
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
 	  $(R15_REPORT) || { echo "$(R15_HANDOFF_SIGNOFF) has no passed parasitics step"; exit 1; }
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	  $(R15_REPORT) $(R15_BUILD)/14_final.gds $$(sha256sum < $(R15_HANDOFF_GDS) | cut -d ' ' -f 1) \
-	  || { echo "$(R15_HANDOFF_SIGNOFF) did not sign off $(R15_BUILD)/14_final.gds as it stands"; exit 1; }
+	  $(R15_REPORT) $(R15_BUILD)/15_final.gds $$(sha256sum < $(R15_HANDOFF_GDS) | cut -d ' ' -f 1) \
+	  || { echo "$(R15_HANDOFF_SIGNOFF) did not sign off $(R15_BUILD)/15_final.gds as it stands"; exit 1; }
 
 # spare list of the routed layout, held to its DEF; release 1.5 uses no spare
 $(R15_SPARE_LIST): $(R15_HANDOFF_LAYOUT).def flow/spare_table.py
@@ -61,9 +61,9 @@ handoff-r15-ports-bad:
 	@mkdir -p $(R15_PORTS_BAD)
 	@awk -v one=coef_sof -v two='coef_band[0]' '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^    - / {pin = $$2} \
 	  pins && (pin == one || pin == two) && /\+ (PLACED|FIXED) / {if (NR == FNR) place[pin] = $$0; else {$$0 = place[pin == one ? two : one]; swapped++}} \
-	  NR == FNR {next} {print} END {exit swapped != 2}' $(R15_HANDOFF_LAYOUT).def $(R15_HANDOFF_LAYOUT).def > $(R15_PORTS_BAD)/13_eco.def \
+	  NR == FNR {next} {print} END {exit swapped != 2}' $(R15_HANDOFF_LAYOUT).def $(R15_HANDOFF_LAYOUT).def > $(R15_PORTS_BAD)/14_fix.def \
 	  || { echo "no placement of pins coef_sof and coef_band[0] found in $(R15_HANDOFF_LAYOUT).def"; exit 1; }
-	@if $(R15_PORTS) --def $(R15_PORTS_BAD)/13_eco.def --out $(R15_PORTS_BAD)/ports.tsv > $(R15_PORTS_BAD)/ports.log; then \
+	@if $(R15_PORTS) --def $(R15_PORTS_BAD)/14_fix.def --out $(R15_PORTS_BAD)/ports.tsv > $(R15_PORTS_BAD)/ports.log; then \
 	  cat $(R15_PORTS_BAD)/ports.log; echo "the port comparison passed a DEF with two pins swapped"; exit 1; fi
 	@grep '^FAIL' $(R15_PORTS_BAD)/ports.log
 	@for fault in "coef_sof in release 1.5, coef_band[0] in release 1.4" "coef_band[0] in release 1.5, coef_sof in release 1.4"; do \

@@ -61,15 +61,24 @@ $(R15_BUILD)/13_eco.def: $(call flow_hash,$(R15_LAYOUT_INPUTS))
 	@mkdir -p $(R15_BUILD)/logs
 	$(R15_LAYOUT_ENV) FLOW_IN=$(R15_BASE) FLOW_OUT=$(R15_BUILD)/13_eco \
 	  $(LAYOUT_RUN) flow/power_eco.tcl > $(R15_BUILD)/logs/13_eco.log 2>&1 || { tail -n 30 $(R15_BUILD)/logs/13_eco.log; rm -f $@; exit 1; }
-	@grep -E '^(before|placed|after) |^cells |^isolating cells|^clock nets' $(R15_BUILD)/logs/13_eco.log
+	@grep -E '^(before|placed) |^cells |^isolating cells|^clock nets' $(R15_BUILD)/logs/13_eco.log
 
 $(R15_BUILD)/13_eco.odb $(R15_BUILD)/13_eco.v: $(R15_BUILD)/13_eco.def ;
 
-$(R15_BUILD)/14_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(R15_BUILD)/13_eco.def)
+# the release flow's repair stage on the routed eco, timed on its own extraction, for what detailed routing left
+$(R15_BUILD)/14_fix.def: $(call flow_hash,flow/eco.tcl flow/settings.tcl flow/wire_rc.tcl $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(GRADE_SDC_FUNC) \
+  $(GRADE_SDC_SHIFT) $(MACRO_LIBS) $(R15_BUILD)/13_eco.def)
+	$(R15_LAYOUT_ENV) FLOW_IN=$(R15_BUILD)/13_eco FLOW_OUT=$(R15_BUILD)/14_fix \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(R15_BUILD)/logs/14_fix.log 2>&1 || { tail -n 30 $(R15_BUILD)/logs/14_fix.log; rm -f $@; exit 1; }
+	@sed -n '/^violations before/,$$p' $(R15_BUILD)/logs/14_fix.log | grep -v '^wrote '
+
+$(R15_BUILD)/14_fix.odb $(R15_BUILD)/14_fix.v: $(R15_BUILD)/14_fix.def ;
+
+$(R15_BUILD)/15_final.gds: $(call flow_hash,flow/gds.py $(FLOW_BUILD)/gds.vars $(R15_BUILD)/14_fix.def)
 	FLOW_LYT=$(PLATFORM_DIR)/sg13g2.lyt FLOW_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FLOW_LEFS="$(GDS_LEFS)" FLOW_CELL_GDS="$(GDS_CELLS)" \
-	FLOW_DEF=$(R15_BUILD)/13_eco.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
-	$(GDS_RUN) flow/gds.py > $(R15_BUILD)/logs/14_gds.log 2>&1 || { tail -n 30 $(R15_BUILD)/logs/14_gds.log; rm -f $@; exit 1; }
-	@tail -n 1 $(R15_BUILD)/logs/14_gds.log
+	FLOW_DEF=$(R15_BUILD)/14_fix.def FLOW_GDS=$@ FLOW_PIN_DATATYPE=2 FLOW_DRAWING_DATATYPE=0 \
+	$(GDS_RUN) flow/gds.py > $(R15_BUILD)/logs/15_gds.log 2>&1 || { tail -n 30 $(R15_BUILD)/logs/15_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(R15_BUILD)/logs/15_gds.log
 
 # pictures of the first placement and of the routed eco
 $(R15_BUILD)/%.png: $(call flow_hash,flow/picture.tcl) $(R15_BUILD)/%.def
@@ -79,9 +88,9 @@ $(R15_BUILD)/%.png: $(call flow_hash,flow/picture.tcl) $(R15_BUILD)/%.def
 .PHONY: r15-plan r15-place r15-layout r15-gds r15-pictures
 r15-plan: $(R15_BUILD)/isolation.tcl
 r15-place: $(R15_BUILD)/12_place.placed.def $(R15_BUILD)/12_place.placed.png
-r15-layout: $(R15_BUILD)/13_eco.def
-r15-gds: $(R15_BUILD)/14_final.gds
-r15-pictures: $(R15_BUILD)/12_place.placed.png $(R15_BUILD)/13_eco.png
+r15-layout: $(R15_BUILD)/14_fix.def
+r15-gds: $(R15_BUILD)/15_final.gds
+r15-pictures: $(R15_BUILD)/12_place.placed.png $(R15_BUILD)/14_fix.png
 
 # the cells that the eco added and moved, over the macros, against release 1.4's layout
 R15_MACRO_SIZE = $$(awk '/^MACRO $(IHP_MACRO)$$/ {found = 1} found && $$1 == "SIZE" {print $$2 "," $$4; exit}' $(PLATFORM_DIR)/lef/$(IHP_MACRO).lef)
@@ -91,4 +100,13 @@ $(R15_BUILD)/%.cells.png: flow/eco_picture.py $(R15_BASE).def $(R15_BUILD)/%.def
 	  --out $(R15_BUILD)/$*.cells.svg
 	$(IMAGE_RUN) $(R15_BUILD)/$*.cells.svg -resize 1000x -colors 32 PNG8:$@
 
-r15-pictures: $(R15_BUILD)/12_place.placed.cells.png $(R15_BUILD)/13_eco.cells.png
+r15-pictures: $(R15_BUILD)/12_place.placed.cells.png $(R15_BUILD)/14_fix.cells.png
+
+# one AND cell of the kit for every isolated bit of the RTL
+R15_ISOLATING_CELLS = 2839
+
+.PHONY: r15-synth-count
+r15-synth-count: $(R15_BUILD)/1_synth.v
+	@count=$$(grep -cE '^ *sg13g2_and2_1 \\\S*u_isolate[^ .]*\.gen_bit\[[0-9]+\]\.u_cell ' $<); \
+	  echo "isolating cells in $<: $$count, the RTL isolates $(R15_ISOLATING_CELLS) bits"; \
+	  [ "$$count" -eq $(R15_ISOLATING_CELLS) ] || { echo "synthesis kept $$count isolating cells, not $(R15_ISOLATING_CELLS)"; exit 1; }
