@@ -119,7 +119,7 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check
 
 ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135 bench-r13 r13-compare \
-  r13-compare-bad compact-flow-ci
+  r13-compare-bad compact-flow-ci bench-r15 r15-synth-count r15-proof r15-proof-bad power-split-sample power-split-sample-bad
 
 test: ci
 

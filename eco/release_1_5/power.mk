@@ -62,5 +62,27 @@ power-split-bad: $(POWER_INPUTS) tests/cases/power_instances_bad.awk tests/cases
 # the same split of release 1.5's sign-off run
 .PHONY: power-split-r15
 power-split-r15:
-	@$(MAKE) --no-print-directory POWER_SIGNOFF=$(R15_SIGNOFF) POWER_NETLIST=$(R15_BUILD)/13_eco.v POWER_NAME=split_1_5 \
+	@$(MAKE) --no-print-directory POWER_SIGNOFF=$(R15_SIGNOFF) POWER_NETLIST=$(R15_BUILD)/14_fix.v POWER_NAME=split_1_5 \
 	  $(R15_BUILD)/power/split_1_5.txt
+
+# the specification holds release 1.4's tables as the split writes them
+.PHONY: power-split-spec-check
+power-split-spec-check: $(POWER_DIR)/split_1_4.rst
+	@awk '/^\.\. flop power tables of release 1\.4, written by scripts\/flop_power\.py$$/ {keep = 1; next} \
+	  /^\.\. end of the flop power tables of release 1\.4$$/ {keep = 0} keep' doc/specification.rst | sed '1{/^$$/d}' | sed '$${/^$$/d}' \
+	  > $(POWER_DIR)/split_1_4.spec.rst
+	@cmp -s $(POWER_DIR)/split_1_4.spec.rst $< || { diff $< $(POWER_DIR)/split_1_4.spec.rst | head -n 10; \
+	  echo "the flop power tables of the specification differ from $<"; exit 1; }
+	@echo "the specification holds the flop power tables of $<"
+
+# the split and its faulty inputs on a small hand-made run, for checkouts without build output
+POWER_SAMPLE = tests/cases/flop_power_sample
+POWER_SAMPLE_SETTINGS = POWER_SIGNOFF=$(POWER_SAMPLE) POWER_NETLIST=$(POWER_SAMPLE)/netlist.v \
+  POWER_GROUPS=$(POWER_SAMPLE)/groups.txt POWER_DIR=build/r15/power_sample
+
+.PHONY: power-split-sample power-split-sample-bad
+power-split-sample:
+	@$(MAKE) --no-print-directory $(POWER_SAMPLE_SETTINGS) POWER_NAME=split_sample build/r15/power_sample/split_sample.txt
+
+power-split-sample-bad:
+	@$(MAKE) --no-print-directory $(POWER_SAMPLE_SETTINGS) power-split-bad
