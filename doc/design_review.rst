@@ -362,3 +362,78 @@ layout (cases D1 and D2).
      - The 1.4 configuration's own goals hold power_mw at 55.2 or less and
        ir_drop_pct at 1.0 or less.
      - sign-off goals of ``signoff/neenah_idwt_135_compact.toml``
+
+Release 1.5
+-----------
+
+The plan of the low-power drop-in was reviewed against release 1.4's
+sign-off power report, its layout and its tests before the RTL patch (cases
+L1 to L5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Forcing data to zero costs two toggles a bit on each write, so a
+       point written often gains little. Isolated at their inputs, the
+       align queues (written in 20% of cycles each) would save 0.84 mW of
+       their 2.04 mW, and the total would fall inside the 0.9 mW that the
+       clock tree moved between layouts.
+     - medium
+     - Isolation is placed by write rate: per group in the align queues
+       (1,280 ANDs, each group written in 4% of cycles) and at the write
+       input of rarely written buffers. The specification derives each
+       point from the rates of release 1.4's sign-off run.
+     - the power goal of 49.3 mW of ``signoff/neenah_idwt_135_lp.toml``;
+       the flop power split of 1.4 and 1.5 (``make power-split-1-4`` and
+       ``make power-split-r15``)
+   * - L2
+     - A new layout does not hold the clock arrivals at the port registers:
+       re-layouts on the same outline moved pclk by 0.11 ns to 0.16 ns.
+     - medium
+     - Release 1.5 is a power ECO on the routed 1.4 database with the clock
+       tree kept, and its arrivals must stay within 0.02 ns of 1.4's at
+       every corner.
+     - ``[frozen] clock_tree`` of the 1.5 sign-off; ``make arrivals-r15``,
+       which refuses release 1.3's layout (``make arrivals-r15-bad``); the
+       arrival table of the integration notes
+   * - L3
+     - An isolation proof that only compares enabled cycles, and an
+       assertion that compares a signal with itself, would pass a select
+       that misses an enabled cycle.
+     - medium
+     - The proof takes each register's next state as its D in cycles in
+       which its clock gate is enabled and its own value otherwise, and is
+       shown failing on a copy with one select inverted. Each assertion
+       compares the isolated data with zero while the group's clock-gate
+       enables are off and with the unisolated data while one is on.
+     - ``make r15-proof`` and ``make r15-proof-bad``; the assertions in
+       every testbench run
+   * - L4
+     - Mutants have no margin: release 1.4 catches exactly 26 of 30. An
+       isolation bit stuck at pass is invisible at the ports, so a draw
+       that lands on one fails the bar, and the locked testbench leaves no
+       way to answer a survivor.
+     - medium
+     - The draw of the patched copy is run and recorded on the first commit
+       of the patch, before layout work. A 1.5 testbench patch may add
+       checks, never change or remove one, with the power workload
+       unchanged. A survivor that no bench can see is recorded with its
+       cause, and the isolation is not changed to move the draw.
+     - sign-off mutants of the 1.5 level (``make bench-r15``); the draw
+       recorded in ``runs/power_eco_1_5.rst``
+   * - L5
+     - The utilization estimate was wrong: 1% to 2% more cell area adds 0.27
+       to 0.53 points, not 1 to 2.
+     - low
+     - About 2,550 AND2 cells (2,839 as built, with 161 cone gates) add
+       about 27,000 um2, about 70.9% at the floorplan count, inside the
+       compact check's 70% within 1.5 points.
+     - ``make utilization-r15`` and ``make place-check-r15`` on the 1.5
+       layout

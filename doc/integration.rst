@@ -9,7 +9,7 @@ can rely on.
 Releases
 --------
 
-Five releases of the block exist. Release 1.0 is the layout of the frozen
+Six releases of the block exist. Release 1.0 is the layout of the frozen
 RTL. Release 1.1 is a functional ECO on that layout that adds the
 start-of-frame interrupt. Both have the same ports, pins, outline, supply
 grid and clock tree, and each has its own set of hand-off views.
@@ -30,19 +30,19 @@ respin of Metal1, Via1, Metal2, Via2 and Metal3. Its ports, pins, LEF, scan
 chains, clock tree and timing views are those of release 1.2 within the
 figures of its own sign-off run.
 
-=========================== ===================================== ===================================== =========================== =========================== ===========================
-item                        release 1.0                           release 1.1                           release 1.2                 release 1.3                 release 1.4
-=========================== ===================================== ===================================== =========================== =========================== ===========================
-clk period                  8.695 ns                              8.695 ns                              7.407 ns                    7.407 ns                    7.407 ns
-ID version                  0x01                                  0x02                                  0x02                        0x03                        0x03
-IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1              as release 1.1              as release 1.1
+=========================== ===================================== ===================================== =========================== =========================== =========================== ===========================
+item                        release 1.0                           release 1.1                           release 1.2                 release 1.3                 release 1.4                 release 1.5
+=========================== ===================================== ===================================== =========================== =========================== =========================== ===========================
+clk period                  8.695 ns                              8.695 ns                              7.407 ns                    7.407 ns                    7.407 ns                    7.407 ns
+ID version                  0x01                                  0x02                                  0x02                        0x03                        0x03                        0x03
+IRQ_STATUS, IRQ_ENABLE      bits 2:0; bit 3 reads 0, ignores      bit 3 frame start, set when a beat    as release 1.1              as release 1.1              as release 1.1              as release 1.1
                             writes                                with vid_tuser is accepted
-scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170   as release 1.2              5 of 1,171 and 3 of 1,170
-masks against release 1.2                                                                                                           Metal1, Via1, Metal2, Via2, all (new layout)
+scan chains                 8 of 1,170                            5 of 1,171 and 3 of 1,170             5 of 1,171 and 3 of 1,170   as release 1.2              5 of 1,171 and 3 of 1,170   as release 1.4
+masks against release 1.2                                                                                                           Metal1, Via1, Metal2, Via2, all (new layout)            all (eco on release 1.4)
                                                                                                                                     Metal3
-layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``       ``build/r13/13_metal``      ``build/compact/11_eco``
-hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``       ``build/handoff_r13``       ``build/handoff_compact``
-=========================== ===================================== ===================================== =========================== =========================== ===========================
+layout                      ``build/flow/11_eco``                 ``build/eco/13_eco``                  ``build/g135/11_eco``       ``build/r13/13_metal``      ``build/compact/11_eco``    ``build/r15/14_fix``
+hand-off views              ``build/handoff``                     ``build/handoff_eco``                 ``build/handoff_135``       ``build/handoff_r13``       ``build/handoff_compact``   ``build/handoff_r15``
+=========================== ===================================== ===================================== =========================== =========================== =========================== ===========================
 
 Software written for release 1.0 must be checked before it runs on 1.1. In
 1.1 a write to IRQ_ENABLE bit 3 takes effect, so software that does not use
@@ -149,6 +149,55 @@ GDS is not the one in ``build/compact``. ``make handoff-compact-bad`` and
 ``make handoff-compact-models-bad`` refuse the faults of release 1.2, and
 ``make handoff-compact-ports-bad`` a DEF with coef_sof and coef_band[0]
 swapped.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a drop-in for release 1.4 with less power. Its function,
+registers, ID (0x4944_0304), outline, ports, pin positions, pin order and
+clock tree are those of release 1.4, so the chip places it where 1.4 stands,
+and software cannot tell the two apart. It is a power ECO on the routed
+layout of release 1.4: 2,839 AND cells hold the write data of rarely clocked
+register groups at zero while their clock gates are off, and they, their
+select logic and the buffers that repair added sit in free sites beside
+their groups. Its sign-off holds ports, pins, pin order, outline and clock
+tree to the release 1.4 layout.
+
+.. release 1.5 outline table, written by flow/release_compare.py
+
+.. end of the release 1.5 outline table
+
+.. release 1.5 pins table, written by flow/release_compare.py
+
+.. end of the release 1.5 pins table
+
+With the clock tree kept, the clock arrivals at the port registers, which
+the port budgets count from, stay within 0.02 ns of those of release 1.4 at
+every corner (``make arrivals-r15``). The table lists them, early and late,
+in ns.
+
+.. release 1.5 arrivals table, written by flow/release_compare.py
+
+.. end of the release 1.5 arrivals table
+
+.. release 1.5 power table, written by flow/release_compare.py
+
+.. end of the release 1.5 power table
+
+The tables of this section are written by ``flow/release_compare.py`` from
+the DEFs, the hand-off SDCs and the sign-off reports of both releases
+(``make handoff-r15-doc``), and ``make handoff-r15-doc-check`` compares them
+with the current views.
+
+The views of release 1.5 are those of release 1.4 under the same file names,
+in ``build/handoff_r15`` (``make handoff-r15``). They come from the routed
+power ECO (``build/r15/14_fix`` and ``build/r15/15_final.gds``), from the
+parasitics of the release 1.5 sign-off run in
+``build/signoff/neenah_idwt_135_lp``, and from the chain file of release
+1.4's scan stitch, whose chains the ECO keeps. The hand-off refuses a sign-off
+run that did not sign off this layout and GDS, ``make handoff-r15-bad`` and
+``make handoff-r15-models-bad`` refuse the faults of release 1.2, and ``make
+handoff-r15-ports-bad`` a DEF with coef_sof and coef_band[0] swapped.
 
 Pins
 ----

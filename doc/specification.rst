@@ -1417,6 +1417,22 @@ vertical, lie along both sides of the gap (x = 1,050 um to 1,100 um and
 1,200 um to 1,250 um) and just east of the strip column (x = 2,050 um to
 2,100 um).
 
+Pins of the compact layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the pins of release 1.1, whose floorplan placed them, while
+release 1.4 places its pins anew on the compact die. Each edge takes the same
+ports as before (``west_pins``, ``east_pins``, ``north_pins`` and
+``south_pins`` of the settings, with clk and rst_n in the west edge's
+southern 60 um). The ports of an edge form one group in dictionary order, so
+their order along the edge stays that of release 1.3. The pin placer runs
+in the floorplan stage, before the cells are placed, and chooses where each
+group stands on its edge. On the compact die it put the ``vid_*`` group at
+the south end of the east edge (76.86 um to 133.14 um above the die's south
+edge), where release 1.3 has it in the middle of the edge (981.54 um to
+1,037.82 um). The integration notes give the first and last pin of each edge
+in both releases.
+
 Spare cells of the compact layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1488,3 +1504,230 @@ g18   1618.08   1409.94   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5
 ===== ========= ========= ======================================================================
 
 .. end of the compact spare table
+
+Low-power drop-in (release 1.5)
+-------------------------------
+
+Release 1.5 is release 1.4 with the write data of its rarely clocked
+register groups held at zero while their clock gates are off. Function,
+registers, ID (0x4944_0304), outline, ports, pin positions, pin order and
+clock tree are those of release 1.4, so the chip places 1.5 where 1.4 stands.
+Its power on the workload must be 49.3 mW or less at 135 MHz at the typical
+corner, 10% below release 1.4's 54.795 mW, with every limit of the compact
+grade held.
+
+A gated flop holds its clock pin low, which leaves its master latch
+transparent, so every toggle on its D pin costs about 0.04 pJ (0.0402 pJ for
+sg13g2_sdfrbpq_1 in the typical Liberty) whether the flop loads or not. An
+AND cell on the group's shared write data, selected by the enable of the
+group's own clock gate, removes these toggles. The held zero is never
+loaded, because the group's clock runs in exactly the cycles in which the
+AND passes the data, in scan capture as in functional mode. In scan shift
+the flops take their scan input.
+
+Flop power of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flop_power.py`` splits the flop power of a sign-off run's
+per-instance report by the share of cycles in which each flop's clock pin
+toggles, and charges the D toggles of the cycles in which it is not clocked
+at the Liberty's D-pin energy, from the activity of the power check's
+workload run (``make power-split-1-4``). The activity holds only mean rates,
+so the toggles in unclocked cycles are taken as the D toggles times one
+minus the clocked share, which is exact for a flop that is never clocked. The
+write rate of a group is the share of cycles in which one of its clock gates
+is enabled. The tables below are written by the script from release 1.4's
+sign-off run 3 (``build/signoff/neenah_idwt_135_compact``).
+
+.. flop power tables of release 1.4, written by scripts/flop_power.py
+
+.. table:: Flop power by clocked share
+
+   =============  =====  ========  =================  ==============
+   clocked share  flops  power mW  D toggles a cycle  D unclocked mW
+   =============  =====  ========  =================  ==============
+   90% or more      546      3.19               0.05            0.00
+   50% to 90%     1,587     11.17               0.27            0.52
+   5% to 50%      2,266      5.41               0.20            1.95
+   under 5%       4,966      7.98               0.27            7.14
+   all flops      9,365     27.75               0.24            9.61
+   =============  =====  ========  =================  ==============
+
+.. table:: Flop power by register group
+
+   ================  =====  =============  ===============  ========  ==============  =========
+   register group    flops  clocked share       write rate  power mW  D unclocked mW  isolation
+   ================  =====  =============  ===============  ========  ==============  =========
+   level_buffers     2,048           1.2%   10.2% to 19.4%      3.55            3.33      input
+   align_queues      1,280           4.1%    4.2% to 40.6%      2.46            2.02      group
+   raster_entries      441           0.0%             0.0%      0.66            0.66      input
+   ll5_buffer          256           0.3%             1.3%      0.49            0.48      input
+   l1_buffer           128          10.1%            20.2%      0.33            0.22      input
+   strip_data_0        300          10.8%   10.8% to 53.8%      0.69            0.40      input
+   strip_data_1        300           4.7%    4.7% to 23.6%      0.50            0.38      input
+   linemem_data_in     256          20.2%   20.2% to 80.8%      0.79            0.36      input
+   hsynth_context      192           9.9%  20.3% to 100.0%      0.46            0.30       none
+   hsynth_beat         160          40.4%   40.4% to 80.9%      0.75            0.21       none
+   strip_captured      300          10.8%   10.8% to 53.8%      0.44            0.08       none
+   linemem_captured    256          20.2%   20.2% to 80.8%      0.60            0.09       none
+   other flops       3,448          56.3%                      16.02            1.09
+   all flops         9,365          24.5%                      27.75            9.61
+   ================  =====  =============  ===============  ========  ==============  =========
+
+.. table:: Power by category
+
+   =================  =========  ========  =========
+   category           instances  power mW  report mW
+   =================  =========  ========  =========
+   flops and latches      9,366    27.749     27.749
+   clock tree cells       2,071     9.630      9.630
+   macros                     9     9.301      9.301
+   combinational         95,173     8.115      8.115
+   total                106,619    54.795     54.795
+   =================  =========  ========  =========
+
+.. table:: Isolated points
+
+   ========================================================  ==========  ====  ===========  ==============  =======  =========  ============
+   isolated point                                            write rate  ANDs  flops a bit  D unclocked mW  cost mW  saving mW  ones only mW
+   ========================================================  ==========  ====  ===========  ==============  =======  =========  ============
+   u_hsynth.u_lanes.gen_level_buffer[0].u_buffer.sample[*]        10.2%   128            4            0.82     0.59       0.23          0.55
+   u_hsynth.u_lanes.gen_level_buffer[1].u_buffer.sample[*]         5.2%   128            4            0.83     0.30       0.53          0.69
+   u_hsynth.u_lanes.gen_level_buffer[2].u_buffer.sample[*]         2.7%   128            4            0.84     0.15       0.68          0.77
+   u_hsynth.u_lanes.gen_level_buffer[3].u_buffer.sample[*]         1.3%   128            4            0.84     0.08       0.76          0.80
+   u_hsynth.u_align.u_high_queue.gen_group[0].u_gate.u_cell        4.2%   128            1            0.20     0.07       0.13          0.17
+   u_hsynth.u_align.u_high_queue.gen_group[1].u_gate.u_cell        4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_high_queue.gen_group[2].u_gate.u_cell        4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_high_queue.gen_group[3].u_gate.u_cell        4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_high_queue.gen_group[4].u_gate.u_cell        4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_low_queue.gen_group[0].u_gate.u_cell         4.2%   128            1            0.20     0.07       0.13          0.17
+   u_hsynth.u_align.u_low_queue.gen_group[1].u_gate.u_cell         4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_low_queue.gen_group[2].u_gate.u_cell         4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_low_queue.gen_group[3].u_gate.u_cell         4.0%   128            1            0.20     0.06       0.14          0.17
+   u_hsynth.u_align.u_low_queue.gen_group[4].u_gate.u_cell         4.0%   128            1            0.20     0.06       0.14          0.17
+   u_raster.entry[*].value[*]                                      0.0%    63            7            0.66     0.00       0.66          0.66
+   u_hsynth.u_lanes.u_ll5_buffer.sample[*]                         1.3%    64            4            0.48     0.04       0.44          0.46
+   u_hsynth.u_lanes.u_l1_buffer.sample[*]                         20.2%    64            2            0.22     0.30      -0.09          0.10
+   u_strip.bank[0].u_queue.data_0[*]                              10.8%    60            1            0.08     0.08       0.00          0.05
+   u_strip.bank[1].u_queue.data_0[*]                              10.8%    60            1            0.08     0.08       0.00          0.05
+   u_strip.bank[2].u_queue.data_0[*]                              10.8%    60            1            0.08     0.08       0.00          0.05
+   u_strip.bank[3].u_queue.data_0[*]                              10.8%    60            1            0.08     0.08       0.00          0.05
+   u_strip.bank[4].u_queue.data_0[*]                              10.8%    60            1            0.08     0.08       0.00          0.05
+   u_strip.bank[0].u_queue.data_1[*]                               4.7%    60            1            0.08     0.04       0.04          0.06
+   u_strip.bank[1].u_queue.data_1[*]                               4.7%    60            1            0.08     0.04       0.04          0.06
+   u_strip.bank[2].u_queue.data_1[*]                               4.7%    60            1            0.08     0.04       0.04          0.06
+   u_strip.bank[3].u_queue.data_1[*]                               4.7%    60            1            0.08     0.04       0.04          0.07
+   u_strip.bank[4].u_queue.data_1[*]                               4.7%    60            1            0.08     0.04       0.04          0.06
+   u_vlift.u_linemem.bank[0].data_in[*]                           20.2%    64            1            0.09     0.16      -0.07          0.02
+   u_vlift.u_linemem.bank[1].data_in[*]                           20.2%    64            1            0.09     0.16      -0.07          0.02
+   u_vlift.u_linemem.bank[2].data_in[*]                           20.2%    64            1            0.09     0.16      -0.07          0.02
+   u_vlift.u_linemem.bank[3].data_in[*]                           20.2%    64            1            0.09     0.16      -0.07          0.02
+   ========================================================  ==========  ====  ===========  ==============  =======  =========  ============
+
+.. table:: Expected saving of the isolation
+
+   ===============  =========  =====  ==============  =======  =========  ============
+   register group   isolation   ANDs  D unclocked mW  cost mW  saving mW  ones only mW
+   ===============  =========  =====  ==============  =======  =========  ============
+   level_buffers        input    512            3.33     1.12       2.21          2.81
+   align_queues         group  1,280            2.02     0.65       1.37          1.72
+   raster_entries       input     63            0.66     0.00       0.66          0.66
+   ll5_buffer           input     64            0.48     0.04       0.44          0.46
+   l1_buffer            input     64            0.22     0.30      -0.09          0.10
+   strip_data_0         input    300            0.40     0.41      -0.01          0.26
+   strip_data_1         input    300            0.38     0.18       0.20          0.32
+   linemem_data_in      input    256            0.36     0.65      -0.29          0.06
+   total                       2,839            7.84     3.34       4.50          6.41
+   ===============  =========  =====  ==============  =======  =========  ============
+
+
+.. end of the flop power tables of release 1.4
+
+Isolation points
+~~~~~~~~~~~~~~~~
+
+Forcing a bit to zero costs two toggles on each write in which the bit is
+one (from zero to the value and back), on every D pin that the isolated
+point loads. A point written in a large share of cycles therefore gains
+little. A buffer that is written rarely as a whole is isolated once at its
+write input, one AND a bit shared by its groups. Where groups are written in
+turn, as the five groups of each align queue (the queue is written in 20% of
+cycles, each group in 4%), each group's write data is isolated on its own
+gate's enable, one AND a flop. The savings in the last table above charge
+the forced toggles on every write (the saving column) or only while the bit
+is one (the last column), so the saving on the workload is expected between
+4.5 mW and 6.4 mW for 2,839 ANDs, against the 5.5 mW that the target needs.
+The l1 buffer, the first strip entries and the line-memory banks are written
+in 10% to 20% of cycles and gain little or nothing on this estimate. They are
+isolated all the same, as the release's scope names them, and their measured
+saving is recorded with the layout's.
+
+=================== ===================================================== ============================================= =================== ===== =====
+group               instances                                             select (the clock-gate enable)                isolated at         write ANDs
+                                                                                                                                            rate
+=================== ===================================================== ============================================= =================== ===== =====
+level buffers       ``u_hsynth.u_lanes.gen_level_buffer[0..3].u_buffer``  write_enable, the OR of the buffer's four     write input, 128    10.2%, 512
+                                                                          group gate enables                            bits, 4 flops a bit 5.2%,
+                                                                                                                                            2.7%,
+                                                                                                                                            1.3%
+ll5 buffer          ``u_hsynth.u_lanes.u_ll5_buffer``                     write_enable, the OR of its four group gates  write input, 64     1.3%  64
+                                                                                                                        bits, 4 flops a bit
+l1 buffer           ``u_hsynth.u_lanes.u_l1_buffer``                      write_enable (l1_write), the OR of its two    write input, 64     20.2% 64
+                                                                          group gates                                   bits, 2 flops a bit
+align queues        ``u_hsynth.u_align.u_low_queue`` and                  group_enable[g] of ``gen_group[g].u_gate``    each group's write  4.0%  1,280
+                    ``u_high_queue``, groups 0 to 4                                                                     data, 128 bits      to
+                                                                                                                                            4.2%
+raster entries      ``u_raster``                                          the OR of entry_load of the seven             the entries' shared 0.0%  63
+                                                                          ``entry[e].u_gate``                           input (arriving),
+                                                                                                                        63 bits, 7 flops a
+                                                                                                                        bit
+strip queues        ``u_strip.bank[0..4].u_queue``                        load_0 of ``u_entry_0_gate``, load_1 of       each entry's write  10.8% 600
+                                                                          ``u_entry_1_gate``                            input, 60 bits      and
+                                                                                                                                            4.7%
+line-memory data_in ``u_vlift.u_linemem.bank[0..3]``                      write_request[i] of ``u_data_gate``           each bank's write   20.2% 256
+                                                                                                                        input, 64 bits
+total                                                                                                                                             2,839
+=================== ===================================================== ============================================= =================== ===== =====
+
+Each isolating AND is an instance of the kit wrapper ``data_gate``
+(``rtl/ihp/data_gate.sv``, one sg13g2_and2_1 a bit, and the sky130 wrapper
+with sky130_fd_sc_hd__and2_1), instantiated as ``u_isolate`` beside the
+group's clock gate, so synthesis keeps one cell for each isolated bit. No
+register is added or removed, and the 9,365 registers keep their names.
+The luma and chroma size registers, whose clock runs every cycle for a value
+that changes once a frame, and any change to the clock tree are left to a
+release that is laid out anew, because both would rebuild part of the tree
+that release 1.5 keeps.
+
+The patch to the sources, ``eco/release_1_5/rtl.patch``, is applied after
+those of releases 1.1 and 1.3. Each isolating module asserts on every clock
+that its isolated data is zero while its clock gates are disabled and equals
+the unisolated data while one is enabled. The equivalence checker proves the
+1.5 synthesis against release 1.3's register for register, with a gated
+register's next state taken as its D in cycles in which its clock gate is
+enabled and its own value otherwise (``make r15-proof``), and refuses a copy
+with the raster entries' select inverted (``make r15-proof-bad``).
+
+Power eco on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.5 is release 1.4's routed database with the
+isolating cells added by an ECO stage (``flow/power_eco.tcl``), as release 1.1
+was made on release 1.0. ``flow/isolation_plan.py`` takes each isolating cell
+of the 1.5 synthesis, the registers that it feeds and its select, and writes
+the patch for the database (``make r15-plan``). An AND takes as its data the
+net that its registers' D pins carry in release 1.4, and as its select the
+GATE net of the clock gate whose enable it repeats, or else a copy of the
+select's cone from the 1.5 synthesis down to registers and ports (161 gates
+for the 15 selects that synthesis built apart from the gate's enable). Its
+output drives the D pins of its registers. The ANDs start at the centre of
+the registers that they feed and are legalized into free sites with every
+released cell locked, and the new nets are buffered, repaired and routed
+incrementally. The clock tree's nets and the cells that drive them are held
+unchanged, so the clock arrivals at the port registers stay those of release
+1.4. The macros, power grid, pins and the 18 spare groups stay in place.
+
+The 2,839 ANDs and 161 cone gates add about 27,000 um2 of cells to the 70.07%
+of the compact floorplan, about 70.9% counted the same way, which lies inside
+the compact floorplan check's 1.5 points of 70% (``make utilization-r15``
+counts the eco's cells into the compact floorplan).

@@ -21,6 +21,25 @@ max = 49.3
 figure = "ir_drop_pct"
 max = 1.0
 
+# the eco's size, bounded by the plan's counts with about 10% to spare, as derived in runs/power_eco_1_5.rst: 3,000 cells
+# of the patch, about 450 buffers for the selects' new loads and about 300 for the repair of the data paths; released
+# cells move or go only where repair resized or replaced them
+[[goal]]
+figure = "cells_added"
+max = 4200
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 250
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9000
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
