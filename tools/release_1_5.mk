@@ -123,7 +123,7 @@ $(R15_PROOF)/wrong_select.refused: $(R15_PROOF)/wrong_select.yaml $(R15_PROOF)/i
 r15-proof-bad: $(R15_PROOF)/wrong_select.refused
 
 # routed eco netlist against the 1.5 rtl, as for release 1.0's placed netlist
-R15_PROOF_NETLIST ?= $(R15_BUILD)/13_eco.v
+R15_PROOF_NETLIST ?= $(R15_BUILD)/14_fix.v
 R15_PROOF_SOURCES ?= $(R15_SOURCES)
 R15_PROOF_COPY ?= $(R15_SRC)/applied
 R15_PROOF_STAGES ?= $(R15_BUILD)/1_synth_stages
