@@ -165,9 +165,33 @@ tree to the release 1.4 layout.
 
 .. release 1.5 outline table, written by flow/release_compare.py
 
+=============== ================================== ==================================
+item            release 1.4                        release 1.5
+=============== ================================== ==================================
+die (um)        2,199.84 x 1,466.64                2,199.84 x 1,466.64
+core (um)       15.36, 15.12 to 2,184.48, 1,451.52 15.36, 15.12 to 2,184.48, 1,451.52
+die area (mm2)  3.226                              3.226
+core area (mm2) 3.116                              3.116
+=============== ================================== ==================================
+
+Read from ``build/compact/11_eco.def`` (sha256 a01d50879728...) and
+``build/r15/14_fix.def`` (sha256 b8bc2f09130a...).
+
 .. end of the release 1.5 outline table
 
 .. release 1.5 pins table, written by flow/release_compare.py
+
+===== ==== ============ ======== ======== ========== ======== ========
+edge  pins first pin    1.4 (um) 1.5 (um) last pin   1.4 (um) 1.5 (um)
+===== ==== ============ ======== ======== ========== ======== ========
+west  84   rst_n        73.50    73.50    coef_valid 1,418.34 1,418.34
+east  68   vid_tdata[0] 76.86    76.86    vid_tvalid 133.14   133.14
+north 84   apb_paddr[0] 1,441.44 1,441.44 presetn    1,521.12 1,521.12
+south 18   scan_en      1,120.80 1,120.80 test_mode  1,137.12 1,137.12
+===== ==== ============ ======== ======== ========== ======== ========
+
+Read from ``build/compact/11_eco.def`` (sha256 a01d50879728...) and
+``build/r15/14_fix.def`` (sha256 b8bc2f09130a...).
 
 .. end of the release 1.5 pins table
 
@@ -178,9 +202,31 @@ in ns.
 
 .. release 1.5 arrivals table, written by flow/release_compare.py
 
+====== =============== =============== =============== ===============
+corner clk in 1.4      clk in 1.5      pclk in 1.4     pclk in 1.5
+====== =============== =============== =============== ===============
+slow   1.948 and 2.153 1.958 and 2.164 0.798 and 0.882 0.798 and 0.882
+typ    1.252 and 1.384 1.258 and 1.391 0.507 and 0.560 0.507 and 0.561
+fast   0.852 and 0.942 0.856 and 0.946 0.338 and 0.374 0.339 and 0.374
+====== =============== =============== =============== ===============
+
+Read from the functional SDCs of the hand-off of ``build/compact/11_eco`` with
+the parasitics of ``build/signoff/neenah_idwt_135_compact`` and the hand-off
+of ``build/r15/14_fix`` with the parasitics of
+``build/signoff/neenah_idwt_135_lp``.
+
 .. end of the release 1.5 arrivals table
 
 .. release 1.5 power table, written by flow/release_compare.py
+
+=================================== =========== =========== ======
+power (mW)                          release 1.4 release 1.5 change
+=================================== =========== =========== ======
+workload at 135 MHz, typical corner 54.795      48.757      -11.0%
+=================================== =========== =========== ======
+
+Read from the reports of ``build/signoff/neenah_idwt_135_compact`` and
+``build/signoff/neenah_idwt_135_lp``.
 
 .. end of the release 1.5 power table
 

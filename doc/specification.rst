@@ -1728,6 +1728,8 @@ unchanged, so the clock arrivals at the port registers stay those of release
 1.4. The macros, power grid, pins and the 18 spare groups stay in place.
 
 The 2,839 ANDs and 161 cone gates add about 27,000 um2 of cells to the 70.07%
-of the compact floorplan, about 70.9% counted the same way, which lies inside
-the compact floorplan check's 1.5 points of 70% (``make utilization-r15``
-counts the eco's cells into the compact floorplan).
+of the compact floorplan, about 70.9% counted the same way. With the buffers
+that repair adds to the selects' new loads, the layout's 3,779 added cells
+give 71.13%, inside the compact floorplan check's 1.5 points of 70% (``make
+utilization-r15`` counts every cell that the eco added into the compact
+floorplan).

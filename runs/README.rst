@@ -60,6 +60,12 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.4 sign-off 2             sign-off     +0.242   0        +0.030    0        0     879,456    ``compact_1_4.rst``
 1.4 run 2, port buffer     eco          +0.232   0        +0.065    0        0     880,361    ``compact_1_4.rst``
 1.4 sign-off 3             sign-off     +0.243   0        +0.061    0        0     880,361    ``signoff.rst``
+1.5 eco placement          placement    -12.221  -        +0.035    -        -     -          ``power_eco_1_5.rst``
+1.5 sign-off 1, brackets   sign-off     -        -        -         -        -     -          ``power_eco_1_5.rst``
+1.5 sign-off 2, strip net  sign-off     -0.982   -1.175   -         -        -     -          ``power_eco_1_5.rst``
+1.5 repair stage           eco          +0.108   0        +0.065    0        0     -          ``power_eco_1_5.rst``
+1.5 sign-off 3             sign-off     +0.153   0        +0.061    0        0     913,532    ``power_eco_1_5.rst``
+1.5 sign-off 4             sign-off     +0.153   0        +0.061    0        0     913,532    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -74,5 +80,9 @@ showed. Rows marked 1.4 are the grade laid out on the compact outline from
 release 1.3's synthesis, its final rows are read before the ECO stage,
 and its eco row is the stage's own extraction after it put back presetn's
 port buffer. Sign-off 1 missed the power goal and sign-off 2 the port
-buffer. Tie cells are recorded in
+buffer. Rows marked 1.5 are the power eco on release 1.4's routed layout:
+its placement row is read at global route before any repair, its first
+sign-off found the eco's cells under unescaped names, its second a released
+net that the incremental route moved to lower metal, and its eco row is the
+repair stage's own extraction. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -75,6 +75,25 @@ neenah_idwt_135_eco,setup_slack_ns,0.227533
 neenah_idwt_135_eco,synth_cells,26651
 neenah_idwt_135_eco,timed_endpoints,40918
 neenah_idwt_135_eco,wire_length_um,3.32257e+06
+neenah_idwt_135_lp,bench_cycles,18992
+neenah_idwt_135_lp,bench_frame_end_ns,138229
+neenah_idwt_135_lp,bench_frame_start_ns,22724
+neenah_idwt_135_lp,bench_lanes,4
+neenah_idwt_135_lp,bench_line_cycles,977
+neenah_idwt_135_lp,cell_area_um2,913532
+neenah_idwt_135_lp,core_area_um2,3.11572e+06
+neenah_idwt_135_lp,die_area_um2,3.22637e+06
+neenah_idwt_135_lp,excepted_endpoints,3252
+neenah_idwt_135_lp,exceptions,18
+neenah_idwt_135_lp,hold_slack_ns,0.061208
+neenah_idwt_135_lp,lane_line_cycles,3908
+neenah_idwt_135_lp,max_delays_ns,7
+neenah_idwt_135_lp,period_ns,7.407
+neenah_idwt_135_lp,power_mw,48.7573
+neenah_idwt_135_lp,setup_slack_ns,0.153387
+neenah_idwt_135_lp,synth_cells,30306
+neenah_idwt_135_lp,timed_endpoints,40918
+neenah_idwt_135_lp,wire_length_um,3.74932e+06
 neenah_idwt_eco,bench_cycles,18969
 neenah_idwt_eco,bench_frame_end_ns,162115
 neenah_idwt_eco,bench_frame_start_ns,26527

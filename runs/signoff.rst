@@ -509,3 +509,41 @@ release commits (md5 414819d5, 78e975b9, f1619b3c and 1bcfa1d9, as recorded
 for v1.3), and its 1.4 DEF equals the signed one of the working tree
 (16d9b4ad). Release 1.4 is tagged v1.4 at 1ad7e1e.
 
+
+Release 1.5
+-----------
+
+Four sign-off runs of release 1.5 were made with ``signoff run
+signoff/neenah_idwt_135_lp.toml`` in the working tree, each in about 22
+minutes (``power_eco_1_5.rst`` gives the layouts). Run 1 found 4,902 nets of
+the eco without parasitics, its cells having been created under unescaped
+names, and run 2 a strip write net that the incremental route had moved to
+lower metal (setup -0.982 ns); both were stopped once the fault was clear.
+Run 3 passed every check but the record. Run 4 (``--record``, working tree
+on 2635dde, nothing pending) signed off::
+
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  frozen       5 of 5 items passed, 417 s
+    PASS  power        4 of 4 items passed, 528 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS neenah_idwt_135_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with power 48.757 mW on the same workload run as release 1.4 (test=workload,
+18,992 cycles, frame from 22,724 ns to 138,229 ns), static IR drop 0.108%,
+setup +0.153 ns and hold +0.061 ns, shift setup +3.636 ns, hold +0.095 ns and
+recovery +1.483 ns, func recovery +2.016 ns and removal +0.311 ns, 3,779
+cells added, 31 removed, 128 moved and 238 resized, 7,931 nets rerouted,
+ports, pins, pin order, outline and clock tree unchanged against release
+1.4, and DRC, LVS and antennas clean. The project's own checks of 1.5 passed
+on the same layout and parasitics (``make checks-r15``): scan shift through
+all 8 chains (5 of 1,171 and 3 of 1,170 flops, one lockup latch), the
+floorplan check with the compact settings and spare table (1,632 checks),
+four-state, line latency 7 of 8 cycles, clock insertion 2.346 and 1.060 ns
+and skew 0.497 and 0.255 ns (slow and fast) with the SRAM clock pins,
+utilization 71.13% at the floorplan with the eco's cells counted in and
+72.68% routed, 9,365 registers and one lockup latch equal to release 1.3's
+routed netlist, read margins of 0.194 ns or more, and the clock arrivals at
+the port registers within 0.011 ns of release 1.4's at every corner (``make
+arrivals-r15``, which refuses release 1.3's layout, ``make
+arrivals-r15-bad``). ``make handoff-r15`` wrote and checked the 1.5 views,
+and its faulty views, spare list, arcs and pin order were refused.

@@ -81,7 +81,9 @@ four-state-bad: $(CHECKS)/four_state/four_state_tb.sv $(CHECKS)/four_state_bad/$
 	@echo "the four-state check refused the rtl copy as expected"
 
 # raster line request to the first beat of its line at the port, rtl, four-state
-LINE_LATENCY_SOURCES = $(IHP_SRAM_MODELS) scripts/cells/sg13g2_slgcp_1.v $(CHECK_SOURCES) scripts/line_latency_tb.sv
+# kit cells that the rtl instantiates besides the clock gate, as plain models
+LINE_LATENCY_CELLS ?=
+LINE_LATENCY_SOURCES = $(IHP_SRAM_MODELS) scripts/cells/sg13g2_slgcp_1.v $(LINE_LATENCY_CELLS) $(CHECK_SOURCES) scripts/line_latency_tb.sv
 LINE_LATENCY_LIMIT ?= 8
 
 # $(1) limit in clk cycles

@@ -12,7 +12,7 @@ R15_CHECK_VARS = CHECKS=$(R15_CHECKS) CHECK_SOURCES="$(R15_SOURCES)" \
   CLOCK_LIMITS="--limits signoff/neenah_idwt_135_lp.limits.toml --spec doc/specification.rst" \
   READ_OFFSETS_LAYOUT=$(R15_LAYOUT).def READ_OFFSETS_SPEF=$(R15_PARASITICS)/slow_1p08V_125C.spef \
   READ_OFFSETS=$(R15_CHECKS)/read_offsets READ_OFFSETS_BAD=$(R15_CHECKS)/read_offsets_bad
-R15_CHECK_MAKE = $(MAKE) --no-print-directory $(R15_CHECK_VARS)
+R15_CHECK_MAKE = $(MAKE) --no-print-directory $(R15_CHECK_VARS) LINE_LATENCY_CELLS=scripts/cells/sg13g2_and2_1.v
 
 .PHONY: r15-parasitics
 r15-parasitics: $(R15_LAYOUT).def
@@ -54,4 +54,4 @@ read-offsets-r15: r15-parasitics
 	@+$(R15_CHECK_MAKE) read-offsets
 
 checks-r15: scan-shift-r15 place-check-r15 four-state-r15 line-latency-r15 clock-check-r15 utilization-r15 registers-r15 \
-  read-offsets-r15 arrivals-r15
+  read-offsets-r15 arrivals-r15 r15-proof r15-proof-layout sky130-bench-r15 register-compare-r15

@@ -110,3 +110,16 @@ r15-synth-count: $(R15_BUILD)/1_synth.v
 	@count=$$(grep -cE '^ *sg13g2_and2_1 \\\S*u_isolate[^ .]*\.gen_bit\[[0-9]+\]\.u_cell ' $<); \
 	  echo "isolating cells in $<: $$count, the RTL isolates $(R15_ISOLATING_CELLS) bits"; \
 	  [ "$$count" -eq $(R15_ISOLATING_CELLS) ] || { echo "synthesis kept $$count isolating cells, not $(R15_ISOLATING_CELLS)"; exit 1; }
+
+# pictures of release 1.5 for the documents, cut to 32 colours so that they are small enough to commit
+.PHONY: r15-doc-pictures
+r15-doc-pictures: doc/lp_layout.png doc/lp_eco_cells.png doc/lp_placement_cells.png
+
+doc/lp_layout.png: $(R15_BUILD)/14_fix.png
+	$(IMAGE_RUN) $< -colors 32 PNG8:$@
+
+doc/lp_eco_cells.png: $(R15_BUILD)/14_fix.cells.png
+	cp $< $@
+
+doc/lp_placement_cells.png: $(R15_BUILD)/12_place.placed.cells.png
+	cp $< $@

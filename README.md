@@ -5,13 +5,73 @@ JPEG XS decoder. It takes dequantized coefficients of 4:2:2 video (10 or 8 bits,
 up to 1920 wide, precincts of two lines, five horizontal levels and one
 vertical) and returns 4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat.
 It is one flat block, `neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0
-and 1.1) and at 135 MHz (releases 1.2, 1.3 and 1.4), with four horizontal lifting lanes and
+and 1.1) and at 135 MHz (releases 1.2 to 1.5), with four horizontal lifting lanes and
 nine 512x64 single-port SRAMs (four for the line memory of the vertical step,
 five for the strip buffer).
 
 ![placed and routed layout](doc/layout.png)
 
 The picture is the release 1.2 layout, generated from its signed DEF by `make picture`; release 1.3 differs from it only in a few wires on Metal1 to Metal3.
+
+## Release 1.5
+
+Release 1.5 is a low-power drop-in for release 1.4: the same function,
+registers, ID (0x4944_0304), outline, ports, pin positions, pin order and
+clock tree, with 2,839 AND cells that hold the write data of rarely clocked
+register groups at zero while their clock gates are off (level, ll5 and l1
+buffers, the align queues' groups, raster entries, strip bank queues and
+line-memory data_in). A gated flop's master latch is transparent, so every
+toggle on its D pin cost power whether it loaded or not. The RTL change is a
+patch on the 1.3 copy (`eco/release_1_5/rtl.patch`), proved against release
+1.3 register for register with clock gates taken as enables, and the layout
+is a power ECO on release 1.4's routed database followed by the release
+flow's repair stage (`runs/power_eco_1_5.rst`). The figures below come from
+sign-off run 4 of release 1.5 (`signoff/neenah_idwt_135_lp.toml`,
+`--record`, working tree on commit 2635dde) and the project's own checks of
+1.5 on that layout, unless the source column says otherwise.
+
+![release 1.5 layout](doc/lp_layout.png)
+
+The picture is the routed release 1.5 layout; `doc/lp_eco_cells.png` marks
+the cells that the ECO added (red) and moved (blue), and
+`doc/lp_placement_cells.png` the first ECO placement (`make
+r15-doc-pictures`).
+
+| target | limit | release 1.4 | release 1.5 | source |
+|---|---|---|---|---|
+| power, workload at 135 MHz, typical | at most 49.3 mW | 54.795 mW | 48.757 mW (-11.0%) | 1.5 sign-off run 4 (goals) |
+| function, registers, ID | those of 1.4 | - | proved against 1.3 register for register; 9,365 registers equal to 1.3's routed netlist; ID 0x4944_0304 | `make r15-proof`, `make registers-r15`, 1.5 sign-off run 4 (bench) |
+| outline, ports, pins, pin order, clock tree | those of 1.4 | - | unchanged | 1.5 sign-off run 4 (frozen), `make handoff-r15-ports` |
+| clock arrivals at the port registers | within 0.02 ns of 1.4's at each corner | - | within 0.011 ns | `make arrivals-r15` |
+| core clock, setup | 7.407 ns, slow corner, 5% OCV, 0.26 ns uncertainty | +0.243 ns | +0.153 ns | 1.5 sign-off run 4 |
+| hold, slow and fast | 0 ns | +0.061 ns | +0.061 ns (fast) | 1.5 sign-off run 4 |
+| reset recovery and removal, func | 0 ns | +2.081 and +0.310 ns | +2.016 and +0.311 ns | 1.5 sign-off run 4 |
+| scan shift | 25 MHz, 8 chains within one flop | setup +3.636, hold +0.089, recovery +1.535 ns | setup +3.636, hold +0.095, recovery +1.483 ns; 5 chains of 1,171 and 3 of 1,170 shift cleanly | 1.5 sign-off run 4, `make scan-shift-r15` |
+| clock insertion and skew, SRAM clock pins in | 2.7 ns and 0.6 ns | 2.312 and 0.470 ns (slow) | 2.346 and 0.497 ns (slow), 1.060 and 0.255 ns (fast) | `make clock-check-r15` |
+| SRAM read rule | 0.05 ns to spare | least margin 0.192 ns | least margin 0.194 ns | `make read-offsets-r15` |
+| raster latency | 8 cycles | 7 | 7 | `make line-latency-r15` |
+| 1080p120 line time | 1,000 cycles | 977 | 977 | 1.5 sign-off run 4 (bench) |
+| DRC, LVS, antennas | none | none | none | 1.5 sign-off run 4 |
+| static IR drop | 1.0% per rail, the block's share | 0.109% | 0.108% | 1.5 sign-off run 4 (goals) |
+| utilization | 70% at the floorplan, within 1.5 points | 70.07% (71.61% routed) | 71.13% with the ECO's cells (72.68% routed) | `make utilization-r15` |
+| ECO size | at most 4,200 added, 60 removed, 250 moved, 9,000 nets | - | 3,779 added, 31 removed, 128 moved, 238 resized, 7,931 nets rerouted | 1.5 sign-off run 4 (goals) |
+| testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | 99.6% and 99.7%; 26 of 30 and 17 of 20 (drawn at 3596289, before layout) | `make bench-r15`, 1.5 sign-off run 4 |
+
+Power by category and by the flops of the isolated groups, from the sign-off
+runs' per-instance reports (`make power-split-1-4`, `make power-split-r15`):
+
+| category | release 1.4 (mW) | release 1.5 (mW) |
+|---|---|---|
+| flops and the lockup latch | 27.749 | 21.043 |
+| clock tree cells | 9.630 | 9.665 |
+| macros | 9.301 | 9.301 |
+| other cells (the ECO's 0.839 mW included) | 8.115 | 8.748 |
+| total | 54.795 | 48.757 |
+| flops clocked in 90% of cycles or more | 3.19 | 3.19 |
+| flops clocked in 50% to 90% | 11.17 | 11.19 |
+| flops clocked in 5% to 50% | 5.41 | 4.80 |
+| flops clocked in under 5% | 7.98 | 1.86 |
+| flops of the eight isolated groups | 9.47 | 2.75 |
 
 ## Release 1.4
 
@@ -177,6 +237,28 @@ column says otherwise. They stand for release 1.0 as released.
 
 ## Status
 
+Release 1.5: sign-off run 4 of the power ECO gave **SIGNOFF PASS** in the
+working tree (30 passed, `--record`, working tree on 2635dde), where the
+locked limits of the low-power level are compared, with the `[frozen]` table
+holding ports, pins, pin order, outline and clock tree to the release 1.4
+layout and the configuration's own goals holding power at 48.757 mW (at most
+49.3), the block's static drop at 0.108% (at most 1.0%) and the ECO's size to
+the plan's counts. The project's own checks of 1.5 (`make checks-r15`: scan
+shift through every chain, the floorplan check with the compact settings and
+spare table, four-state, line latency, clock on extracted wires, utilization
+with the ECO's cells, registers equal to 1.3's, read offsets, the clock
+arrivals at the port registers within 0.02 ns of 1.4's, the isolation proof
+and the proof of the routed netlist, the sky130 reference bench and register
+comparison) passed on the same layout, `make arrivals-r15-bad` and `make
+r15-proof-bad` refused their faults, and `make handoff-r15` wrote and
+checked the 1.5 views. Closed for 1.5: the power split of 1.4 and 1.5 with
+the isolation points derived from the write rates (L1), the clock tree kept
+with the arrival check (L2), the proof on clock gates as enables with its
+faulty copy and the assertions (L3), the mutant draw before layout (L4) and
+the utilization (L5). `signoff/pending` is empty, and no locked limit was
+found to misstate the requirements. The release run and the clean-checkout
+rebuild of release 1.5 are recorded below once made.
+
 Release 1.4: sign-off run 3 of the compact layout gave **SIGNOFF PASS** in
 the working tree (30 passed), where the locked limits of the compact grade
 are compared, with the `[frozen]` table holding the ports and their order to
@@ -283,6 +365,27 @@ before it applies the ECO, so every clean-checkout run signs off both.
 
 Known weaknesses, none of which a limit measures:
 
+- Release 1.5: power is 48.757 mW against the goal of 49.3 mW, 0.54 mW
+  below it. The ECO keeps the clock tree, whose power moved by 0.035 mW
+  against 1.4's, but a rebuild of release 1.4 with other tool versions would
+  move the base under it.
+- Release 1.5: seven mutants of the 1.5 draw survive (26 of 30 and 17 of 20
+  caught, both bars met). Three are equivalent on legal streams, two change
+  only power, one an unused read, and one shifts a line start by a cycle that
+  the specification leaves free; none lies in the isolation, and the bench,
+  at the design check's twelve runs, was not extended
+  (`runs/power_eco_1_5.rst`).
+- Release 1.5: the incremental route of the ECO moved released nets that the
+  ECO did not touch onto other layers; the repair stage and sign-off judged
+  the result, but no count of the moved nets was made. The clock tree's
+  extracted insertion delay rose by 0.034 ns and its skew by 0.027 ns from the
+  coupling of new wires, within the limits.
+- Release 1.5: the l1 buffer, the first strip entries and the line-memory
+  banks save 0.13 to 0.31 mW each against their flops' 0.33 to 0.79 mW,
+  since they are written in 10% to 20% of cycles.
+- Release 1.5: the flop power split takes the D toggles in unclocked cycles
+  from mean activity, assuming toggles independent of the enable; the CI
+  runs it on a hand-made sample, not on a sign-off run.
 - Release 1.4: power is 54.795 mW against the goal of 55.2 mW, 0.7% below
   it. The clock tree's power moved by about 0.9 mW between layout runs whose
   changes did not touch the tree, so a rebuild with other tool versions may
@@ -353,10 +456,12 @@ Known weaknesses, none of which a limit measures:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants for releases 1.0, 1.1 and 1.3, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, the release 1.1 register comparison with its faulty-report check, the release 1.3 synthesis comparison with its faulty case, and the release 1.4 flow through placement with its report, congestion map, spare table, floorplan checks and early sign-off |
-| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks, and makes and signs off the metal-only change of release 1.3 with its own checks, then lays out release 1.4 on the compact outline and runs its sign-off and own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and of release 1.3, with its sky130 reference, spare list with the used gates marked and mask list, into `build/handoff_r13`, and checks each set against its DEF and its models against flat timing |
-| `make handoff-views`, `make handoff-eco`, `make handoff-135`, `make handoff-r13`, `make handoff-compact` | the views of one release, 1.0, 1.1, 1.2, 1.3 or 1.4 |
+| `make test` | the CI run: model self-test, bench with mutants for releases 1.0, 1.1 and 1.3, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, the release 1.1 register comparison with its faulty-report check, the release 1.3 synthesis comparison with its faulty case, the release 1.4 flow through placement with its report, congestion map, spare table, floorplan checks and early sign-off, and the release 1.5 bench with mutants, its synthesis with the count of isolating cells, the isolation proof with its faulty copy and the flop power split on a sample with its faulty inputs |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks, and makes and signs off the metal-only change of release 1.3 with its own checks, then lays out release 1.4 on the compact outline and runs its sign-off and own checks, then makes the power ECO of release 1.5 on the 1.4 layout and runs its sign-off and own checks |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and of release 1.3, with its sky130 reference, spare list with the used gates marked and mask list, into `build/handoff_r13`, and of releases 1.4 and 1.5, with their port tables, into `build/handoff_compact` and `build/handoff_r15`, and checks each set against its DEF and its models against flat timing |
+| `make handoff-views`, `make handoff-eco`, `make handoff-135`, `make handoff-r13`, `make handoff-compact`, `make handoff-r15` | the views of one release, 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5 |
+| `make r15-plan`, `make r15-place`, `make r15-layout`, `make r15-gds`, `make r15-doc-pictures` | the release 1.5 power ECO in `build/r15`: the patch for the routed database, the first ECO placement judged at global route, the routed and repaired ECO, its GDS and pictures |
+| `make power-split-1-4`, `make power-split-r15`, `make power-split-bad` | the flop power split of a sign-off run of release 1.4 or 1.5, and its faulty inputs |
 | `make compact-place`, `make compact-gds`, `make compact-place-paths`, `make compact-congestion`, `make compact-pictures` | the release 1.4 layout flow in `build/compact` up to a stage, the worst placed paths, the congestion map and column crossings of the placement, and the pictures in `doc/` |
 | `make checks-compact`, `make checks-compact-bad`, `make early-compact`, `make spares-compact` | the project's own checks of release 1.4 and their faults, its early sign-off on the placed layout, and its spare table in the specification |
 | `make r13-eco`, `make checks-r13`, `make bench-r13` | the release 1.3 change (plan, connections, cut, routing, layout check, GDS and mask list in `build/r13`), its own checks, and its testbench with coverage and mutants |
