@@ -547,3 +547,9 @@ the port registers within 0.011 ns of release 1.4's at every corner (``make
 arrivals-r15``, which refuses release 1.3's layout, ``make
 arrivals-r15-bad``). ``make handoff-r15`` wrote and checked the 1.5 views,
 and its faulty views, spare list, arcs and pin order were refused.
+
+The release run (``signoff run signoff/neenah_idwt_135_lp.toml --release``)
+in the working tree at be53fc6, on the same layout, gave ``SIGNOFF PASS
+neenah_idwt_135_lp: 31 passed; not applicable: rebuilt, levels, faults``
+with nothing pending, in 25 minutes beside a clean-checkout rebuild and a CI
+run on the machine. Release 1.5 is tagged v1.5 at be53fc6.

@@ -256,8 +256,13 @@ the isolation points derived from the write rates (L1), the clock tree kept
 with the arrival check (L2), the proof on clock gates as enables with its
 faulty copy and the assertions (L3), the mutant draw before layout (L4) and
 the utilization (L5). `signoff/pending` is empty, and no locked limit was
-found to misstate the requirements. The release run and the clean-checkout
-rebuild of release 1.5 are recorded below once made.
+found to misstate the requirements.
+
+Release 1.5's release run (`signoff run signoff/neenah_idwt_135_lp.toml
+--release`, working tree at be53fc6) gave **SIGNOFF PASS** (31 passed) with
+nothing pending, and release 1.5 is tagged `v1.5` there. The clean-checkout
+rebuild of be53fc6 (`make signoff` and `make handoff`) is recorded in
+`runs/signoff.rst` once it has ended.
 
 Release 1.4: sign-off run 3 of the compact layout gave **SIGNOFF PASS** in
 the working tree (30 passed), where the locked limits of the compact grade
