@@ -1662,32 +1662,64 @@ in 10% to 20% of cycles and gain little or nothing on this estimate. They are
 isolated all the same, as the release's scope names them, and their measured
 saving is recorded with the layout's.
 
-=================== ===================================================== ============================================= =================== ===== =====
-group               instances                                             select (the clock-gate enable)                isolated at         write ANDs
-                                                                                                                                            rate
-=================== ===================================================== ============================================= =================== ===== =====
-level buffers       ``u_hsynth.u_lanes.gen_level_buffer[0..3].u_buffer``  write_enable, the OR of the buffer's four     write input, 128    10.2%, 512
-                                                                          group gate enables                            bits, 4 flops a bit 5.2%,
-                                                                                                                                            2.7%,
-                                                                                                                                            1.3%
-ll5 buffer          ``u_hsynth.u_lanes.u_ll5_buffer``                     write_enable, the OR of its four group gates  write input, 64     1.3%  64
-                                                                                                                        bits, 4 flops a bit
-l1 buffer           ``u_hsynth.u_lanes.u_l1_buffer``                      write_enable (l1_write), the OR of its two    write input, 64     20.2% 64
-                                                                          group gates                                   bits, 2 flops a bit
-align queues        ``u_hsynth.u_align.u_low_queue`` and                  group_enable[g] of ``gen_group[g].u_gate``    each group's write  4.0%  1,280
-                    ``u_high_queue``, groups 0 to 4                                                                     data, 128 bits      to
-                                                                                                                                            4.2%
-raster entries      ``u_raster``                                          the OR of entry_load of the seven             the entries' shared 0.0%  63
-                                                                          ``entry[e].u_gate``                           input (arriving),
-                                                                                                                        63 bits, 7 flops a
-                                                                                                                        bit
-strip queues        ``u_strip.bank[0..4].u_queue``                        load_0 of ``u_entry_0_gate``, load_1 of       each entry's write  10.8% 600
-                                                                          ``u_entry_1_gate``                            input, 60 bits      and
-                                                                                                                                            4.7%
-line-memory data_in ``u_vlift.u_linemem.bank[0..3]``                      write_request[i] of ``u_data_gate``           each bank's write   20.2% 256
-                                                                                                                        input, 64 bits
-total                                                                                                                                             2,839
-=================== ===================================================== ============================================= =================== ===== =====
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 20 10 6
+
+   * - group
+     - instances
+     - select (the clock-gate enable)
+     - isolated at
+     - write rate
+     - ANDs
+   * - level buffers
+     - ``u_hsynth.u_lanes.gen_level_buffer[0..3].u_buffer``
+     - write_enable, the OR of the buffer's four group gate enables
+     - write input, 128 bits, 4 flops a bit
+     - 10.2%, 5.2%, 2.7%, 1.3%
+     - 512
+   * - ll5 buffer
+     - ``u_hsynth.u_lanes.u_ll5_buffer``
+     - write_enable, the OR of its four group gate enables
+     - write input, 64 bits, 4 flops a bit
+     - 1.3%
+     - 64
+   * - l1 buffer
+     - ``u_hsynth.u_lanes.u_l1_buffer``
+     - write_enable (l1_write), the OR of its two group gate enables
+     - write input, 64 bits, 2 flops a bit
+     - 20.2%
+     - 64
+   * - align queues
+     - ``u_hsynth.u_align.u_low_queue`` and ``u_high_queue``, groups 0 to 4
+     - group_enable[g] of ``gen_group[g].u_gate``
+     - each group's write data, 128 bits
+     - 4.0% to 4.2%
+     - 1,280
+   * - raster entries
+     - ``u_raster``
+     - the OR of entry_load of the seven ``entry[e].u_gate``
+     - the entries' shared input (arriving), 63 bits, 7 flops a bit
+     - 0.0%
+     - 63
+   * - strip queues
+     - ``u_strip.bank[0..4].u_queue``
+     - load_0 of ``u_entry_0_gate``, load_1 of ``u_entry_1_gate``
+     - each entry's write input, 60 bits
+     - 10.8% and 4.7%
+     - 600
+   * - line-memory data_in
+     - ``u_vlift.u_linemem.bank[0..3]``
+     - write_request[i] of ``u_data_gate``
+     - each bank's write input, 64 bits
+     - 20.2%
+     - 256
+   * - total
+     -
+     -
+     -
+     -
+     - 2,839
 
 Each isolating AND is an instance of the kit wrapper ``data_gate``
 (``rtl/ihp/data_gate.sv``, one sg13g2_and2_1 a bit, and the sky130 wrapper

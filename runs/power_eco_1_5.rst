@@ -68,24 +68,34 @@ edge, valid or not, over the twelve runs, forty more stall seeds and sixteen
 runs with aborted frames. None changed a port except survivor 3, which in
 one stall pattern started one line a cycle later with the same data:
 
-======== ================================================================ ================================
-survivor change                                                           why no bench sees it
-======== ================================================================ ================================
-3        strip_read.sv:117, a constant bit in the lookahead read of       the line start moves by a cycle
-         bank 0's queue                                                    that the specification leaves
-                                                                          free
-5        hsynth_lanes.sv:188, bit 26 of tail_index into issue_index        equivalent: the bit falls out of
-                                                                          the 11-bit count and slot
-17       clock_gate.sv:8, SCE of the chroma pixel gate stuck at 1          power only: pixel_data is read
-                                                                          only while pixel_valid is high
-27       hsynth_lanes.sv:529, bit 6 of head_index + 1 into tail_index      equivalent: the full flag that
-                                                                          the same op sets overrides it
-95       hsynth_lanes.sv:169, head_context[2] stuck at 0 in low_present    equivalent on legal streams
-97       vlift.sv:305, ~hv_abort stuck at 1 in the line-memory read        power only: an extra read that
-         valid                                                             no output uses
-109      hsynth_lanes.sv:524, head_go && !head_fill stuck at 1 in the      equivalent: the register reloads
-         enable of tail_index[1]'s gate                                    the value it already holds
-======== ================================================================ ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - survivor
+     - change
+     - why no bench sees it
+   * - 3
+     - strip_read.sv:117, a constant bit in the lookahead read of bank 0's queue
+     - the line start moves by a cycle that the specification leaves free
+   * - 5
+     - hsynth_lanes.sv:188, bit 26 of tail_index into issue_index
+     - equivalent: the bit falls out of the 11-bit count and slot
+   * - 17
+     - clock_gate.sv:8, SCE of the chroma pixel gate stuck at 1
+     - power only: pixel_data is read only while pixel_valid is high
+   * - 27
+     - hsynth_lanes.sv:529, bit 6 of head_index + 1 into tail_index
+     - equivalent: the full flag that the same op sets overrides it
+   * - 95
+     - hsynth_lanes.sv:169, head_context[2] stuck at 0 in low_present
+     - equivalent on legal streams
+   * - 97
+     - vlift.sv:305, ~hv_abort stuck at 1 in the line-memory read valid
+     - power only: an extra read that no output uses
+   * - 109
+     - hsynth_lanes.sv:524, head_go && !head_fill stuck at 1 in the enable of tail_index[1]'s gate
+     - equivalent: the register reloads the value it already holds
 
 The bench already has the twelve runs that the design check allows, so a
 new test would have to go into an existing run, and the power check's

@@ -552,4 +552,5 @@ The release run (``signoff run signoff/neenah_idwt_135_lp.toml --release``)
 in the working tree at be53fc6, on the same layout, gave ``SIGNOFF PASS
 neenah_idwt_135_lp: 31 passed; not applicable: rebuilt, levels, faults``
 with nothing pending, in 25 minutes beside a clean-checkout rebuild and a CI
-run on the machine. Release 1.5 is tagged v1.5 at be53fc6.
+run on the machine. Release 1.5 is tagged v1.5 at be53fc6. CI (``.ci/run`` with an empty HOME) passed on a clone of be53fc6 in 28 minutes,
+beside the release run and the clean-checkout rebuild.
