@@ -552,5 +552,24 @@ The release run (``signoff run signoff/neenah_idwt_135_lp.toml --release``)
 in the working tree at be53fc6, on the same layout, gave ``SIGNOFF PASS
 neenah_idwt_135_lp: 31 passed; not applicable: rebuilt, levels, faults``
 with nothing pending, in 25 minutes beside a clean-checkout rebuild and a CI
-run on the machine. Release 1.5 is tagged v1.5 at be53fc6. CI (``.ci/run`` with an empty HOME) passed on a clone of be53fc6 in 28 minutes,
-beside the release run and the clean-checkout rebuild.
+run on the machine. Release 1.5 is tagged v1.5 at be53fc6. CI (``.ci/run``
+with an empty HOME) passed on a clone of be53fc6 in 28 minutes, beside the
+release run and the clean-checkout rebuild.
+
+``make signoff`` from a clean checkout of be53fc6 (empty HOME, four layout
+threads) rebuilt and signed off all six releases in 163 minutes, beside the
+release run and CI::
+
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with every own check of the six passing. ``make handoff`` and every
+faulty-view target of the six releases, with the doc checks of 1.4 and 1.5
+and ``make arrivals-r15-bad``, then passed in the same checkout (180 minutes
+in all). Its DEFs of releases 1.0 to 1.4 are byte for byte those of their
+release commits (md5 414819d5, 78e975b9, f1619b3c, 1bcfa1d9 and 16d9b4ad),
+and its 1.5 DEF equals the signed one of the working tree (4c203e5b).

@@ -260,9 +260,13 @@ found to misstate the requirements.
 
 Release 1.5's release run (`signoff run signoff/neenah_idwt_135_lp.toml
 --release`, working tree at be53fc6) gave **SIGNOFF PASS** (31 passed) with
-nothing pending, and release 1.5 is tagged `v1.5` there. The clean-checkout
-rebuild of be53fc6 (`make signoff` and `make handoff`) is recorded in
-`runs/signoff.rst` once it has ended.
+nothing pending, and release 1.5 is tagged `v1.5` there. `make signoff` and
+`make handoff` from a clean checkout of be53fc6 gave **SIGNOFF PASS** for
+releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 with every own check, hand-off
+check and faulty-view check passing, in 180 minutes, with the 1.0 to 1.4
+layouts byte for byte those of their release commits and the 1.5 layout
+that of the signed working tree, and CI passed on a clone of be53fc6 in 28
+minutes (`runs/signoff.rst`). Later commits change records only.
 
 Release 1.4: sign-off run 3 of the compact layout gave **SIGNOFF PASS** in
 the working tree (30 passed), where the locked limits of the compact grade
