@@ -26,6 +26,7 @@ include eco/release_1_5/reference.mk
 include eco/release_1_5/checks.mk
 include eco/release_1_5/handoff.mk
 include eco/release_1_5/power.mk
+include eco/release_2_0/release.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

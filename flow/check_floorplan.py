@@ -250,6 +250,26 @@ def check_macros(check, layout, masters, settings):
                              f"no soft blockage at the channel mouth x={end:.1f} of {plain(name)}")
 
 
+def check_strip_ends(check, layout, masters, settings):
+    if not settings.get("strip_ends_blocked"):
+        return
+    strip = [box_of(component, masters) for name, component in layout["components"].items()
+             if component["place"] and masters[component["master"]]["block"] and fnmatch.fnmatch(plain(name), settings["strip_pattern"])]
+    if not strip:
+        check.expect(False, "no strip macro to hold the column ends to")
+        return
+    halo = settings["macro_halo"]
+    west = min(box[0] for box in strip) - halo
+    east = max(box[2] for box in strip) + halo
+    south = min(box[1] for box in strip) - settings["macro_channel"]
+    north = max(box[3] for box in strip)
+    ends = [plain(name) for name, component in layout["components"].items()
+            if component["place"] and not masters[component["master"]]["block"]
+            for box in [box_of(component, masters)]
+            if box[0] < east and west < box[2] and (box[1] < south or box[3] > north)]
+    check.expect(not ends, f"{len(ends)} cells north or south of the strip column, such as {ends[:3]}")
+
+
 def edge_of(point, die):
     x, y = point
     if abs(x - die[0]) < 1:
@@ -654,6 +674,7 @@ def main():
     check = Checker()
     utilization = check_utilization(check, floorplan, masters, settings, row_height)
     check_macros(check, placed, masters, settings)
+    check_strip_ends(check, placed, masters, settings)
     check_pins(check, placed, settings)
     check_layers(check, placed, settings)
     lengths = check_chains(check, placed, masters, settings)

@@ -74,6 +74,9 @@ foreach inst [$block getInsts] {
   }
 }
 set root_x [expr {round(min(max($centroid_x, $gap_west + [um $trunk_gap_inset]), $gap_east - [um $trunk_gap_inset]))}]
+if {[info exists clock_root_at_centroid] && $clock_root_at_centroid} {
+  set root_x [expr {round($centroid_x)}]
+}
 set root_y [expr {round($centroid_y)}]
 puts [format "clock sinks: %d, centroid %.1f %.1f um, root at %.1f %.1f um" [llength $sinks] \
   [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}] [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
@@ -85,6 +88,14 @@ set trunk_points [list \
   [list [um $trunk_pin_inset] $pin_y] \
   [list $root_x $pin_y] \
   [list $root_x $root_y]]
+
+# with the line-memory column on the south edge under the root, the trunk turns north at the west edge instead
+if {[info exists clock_trunk_north_first] && $clock_trunk_north_first} {
+  set trunk_points [list \
+    [list [um $trunk_pin_inset] $pin_y] \
+    [list [um $trunk_pin_inset] $root_y] \
+    [list $root_x $root_y]]
+}
 set trunk_nets {}
 set driven $clk_net
 set index 0
@@ -169,6 +180,15 @@ check_placement
 
 estimate_parasitics -placement
 clock_report $::env(FLOW_OUT).clock_tree_repaired $macro_clocks
+
+# the trunk's share of the insertion, for a grade that budgets it
+if {[info exists clock_root_report] && $clock_root_report} {
+  set root_pin [get_pins clock_trunk_[expr {[llength $trunk_points] - 1}]/X]
+  set report [open $::env(FLOW_OUT).clock_root w]
+  puts $report [format "clk slow root %.3f" [get_property $root_pin arrival_max_rise]]
+  puts $report [format "clk fast root %.3f" [get_property $root_pin arrival_min_rise]]
+  close $report
+}
 set summary [open $::env(FLOW_OUT).summary w]
 foreach corner {slow fast} {
   foreach side {max min} name {setup macro_hold} {

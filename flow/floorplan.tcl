@@ -155,6 +155,32 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set free_width [expr {$core_width - 2.0 * $macro_width}]
 set linemem_x [expr {$core_x0 + [snap_up [expr {$west_band_share * $free_width}] $site_width]}]
 set strip_x [expr {$linemem_x + [snap_up [expr {$macro_width + $middle_band_share * $free_width}] $site_width]}]
+
+# a west band sized from its units' share of the named cells, with the line-memory column on the south edge and the
+# rows north of it counted in; the east band keeps its share and the gap between the columns takes the rest
+if {[info exists west_band_units]} {
+  set named_area 0.0
+  set west_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
+      continue
+    }
+    set area [master_area $master]
+    set named_area [expr {$named_area + $area}]
+    if {$unit in $west_band_units} {
+      set west_area [expr {$west_area + $area}]
+    }
+  }
+  set west_share [expr {$west_area / $named_area}]
+  set north_area [expr {$macro_width * ($core_height - $linemem_height)}]
+  set west_width [expr {($west_share * ($free_width * $core_height + $north_area) - $north_area) / $core_height}]
+  set east_width [expr {(1.0 - $west_band_share - $middle_band_share) * $free_width}]
+  set linemem_x [expr {$core_x0 + [snap_up $west_width $site_width]}]
+  set strip_x [expr {$core_x0 + $core_width - [snap_up [expr {$east_width + $macro_width}] $site_width]}]
+  puts [format "west band: %.1f%% of the named cells, %.1f um; gap %.1f um; east band %.1f um" [expr {100.0 * $west_share}] \
+    [expr {$linemem_x - $core_x0}] [expr {$strip_x - $linemem_x - $macro_width}] [expr {$core_x0 + $core_width - $strip_x - $macro_width}]]
+}
 if {[info exists linemem_south_share]} {
   set linemem_y [expr {$core_y0 + [snap_up [expr {($core_height - $linemem_height) * $linemem_south_share}] $row_height]}]
 } else {
@@ -174,6 +200,18 @@ foreach inst [concat $linemem $strip] {
 
 # rows stop short of the macros, so the gaps between edges without pins hold no cells
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# a strip column that nearly fills the core height keeps the rows at its ends free of cells, since the nets
+# of the east band cross it only through its channels and on Metal5
+if {[info exists strip_ends_blocked] && $strip_ends_blocked} {
+  set west [expr {$strip_x - $macro_halo}]
+  set east [expr {$strip_x + $macro_width + $macro_halo}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  create_blockage -region [list $west $core_y0 $east $strip_y]
+  create_blockage -region [list $west [expr {$strip_y + $strip_height}] $east $core_y1]
+  puts [format "strip column ends: %.1f um south, %.1f um north, kept free of cells" \
+    [expr {$strip_y - $core_y0}] [expr {$core_y1 - $strip_y - $strip_height}]]
+}
 
 # soft blockages at both mouths of each pin channel keep repair buffers out of the way of the buses
 proc channel_mouths {column_x offsets orients base_y} {
