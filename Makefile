@@ -27,6 +27,8 @@ include eco/release_1_5/checks.mk
 include eco/release_1_5/handoff.mk
 include eco/release_1_5/power.mk
 include eco/release_2_0/release.mk
+include eco/release_2_0/reference.mk
+include eco/release_2_0/checks.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -141,6 +141,12 @@ for {set index 0} {$index < [llength $trunk_points]} {incr index} {
   set_dont_touch [get_cells clock_trunk_$index]
 }
 
+# the trunk's first buffer stands 20 um from the pin, so a root buffer of the builder's own in front of it only
+# adds its delay (0.1 ns at the slow corner)
+if {[info exists clock_port_net_kept] && $clock_port_net_kept} {
+  set_dont_touch [get_nets [$clk_net getName]]
+}
+
 # each macro clock leads the registers in its channel, which gives A_DIN its hold margin
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
 set_clock_latency [expr {-$macro_clock_lead}] $macro_clocks

@@ -112,6 +112,14 @@ if {$place_repair_timing} {
   repair_timing -setup
 }
 detailed_placement
+
+# Repair buffers that land over a tall macro column are legalized up to 380 um away, which leaves long wires on
+# the paths that they were to fix. A second repair on the legal placement restores them.
+if {[info exists place_repair_legalized] && $place_repair_legalized} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 check_placement
 
 # spare gates and their ties stay where the specification lists them through every later legalization

@@ -11,6 +11,7 @@ END = ".. end of the spare table"
 TABLES = {
     "grade": (BEGIN, END),
     "compact": (".. spare table, written by flow/spare_table.py from the compact layout", ".. end of the compact spare table"),
+    "r20": (".. spare table, written by flow/spare_table.py from the release 2.0 layout", ".. end of the release 2.0 spare table"),
 }
 SPARE_NAME = re.compile(r"spare_(g\d+)_(tie\d+|\d+)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")

@@ -12,18 +12,22 @@ set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_
 set target_utilization 0.52
 set linemem_south_share 0.0
 
-# spare gates: about one group for each 300 um square of rows
-set spare_groups 40
-
 # The west band is sized from the share of hsynth and the registers in the named cells, and the gap between the
 # columns takes what the east band leaves. The strip column fills the core height but for about 30 um at each end,
 # and those rows are kept free of cells.
 set west_band_units {u_hsynth u_regs}
 set strip_ends_blocked 1
 
+# spare gates: about one group for each 300 um square of rows
+set spare_groups 40
+
+# placement
+set place_repair_legalized 1
+
 # clock tree
 # The root stands at the sink centroid, which falls over the line-memory column, so the trunk runs north along the
 # west edge and then east to it. The arrival at the root is reported for the tree's budget.
 set clock_root_at_centroid 1
 set clock_trunk_north_first 1
+set clock_port_net_kept 1
 set clock_root_report 1
