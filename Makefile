@@ -29,6 +29,7 @@ include eco/release_1_5/power.mk
 include eco/release_2_0/release.mk
 include eco/release_2_0/reference.mk
 include eco/release_2_0/checks.mk
+include eco/release_2_0/congestion.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
@@ -65,7 +66,8 @@ SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 
 # release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
 # then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, release 1.3 is made on its routed layout,
-# release 1.4 is laid out anew from the 1.3 synthesis on the compact outline, and release 1.5 is a power eco on its routed layout
+# release 1.4 is laid out anew from the 1.3 synthesis on the compact outline, release 1.5 is a power eco on its routed layout,
+# and release 2.0, the 4K derivative, is laid out anew from its own copy
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
@@ -80,6 +82,8 @@ signoff:
 	$(MAKE) checks-compact
 	$(MAKE) signoff-r15-run
 	$(MAKE) checks-r15
+	$(MAKE) signoff-r20-run
+	$(MAKE) checks-r20
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
@@ -110,6 +114,12 @@ signoff-compact-run: compact-gds
 signoff-r15-run: r15-gds
 	signoff run $(R15_CONFIG) --out $(R15_SIGNOFF)
 
+# release 2.0, the 4K derivative: routed only once the tree's estimate is within its budget
+.PHONY: signoff-r20-run
+signoff-r20-run: r20-route
+	@$(MAKE) --no-print-directory r20-gds
+	signoff run $(R20_CONFIG) --out $(R20_SIGNOFF)
+
 # the kit's extra DRC rules, once on the signed layout, from a copy of the configuration that turns them on
 drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@mkdir -p build/signoff
@@ -122,7 +132,8 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check
 
 ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135 bench-r13 r13-compare \
-  r13-compare-bad compact-flow-ci bench-r15 r15-synth-count r15-proof r15-proof-bad power-split-sample power-split-sample-bad
+  r13-compare-bad compact-flow-ci bench-r15 r15-synth-count r15-proof r15-proof-bad power-split-sample power-split-sample-bad \
+  bench-r20-ci r20-synth-count
 
 test: ci
 

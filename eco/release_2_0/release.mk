@@ -41,6 +41,11 @@ endif
 bench-r20: $(R20_SRC)/applied
 	signoff run $(R20_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench_r20
 
+# the testbench alone, for CI
+.PHONY: bench-r20-ci
+bench-r20-ci: $(R20_SRC)/applied
+	signoff run $(R20_CONFIG) --only lock,design,bench --out build/signoff/bench_r20_ci
+
 # the tree's estimate at the slow corner against its budget (0.8 ns to the root, 1.65 ns below it, 0.25 ns of the
 # 2.7 ns limit kept for extraction, skew 0.45 ns of 0.6 ns), checked before the layout goes on to routing
 R20_CLOCK_BUDGET = --latency 2.45 --skew 0.45 --root-budget 0.8 --below-budget 1.65
@@ -52,3 +57,19 @@ r20-clock-budget: r20-cts
 
 r20-route: r20-clock-budget
 	@$(R20_MAKE) route
+
+# the first synthesis's count, recorded at RTL freeze, under the cell ceiling of the limits, and release 1.5's
+# isolating cells, none of which the widening touched
+R20_SYNTH_CELLS = 30837
+R20_CELL_CEILING = 60000
+
+.PHONY: r20-synth-count
+r20-synth-count: $(R20_BUILD)/1_synth.v
+	@cells=$$(awk '$$NF == "cells" {print $$1; exit}' $(R20_BUILD)/1_synth.stat); \
+	  echo "cells in $(R20_BUILD)/1_synth.v: $$cells, recorded $(R20_SYNTH_CELLS), ceiling $(R20_CELL_CEILING)"; \
+	  [ -n "$$cells" ] || { echo "no cell count in $(R20_BUILD)/1_synth.stat"; exit 1; }; \
+	  [ "$$cells" -eq $(R20_SYNTH_CELLS) ] || { echo "synthesis gave $$cells cells, not the recorded $(R20_SYNTH_CELLS)"; exit 1; }; \
+	  [ "$$cells" -le $(R20_CELL_CEILING) ] || { echo "synthesis gave $$cells cells, over the ceiling"; exit 1; }
+	@count=$$(grep -cE '^ *sg13g2_and2_1 \\\S*u_isolate[^ .]*\.gen_bit\[[0-9]+\]\.u_cell ' $(R20_BUILD)/1_synth.v); \
+	  echo "isolating cells: $$count, release 1.5 has $(R15_ISOLATING_CELLS)"; \
+	  [ "$$count" -eq $(R15_ISOLATING_CELLS) ] || { echo "the 2.0 synthesis kept $$count isolating cells"; exit 1; }
