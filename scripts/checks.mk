@@ -184,12 +184,13 @@ sky130-bench-bad: $(CHECKS)/sky130_sim/sram.v $(CHECKS)/sky130_sim/netlist.v
 # registers of the two gate netlists, matched by name outside the wrappers
 IHP_REGISTER_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 SKY130_STDCELL_LIB = $(SKY130_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+REGISTER_COMPARE_EXTRA ?=
 REGISTER_COMPARE = python3 scripts/register_compare.py --ihp-liberty $(IHP_STDCELL_LIB) --sky130-liberty $(SKY130_STDCELL_LIB) \
   --explained doc/reference_build.rst
 
 .PHONY: register-compare register-compare-bad
 register-compare: $(IHP_REGISTER_NETLIST) $(SKY130_NETLIST) scripts/register_compare.py $(CHECK_SCRIPTS)
-	$(REGISTER_COMPARE) --ihp $(IHP_REGISTER_NETLIST) --sky130 $(SKY130_NETLIST) --out $(CHECKS)/registers
+	$(REGISTER_COMPARE) --ihp $(IHP_REGISTER_NETLIST) --sky130 $(SKY130_NETLIST) --out $(CHECKS)/registers $(REGISTER_COMPARE_EXTRA)
 
 # the sky130 netlist with one flop renamed
 $(CHECKS)/registers_bad/synth.v: $(SKY130_NETLIST)

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -130,7 +131,11 @@ def main():
     parser.add_argument("--sky130-liberty", action="append", required=True)
     parser.add_argument("--explained", required=True, help="document that must name each kind of difference")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--reference-only", help="registers that only the sky130 reference may hold, as a name pattern")
+    parser.add_argument("--reference-only-count", type=int, help="how many registers match --reference-only")
     args = parser.parse_args()
+    if (args.reference_only is None) != (args.reference_only_count is None):
+        parser.error("--reference-only and --reference-only-count go together")
 
     ihp, ihp_inside = registers(args.ihp, args.ihp_liberty)
     sky, sky_inside = registers(args.sky130, args.sky130_liberty)
@@ -181,6 +186,14 @@ def main():
         if inside:
             print(f"{title}: {len(inside)} flops inside the wrappers left out")
 
+    # a reference memory built of smaller macros may hold registers of its own, which must all be found
+    if args.reference_only is not None:
+        allowed = [name for name in only_sky if fnmatch.fnmatchcase(name, args.reference_only)]
+        print(f"only in the sky130 netlist as {args.reference_only}: {len(allowed)} registers, "
+              f"{args.reference_only_count} expected ({', '.join(allowed[:4])}{', ...' if len(allowed) > 4 else ''})")
+        if len(allowed) != args.reference_only_count:
+            failures.append(f"{len(allowed)} registers match {args.reference_only}, not {args.reference_only_count}")
+        only_sky = [name for name in only_sky if name not in allowed]
     for name in only_ihp:
         failures.append(f"{name} ({ihp[name]['instance']}) is only in the IHP netlist")
     for name in only_sky:

@@ -129,7 +129,8 @@ register-compare-r20-bad: $(R20_REGISTER_NETLIST) $(R20_SKY130_NETLIST)
 	@grep -q 'u_strip\.bank\[2\]\.read_upper' $(R20_REGISTERS_BAD)/synth.v || { echo "no depth select was renamed"; exit 1; }
 	@if $(MAKE) --no-print-directory register-compare-r20 R20_SKY130_NETLIST=$(R20_REGISTERS_BAD)/synth.v R20_CHECKS=$(R20_REGISTERS_BAD) \
 	  > $(R20_REGISTERS_BAD)/compare.log 2>&1; then echo "the register comparison passed a depth select outside its wrapper"; exit 1; fi
-	@grep -E "only in the sky130 netlist|nine" $(R20_REGISTERS_BAD)/compare.log | head -3
+	@grep -E "^FAIL" $(R20_REGISTERS_BAD)/compare.log | head -3
+	@grep -q "8 registers match \*.u_sram.read_upper, not 9" $(R20_REGISTERS_BAD)/compare.log || { echo "the comparison missed the depth select"; exit 1; }
 	@echo "the register comparison refused the moved depth select as expected"
 
 checks-r20-bad: scan-shift-r20-bad place-check-r20-bad four-state-r20-bad line-latency-r20-bad clock-check-r20-bad \

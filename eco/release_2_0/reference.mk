@@ -27,20 +27,9 @@ sky130-bench-r20: $(R20_SRC)/applied $(R20_SKY130_NETLIST)
 	@+$(R20_REFERENCE_MAKE) sky130-bench
 
 # The registers of the two netlists by name. Each 1024x64 array of the reference is four 512-word macros with a
-# registered depth select for the read mux, so the reference holds exactly one flop more in each of the nine
-# memory wrappers, and the IHP netlist none.
-R20_DEPTH_SELECT = read_upper
-R20_WRAPPER_FLOPS = $(R20_CHECKS)/registers/wrapper_flops.txt
+# registered depth select for the read mux, so the reference holds exactly one register more in each of the nine
+# memory wrappers.
+R20_DEPTH_SELECTS = --reference-only '*.u_sram.read_upper' --reference-only-count 9
 
 register-compare-r20: $(R20_REGISTER_NETLIST) $(R20_SKY130_NETLIST) scripts/register_compare.py
-	@mkdir -p $(R20_CHECKS)/registers
-	@+$(R20_REFERENCE_MAKE) register-compare | tee $(R20_CHECKS)/registers/compare.log
-	@grep -q '^IHP: .* flops inside the wrappers' $(R20_CHECKS)/registers/compare.log && { echo "the IHP netlist has flops inside its memory wrappers"; exit 1; } || true
-	@grep -q '^sky130: 9 flops inside the wrappers left out' $(R20_CHECKS)/registers/compare.log \
-	  || { echo "the sky130 netlist does not hold exactly nine flops inside its memory wrappers"; exit 1; }
-	python3 -c "import sys; sys.path.insert(0, 'scripts'); import netlist; \
-	  module = netlist.read('$(R20_SKY130_NETLIST)'); \
-	  names = sorted(i.name for i in module.instances.values() if '.u_sram.' in i.name and '$(R20_DEPTH_SELECT)' in i.name); \
-	  print('\n'.join(names))" > $(R20_WRAPPER_FLOPS)
-	@cat $(R20_WRAPPER_FLOPS)
-	@[ $$(wc -l < $(R20_WRAPPER_FLOPS)) -eq 9 ] || { echo "expected the nine depth-select flops, one in each memory wrapper"; exit 1; }
+	@+$(R20_REFERENCE_MAKE) register-compare REGISTER_COMPARE_EXTRA="$(R20_DEPTH_SELECTS)"
