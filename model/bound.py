@@ -14,6 +14,6 @@ def report(width):
 
 
 if __name__ == "__main__":
-    widths = [int(arg) for arg in sys.argv[1:]] or [1920, 1280]
+    widths = [int(arg) for arg in sys.argv[1:]] or [3840, 1920, 1280]
     for width in widths:
         print("\n".join(report(width)))

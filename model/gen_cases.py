@@ -25,6 +25,9 @@ CASES = [
                       pictures.noise(w // 2, h, b, 258)]),
     ("w640_h4_fmt8rep", 640, 4, raster.FORMAT_8BIT | raster.FORMAT_REPEAT,
      lambda w, h, b: pictures.natural(w, h, b, 640)),
+    ("w3840_h16", 3840, 16, 0, lambda w, h, b: pictures.natural(w, h, b, 3840)),
+    ("w3840_h2", 3840, 2, 0, lambda w, h, b: pictures.natural(w, h, b, 3842)),
+    ("w1920_h2_fmt8", 1920, 2, raster.FORMAT_8BIT, lambda w, h, b: pictures.natural(w, h, b, 1922)),
 ]
 
 SATURATING_CASES = [
@@ -88,9 +91,10 @@ def build_saturating_case(width, height, seed):
 
 def write_case(folder, width, height, fmt, beats, video):
     os.makedirs(folder, exist_ok=True)
+    digits = stream.coef_digits(beats)
     with open(os.path.join(folder, "coef.mem"), "w") as out:
         for word in beats:
-            out.write("%0*x\n" % (stream.COEF_DIGITS, word))
+            out.write("%0*x\n" % (digits, word))
     with open(os.path.join(folder, "vid.mem"), "w") as out:
         for word in video:
             out.write("%0*x\n" % (raster.VID_DIGITS, word))

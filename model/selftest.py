@@ -1,6 +1,6 @@
 import sys
 
-from model import lifting, pictures, raster
+from model import lifting, pictures, raster, stream
 from model.gen_cases import build_case
 from model.order import (COMPONENTS, H1, H2, H5, HIGH_H1, HIGH_L1, LL5, SAMPLES_PER_BEAT,
                          band_lengths, beat_counts, component_order, component_width,
@@ -98,6 +98,22 @@ def check_counts():
     check("luma beats at 1920", [beat_counts(1920)[band] for band in range(8)],
           [15, 15, 30, 60, 120, 240, 240, 240])
     check("ops at 1920 level 1", ops_per_level(960, 960), 241)
+    check("beats at 3840", precinct_beats(3840), 3840)
+    check("luma bands at 3840", [band_lengths(3840)[band] for band in range(8)],
+          [120, 120, 240, 480, 960, 1920, 1920, 1920])
+    check("chroma bands at 3840", [band_lengths(1920)[band] for band in range(8)],
+          [60, 60, 120, 240, 480, 960, 960, 960])
+    partial = [length % SAMPLES_PER_BEAT for size in (3840, 1920) for length in band_lengths(size).values()]
+    check("bands at 3840 fill their beats", partial, [0] * 16)
+    check("luma beats at 3840", [beat_counts(3840)[band] for band in range(8)],
+          [30, 30, 60, 120, 240, 480, 480, 480])
+    check("chroma beats at 3840", [beat_counts(1920)[band] for band in range(8)],
+          [15, 15, 30, 60, 120, 240, 240, 240])
+    check("input bound at 3840", precinct_beats(3840) / 2, 1920)
+    check("ops at 3840 level 1", ops_per_level(1920, 1920), 481)
+    for width, last in ((3840, 1916), (2048, 1020)):
+        check("last position at %d" % width,
+              max(SAMPLES_PER_BEAT * index for _, _, index in precinct_order(width)), last)
     check("order at 64", component_order(64)[:12],
           [(LL5, 0), (H5, 0), (2, 0), (3, 0), (3, 1), (H2, 0), (H2, 1),
            (HIGH_L1, 0), (H1, 0), (H2, 2), (HIGH_H1, 0), (HIGH_L1, 1)])
@@ -118,6 +134,17 @@ def check_order(widths):
             failures.append(line)
 
 
+def check_beat_layout():
+    word = stream.encode_beat(1, 2, HIGH_L1, 1916, [-1, 2, -3, 4])
+    check("position bit 10", word >> stream.POS_HIGH_SHIFT, 1)
+    check("beat below bit 80", word & ((1 << 80) - 1),
+          (1 << 79) | (2 << 77) | (HIGH_L1 << 74) | (892 << 64) | 0x0004FFFD0002FFFF)
+    check("beat decoded", stream.decode_beat(word),
+          {"sof": 1, "component": 2, "band": HIGH_L1, "pos": 1916, "samples": [-1, 2, -3, 4]})
+    check("released digits", stream.coef_digits([stream.encode_beat(1, 2, 7, 1020, [0] * 4)]), 20)
+    check("digits above 2048", stream.coef_digits([word]), 21)
+
+
 def check_output():
     top = 1023
     check("chroma filter", raster.interpolate([0, top, top, 0], 10, False),
@@ -128,7 +155,8 @@ def check_output():
 
 
 def check_round_trip():
-    for width, height, fmt in ((64, 2, 0), (66, 4, 0), (98, 6, 1), (70, 4, 3)):
+    for width, height, fmt in ((64, 2, 0), (66, 4, 0), (98, 6, 1), (70, 4, 3), (3840, 2, 0),
+                               (3838, 2, 3)):
         bits = 8 if fmt & raster.FORMAT_8BIT else 10
         build_case(width, height, fmt, pictures.natural(width, height, bits, width))
         build_case(width, height, fmt, pictures.full_scale(width, height, bits))
@@ -137,8 +165,10 @@ def check_round_trip():
 def main():
     check_lifting()
     check_counts()
+    check_beat_layout()
     check_output()
-    check_order(range(64, 1921, 2))
+    # the middle of the wide range is sampled to keep the run short
+    check_order(list(range(64, 1921, 2)) + list(range(1922, 3712, 62)) + list(range(3712, 3841, 2)))
     try:
         check_round_trip()
     except (AssertionError, ValueError, OverflowError) as error:

@@ -3,18 +3,25 @@ from model.order import (COMPONENTS, SAMPLES_PER_BEAT, band_lengths,
 
 DATA_BITS = 64
 POS_SHIFT = 64
+POS_LOW_BITS = 10
 BAND_SHIFT = 74
 COMPONENT_SHIFT = 77
 SOF_SHIFT = 79
 COEF_DIGITS = 20
+
+# Positions above 1023 (widths above 2048) put their bit 10 above the start-of-frame
+# flag, so the 80-bit words of the released vectors keep their layout.
+POS_HIGH_SHIFT = 80
 
 
 def encode_beat(sof, component, band, pos, samples):
     data = 0
     for slot, sample in enumerate(samples):
         data |= (sample & 0xFFFF) << (16 * slot)
-    return ((sof << SOF_SHIFT) | (component << COMPONENT_SHIFT) | (band << BAND_SHIFT)
-            | (pos << POS_SHIFT) | data)
+    low = pos & ((1 << POS_LOW_BITS) - 1)
+    high = pos >> POS_LOW_BITS
+    return ((high << POS_HIGH_SHIFT) | (sof << SOF_SHIFT) | (component << COMPONENT_SHIFT)
+            | (band << BAND_SHIFT) | (low << POS_SHIFT) | data)
 
 
 def decode_beat(word):
@@ -26,9 +33,15 @@ def decode_beat(word):
         "sof": (word >> SOF_SHIFT) & 1,
         "component": (word >> COMPONENT_SHIFT) & 3,
         "band": (word >> BAND_SHIFT) & 7,
-        "pos": (word >> POS_SHIFT) & 0x3FF,
+        "pos": (((word >> POS_SHIFT) & ((1 << POS_LOW_BITS) - 1))
+                | ((word >> POS_HIGH_SHIFT) << POS_LOW_BITS)),
         "samples": samples,
     }
+
+
+def coef_digits(beats):
+    widest = max(word.bit_length() for word in beats)
+    return max(COEF_DIGITS, -(-widest // 4))
 
 
 def pack_frame(components, width):
