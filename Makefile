@@ -30,6 +30,8 @@ include eco/release_2_0/release.mk
 include eco/release_2_0/reference.mk
 include eco/release_2_0/checks.mk
 include eco/release_2_0/congestion.mk
+include eco/release_2_0/regions.mk
+include eco/release_2_0/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -263,8 +263,10 @@ def check_strip_ends(check, layout, masters, settings):
     east = max(box[2] for box in strip) + halo
     south = min(box[1] for box in strip) - settings["macro_channel"]
     north = max(box[3] for box in strip)
+    # filler cells fill every row, blocked or not, and carry no logic
+    fillers = set(settings.get("fill_cells", []))
     ends = [plain(name) for name, component in layout["components"].items()
-            if component["place"] and not masters[component["master"]]["block"]
+            if component["place"] and not masters[component["master"]]["block"] and component["master"] not in fillers
             for box in [box_of(component, masters)]
             if box[0] < east and west < box[2] and (box[1] < south or box[3] > north)]
     check.expect(not ends, f"{len(ends)} cells north or south of the strip column, such as {ends[:3]}")

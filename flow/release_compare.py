@@ -96,12 +96,19 @@ def edge_order(layout):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}
 
 
-def compare_order(layout, released, label, released_label):
+def compare_order(layout, released, label, released_label, new_pins=(), notes=None):
     faults = []
     mine, theirs = edge_order(layout), edge_order(released)
+    for name in sorted(set(new_pins) - set(layout["pins"])):
+        faults.append(f"pin {name} is not in release {label}, which adds it")
+    for name in sorted(set(new_pins) & set(released["pins"])):
+        faults.append(f"pin {name} is already in release {released_label}")
     for name in sorted(set(layout["pins"]) ^ set(released["pins"])):
         owner = label if name in layout["pins"] else released_label
-        faults.append(f"pin {name} is in release {owner} only")
+        if name in new_pins and owner == label:
+            notes.append(f"pin {name} is in release {label} only, as expected ({layout['pins'][name][0]} edge)")
+        else:
+            faults.append(f"pin {name} is in release {owner} only")
     for name in sorted(set(layout["pins"]) & set(released["pins"])):
         if layout["pins"][name][0] != released["pins"][name][0]:
             faults.append(f"pin {name} is on the {layout['pins'][name][0]} edge in release {label}"
@@ -137,6 +144,12 @@ def write_ports(path, layout, released, label, released_label):
     return len(names)
 
 
+def moved_pins(layout, released):
+    common = sorted(set(layout["pins"]) & set(released["pins"]))
+    moved = [name for name in common if layout["pins"][name][1:3] != released["pins"][name][1:3]]
+    return len(moved), len(common)
+
+
 def read_arrivals(path):
     """Each clock's early and late arrival at its port register in a hand-off SDC, and the layout it names."""
     arrivals = {}
@@ -158,12 +171,16 @@ def read_arrivals(path):
     return corner, layout, arrivals
 
 
-def short_sum(path):
+def file_sum(path):
     digest = hashlib.sha256()
     with open(path, "rb") as data:
         for block in iter(lambda: data.read(1 << 20), b""):
             digest.update(block)
-    return digest.hexdigest()[:12]
+    return digest.hexdigest()
+
+
+def short_sum(path):
+    return file_sum(path)[:12]
 
 
 def simple_table(header, rows):
@@ -173,7 +190,7 @@ def simple_table(header, rows):
     return [rule, text(header), rule] + [text(line) for line in rows] + [rule]
 
 
-def doc_tables(releases):
+def doc_tables(releases, new_pins=()):
     """The outline, pin range and arrival tables of two releases, as name: lines."""
     (old_label, old), (new_label, new) = releases
     tables = {}
@@ -185,20 +202,10 @@ def doc_tables(releases):
         outline.append([item, value(old["layout"]), value(new["layout"])])
     tables["outline"] = simple_table(["item", f"release {old_label}", f"release {new_label}"], outline)
 
-    ranges = []
-    old_order, new_order = edge_order(old["layout"]), edge_order(new["layout"])
-    for edge in EDGES:
-        if old_order[edge] != new_order[edge]:
-            raise Fault(f"the {edge} edge has other pins or another order in release {new_label}: run the port comparison")
-        row = [edge, len(new_order[edge])]
-        for name in (new_order[edge][0], new_order[edge][-1]):
-            row.append(name)
-            for source in (old, new):
-                edge_name, x, y, _ = source["layout"]["pins"][name]
-                row.append(f"{along(edge_name, x, y):,.2f}")
-        ranges.append(row)
-    tables["pins"] = simple_table(["edge", "pins", "first pin", f"{old_label} (um)", f"{new_label} (um)", "last pin",
-                                   f"{old_label} (um)", f"{new_label} (um)"], ranges)
+    if new_pins:
+        tables["pins"] = added_pin_table(old_label, old, new_label, new, new_pins)
+    else:
+        tables["pins"] = same_pin_table(old_label, old, new_label, new)
 
     arrivals = []
     for corner in CORNERS:
@@ -219,6 +226,47 @@ def doc_tables(releases):
     for key in tables:
         tables[key] = [""] + tables[key] + [""] + wrap(notes[key]) + [""]
     return tables
+
+
+def same_pin_table(old_label, old, new_label, new):
+    """First and last pin of each edge in both releases, for releases with the same pins in the same order."""
+    ranges = []
+    old_order, new_order = edge_order(old["layout"]), edge_order(new["layout"])
+    for edge in EDGES:
+        if old_order[edge] != new_order[edge]:
+            raise Fault(f"the {edge} edge has other pins or another order in release {new_label}: run the port comparison")
+        row = [edge, len(new_order[edge])]
+        for name in (new_order[edge][0], new_order[edge][-1]):
+            row.append(name)
+            for source in (old, new):
+                edge_name, x, y, _ = source["layout"]["pins"][name]
+                row.append(f"{along(edge_name, x, y):,.2f}")
+        ranges.append(row)
+    return simple_table(["edge", "pins", "first pin", f"{old_label} (um)", f"{new_label} (um)", "last pin",
+                         f"{old_label} (um)", f"{new_label} (um)"], ranges)
+
+
+def added_pin_table(old_label, old, new_label, new, new_pins):
+    """Pin count and range of each edge in both releases, for a release that adds the pins named."""
+    notes = []
+    faults = compare_order(new["layout"], old["layout"], new_label, old_label, new_pins, notes)
+    if faults:
+        raise Fault(f"release {new_label} differs from {old_label} in more than the pins it adds: {faults[0]}")
+    rows = []
+    old_order, new_order = edge_order(old["layout"]), edge_order(new["layout"])
+    for edge in EDGES:
+        row = [edge, len(old_order[edge]), len(new_order[edge])]
+        for name in (new_order[edge][0], new_order[edge][-1]):
+            row.append(name)
+            for source in (old, new):
+                if name in source["layout"]["pins"]:
+                    edge_name, x, y, _ = source["layout"]["pins"][name]
+                    row.append(f"{along(edge_name, x, y):,.2f}")
+                else:
+                    row.append("-")
+        rows.append(row)
+    return simple_table(["edge", f"pins in {old_label}", f"pins in {new_label}", "first pin", f"{old_label} (um)",
+                         f"{new_label} (um)", "last pin", f"{old_label} (um)", f"{new_label} (um)"], rows)
 
 
 def wrap(text, width=78):
@@ -249,6 +297,48 @@ def signed_power(signoff):
     return float(figure)
 
 
+def layout_power(signoff, layout):
+    """The workload power of a run on this very layout, in mW, with the run and corner its power check names."""
+    path = os.path.join(signoff, "report.json")
+    power = signed_power(signoff)
+    report = json.load(open(path))
+    check = report.get("checks", {}).get("power", {})
+    if check.get("status") != "pass":
+        raise Fault(f"{path} has no passed power check")
+    text = " ".join(item.get("text", "") for item in check.get("items", []) if item.get("name") == "total")
+    match = re.search(r"on the run (\S+), mode \S+, corner (\S+)", text)
+    if not match:
+        raise Fault(f"{path} does not name the run of its power figure")
+    signed = [digest for name, digest in report.get("inputs", {}).items()
+              if name.endswith(".def") and os.path.realpath(name) == os.path.realpath(layout)]
+    if signed != [file_sum(layout)]:
+        raise Fault(f"{path} did not read {layout} as it stands")
+    return power, match.group(1), match.group(2)
+
+
+def power_rows(rows, releases):
+    """The power table from rows of text, the released run and the new run, where - stands for no run."""
+    (old_label, old), (new_label, new) = releases
+    table, sources = [], []
+    for text, old_run, new_run in rows:
+        cells = [text]
+        figures = []
+        for run, source in ((old_run, old), (new_run, new)):
+            if run == "-":
+                cells.append("-")
+                figures.append(None)
+                continue
+            power, workload, corner = layout_power(run, source["layout"]["path"])
+            cells.append(f"{power:.3f}")
+            figures.append(power)
+            sources.append(f"``{run}`` ({workload}, {corner})")
+        cells.append(f"{100 * (figures[1] - figures[0]) / figures[0]:+.1f}%" if None not in figures else "-")
+        table.append(cells)
+    lines = simple_table(["power (mW)", f"release {old_label}", f"release {new_label}", "change"], table)
+    runs = f"{', '.join(sources[:-1])} and {sources[-1]}" if len(sources) > 1 else sources[0]
+    return [""] + lines + [""] + wrap(f"Read from the power checks of {runs}.") + [""]
+
+
 def release_source(layout, sdc_base, signoff):
     """A release's layout and hand-off SDC figures, held to each other."""
     source = {"layout": read_layout(layout), "signoff": signoff, "arrivals": {}}
@@ -267,22 +357,31 @@ def ports(args):
     layout, released = read_layout(args.def_path), read_layout(args.released)
     count = write_ports(args.out, layout, released, args.label, args.released_label)
     print(f"wrote {args.out}: {count} signal pins of {args.def_path} and {args.released}")
-    faults = compare_order(layout, released, args.label, args.released_label)
+    notes = []
+    faults = compare_order(layout, released, args.label, args.released_label, args.new_pin, notes)
+    if args.new_outline:
+        moved, common = moved_pins(layout, released)
+        notes.append(f"{moved} of the {common} pins of both releases have new positions on the new outline")
+    for note in notes:
+        print(f"note: {note}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         print(f"{args.def_path}: {len(faults)} faults against {args.released}")
         return 1
     counts = ", ".join(f"{edge} {len(names)}" for edge, names in edge_order(layout).items())
-    print(f"PASS every edge of {args.def_path} has the pins of {args.released} in the same order ({counts})")
+    added = f", with {', '.join(args.new_pin)} added" if args.new_pin else ""
+    print(f"PASS every edge of {args.def_path} has the pins of {args.released} in the same order{added} ({counts})")
     return 0
 
 
 def doc(args):
     releases = [(args.released_label, release_source(args.released, args.released_views, args.released_signoff)),
                 (args.label, release_source(args.def_path, args.views, args.signoff))]
-    tables = doc_tables(releases)
-    if args.power:
+    tables = doc_tables(releases, args.new_pin)
+    if args.power_row:
+        tables["power"] = power_rows(args.power_row, releases)
+    elif args.power:
         old_power, new_power = signed_power(args.released_signoff), signed_power(args.signoff)
         rows = [["workload at 135 MHz, typical corner", f"{old_power:.3f}", f"{new_power:.3f}",
                  f"{100 * (new_power - old_power) / old_power:+.1f}%"]]
@@ -345,7 +444,9 @@ def main():
         sub.add_argument("--released", required=True, help="DEF of the release compared with")
         sub.add_argument("--label", default="1.4")
         sub.add_argument("--released-label", default="1.3")
+        sub.add_argument("--new-pin", action="append", default=[], help="a pin that only the new release has, such as a widened bus's new bit")
     commands.choices["ports"].add_argument("--out", required=True)
+    commands.choices["ports"].add_argument("--new-outline", action="store_true", help="note how many pins moved")
     doc_parser = commands.choices["doc"]
     doc_parser.add_argument("--views", required=True, help="hand-off base name of --def, such as build/handoff_compact/neenah_idwt")
     doc_parser.add_argument("--released-views", required=True)
@@ -354,6 +455,8 @@ def main():
     doc_parser.add_argument("--spec", required=True)
     doc_parser.add_argument("--check", action="store_true")
     doc_parser.add_argument("--power", action="store_true", help="add the workload power of both sign-off runs")
+    doc_parser.add_argument("--power-row", nargs=3, action="append", metavar=("TEXT", "RELEASED_RUN", "RUN"),
+                            help="a row of the power table from two runs on the layouts compared, - for none")
     arrival_parser = commands.add_parser("arrivals")
     arrival_parser.add_argument("--views", required=True)
     arrival_parser.add_argument("--released-views", required=True)

@@ -67,7 +67,7 @@ checks-r20: scan-shift-r20 place-check-r20 four-state-r20 line-latency-r20 clock
 
 # the base faults on the 2.0 inputs, and faults of the checks that are new in 2.0
 .PHONY: checks-r20-bad scan-shift-r20-bad place-check-r20-bad four-state-r20-bad line-latency-r20-bad clock-check-r20-bad \
-  utilization-r20-bad read-offsets-r20-bad r20-clock-budget-bad register-compare-r20-bad
+  utilization-r20-bad read-offsets-r20-bad r20-clock-budget-bad register-compare-r20-bad r20-regions-bad
 scan-shift-r20-bad: $(R20_LAYOUT).def
 	@+$(R20_CHECK_MAKE) scan-shift-bad
 
@@ -134,4 +134,4 @@ register-compare-r20-bad: $(R20_REGISTER_NETLIST) $(R20_SKY130_NETLIST)
 	@echo "the register comparison refused the moved depth select as expected"
 
 checks-r20-bad: scan-shift-r20-bad place-check-r20-bad four-state-r20-bad line-latency-r20-bad clock-check-r20-bad \
-  utilization-r20-bad read-offsets-r20-bad r20-clock-budget-bad register-compare-r20-bad
+  utilization-r20-bad read-offsets-r20-bad r20-clock-budget-bad register-compare-r20-bad r20-regions-bad
