@@ -437,3 +437,86 @@ L1 to L5).
        compact check's 70% within 1.5 points.
      - ``make utilization-r15`` and ``make place-check-r15`` on the 1.5
        layout
+
+Release 2.0
+-----------
+
+The plan of the 4K derivative was reviewed against the requirements, the
+released specification, interface, RTL, floorplan settings and script, the
+run records and the kit's views of the 1024x64 and 512x64 macros before the
+RTL patch (cases K1 to K4). The derivative's locked limits were corrected
+with the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The testbench went over sign-off's cap of twelve runs. The released
+       bench has twelve, and the plan added a 1920-wide run. Its workload
+       checks were fixed at 1920 (the flush line held to 1.25 x 961 cycles,
+       against about 1,920 at 3840), and a 3840 frame of 16 lines takes
+       about 33,000 cycles against 19,000, which gate simulation repeats on
+       two netlists from four starts.
+     - high
+     - No run is added. The workload run decodes 3840 and prints
+       line_cycles and lanes, and test=rate1280 goes on to a 1920 frame and
+       prints line_cycles_1920. The bench's rate and flush limits are
+       rescaled to the width they judge, and no check is removed. The
+       patched bench is timed on the RTL and on the synthesized netlist
+       against 40 s before RTL freeze.
+     - the design and bench checks of ``neenah_idwt_4k`` (``make
+       bench-r20``, ``make bench-r20-ci`` in CI); the bench time on the RTL
+       and the netlist, recorded at RTL freeze in runs/
+   * - K2
+     - The strip column's height was miscounted. Five 336.46 um macros with
+       three 80 um channels and two 20 um gaps take 1,962.3 um, 1,977.0 um
+       after row snapping, of a 2,037.4 um core, which leaves about 30 um at
+       each end, not 155 um. TopMetal1 runs north to south with the supply
+       stripes, so over the macros only Metal5 crosses eastward.
+     - high
+     - No cell stands north or south of the strip column, and the east band
+       is reached through the column's three channels and on Metal5 over the
+       macros. The specification counts the nets that cross the column
+       against those tracks, the west band is sized from the cells of hsynth
+       and the register block, and the gap between the columns takes the
+       width left.
+     - ``make place-check-r20`` (strip column ends free of cells, with
+       ``make place-check-r20-bad`` refusing a cell north of the column);
+       ``make r20-congestion`` (column crossings and congestion map of the
+       placement)
+   * - K3
+     - Clock insertion had no budget and would exceed 2.7 ns. Release 1.0
+       measured 2.458 ns at the slow corner on extracted wires and the grade
+       2.387 ns, while the trunk grows by about 0.5 mm and the farthest sink
+       from the root by about 0.6 mm, about 0.3 ns more. Estimated wires read
+       0.13 ns to 0.26 ns below extracted ones, so the tree stage would not
+       warn, and the sink centroid falls over the line-memory column.
+     - high
+     - The tree has a budget of 0.8 ns to the root and 1.65 ns below it,
+       with 0.25 ns kept for extraction, and its root stands at the computed
+       sink centroid. The layout goes on to routing only with an estimated
+       insertion of 2.45 ns or less and skew of 0.45 ns or less at the slow
+       corner.
+     - ``make r20-clock-budget`` before routing (``make
+       r20-clock-budget-bad`` refuses a late tree and a missing root
+       arrival); ``make clock-check-r20`` on the extracted wires of the
+       sign-off run (2.7 ns, 0.6 ns)
+   * - K4
+     - The sustained-rate target was dropped. The requirements ask for
+       LANES/2 pixels a clock, which every limits file of releases 1.0 to
+       1.5 holds at the input bound plus 4% (lane_line_cycles at most
+       4,000). The derivative's limits held only the line times, so a 1920
+       line of 1,650 cycles would have signed off.
+     - high
+     - The derivative's locked limits hold lane_line_cycles at 7,987 or
+       less at 3840 (1,920 cycles plus 4%, four lanes) and
+       lane_line_cycles_1920 at 4,000 or less, beside the 4Kp25 and 1080p60
+       line times.
+     - the goals lane_line_cycles and lane_line_cycles_1920 of
+       ``signoff/neenah_idwt_4k.limits.toml``

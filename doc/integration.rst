@@ -245,6 +245,196 @@ run that did not sign off this layout and GDS, ``make handoff-r15-bad`` and
 ``make handoff-r15-models-bad`` refuse the faults of release 1.2, and ``make
 handoff-r15-ports-bad`` a DEF with coef_sof and coef_band[0] swapped.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the 4K derivative of release 1.5. It has the function of
+release 1.5, with the frame start interrupt of 1.1 and the write-data
+isolation of 1.5, widened to pictures of 64 to 3840 even samples a line on
+nine RM_IHPSG13_1P_1024x64_c2_bm_bist. It runs at 115 MHz (clk period
+8.695 ns) with the constraints of release 1.1 (``constraints/func.sdc`` and
+``constraints/shift.sdc``), and the clocks, resets, modes and port budgets of
+release 1.1 apply unchanged. It is a new product and not a drop-in for any
+release 1.x. Its ports, one register field, ID, outline, pin positions, clock
+tree and scan chains differ, so the chip must change the following.
+
+================ ============================== ============================== ==============================================
+item             release 1.1                    release 2.0                    what the chip changes
+================ ============================== ============================== ==============================================
+coef_pos         10 bits                        11 bits                        connects coef_pos[10], since band positions
+                                                                               reach 1,916 in a 3840-wide picture
+SIZE             width in 10:0, height in 27:16 width in 11:0, height in 27:16 software writes widths up to 3840 into 11:0
+picture width    even, 64 to 1920               even, 64 to 3840               a larger width sets size error, as before
+ID               0x4944_0204                    0x4944_0404                    software accepts version 0x04
+outline          2,545.92 x 1,697.22 um         3,101.28 x 2,067.66 um         a floorplan of its own for the block
+pins             254                            255, on the same edges and     places every pin anew from ``ports.tsv``
+                                                layers in the same order
+scan chains      5 of 1,171 and 3 of 1,170      6 of 1,186 and 2 of 1,185      the test program shifts 1,186 cycles
+layout           ``build/eco/13_eco``           ``build/r20/11_eco``
+hand-off views   ``build/handoff_eco``          ``build/handoff_r20``
+================ ============================== ============================== ==============================================
+
+Only coef_pos and the SIZE width field are wider. Every other port, register
+and field has its release 1.1 width and meaning, so a 1.1 driver that leaves
+SIZE bit 11 at 0 and accepts version 0x04 programs release 2.0 for pictures
+up to 1920 wide. A full shift of every chain takes 47.4 us at 25 MHz.
+
+Formats
+^^^^^^^
+
+Release 2.0 decodes every picture that release 1.1 decodes and, in
+addition, 3840 x 2160 at 25 and 24 frames a second. The line time of each
+video format is given in cycles of the 115 MHz clock. Sign-off holds the
+decoder to 2,044 cycles a line on a 3840-wide frame and to 1,703 cycles a
+line on a 1920-wide frame.
+
+=============================== ========= ================= =========== ===========
+format                          line time cycles at 115 MHz release 1.1 release 2.0
+=============================== ========= ================= =========== ===========
+3840 x 2160, 25 frames a second 17.78 us  2,044             no          yes
+3840 x 2160, 24 frames a second 18.52 us  2,129             no          yes
+1920 x 1080, 60 frames a second 14.81 us  1,703             yes         yes
+=============================== ========= ================= =========== ===========
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The outline is sized for 52% utilization after scan insertion, as for
+release 1.1, and grows with the larger SRAMs.
+
+.. release 2.0 outline table, written by flow/release_compare.py
+
+=============== ================================== ==================================
+item            release 1.1                        release 2.0
+=============== ================================== ==================================
+die (um)        2,545.92 x 1,697.22                3,101.28 x 2,067.66
+core (um)       15.36, 15.12 to 2,530.56, 1,682.10 15.36, 15.12 to 3,085.92, 2,052.54
+die area (mm2)  4.321                              6.412
+core area (mm2) 4.193                              6.256
+=============== ================================== ==================================
+
+Read from ``build/eco/13_eco.def`` (sha256 c0bdd957b9ea...) and
+``build/r20/11_eco.def`` (sha256 2b45369ead5d...).
+
+.. end of the release 2.0 outline table
+
+Every pin of release 1.1 stays on its edge and layer (Metal3 on the west and
+east edges, Metal2 on the north and south edges), and each edge has the pins
+of 1.1 in the same order. coef_pos[10] is the one pin added, on the west edge
+next to coef_pos[9]. clk and rst_n keep their places at the southwest corner,
+and every other pin has a new position. The table gives the pin count of each
+edge and its first and last pin, with the position of the pin's centre
+measured from the south end on the west and east edges and from the west end
+on the north and south edges. The hand-off file ``ports.tsv`` gives the edge,
+centre and layer of every signal pin in both releases, and ``make
+handoff-r20-ports`` checks the order on each edge with coef_pos[10] as the
+only new pin. The TopMetal1 supply stripes cover the new outline at the pitch
+of release 1.1, and the LEF gives their places.
+
+.. release 2.0 pins table, written by flow/release_compare.py
+
+===== =========== =========== ============ ======== ======== ========== ======== ========
+edge  pins in 1.1 pins in 2.0 first pin    1.1 (um) 2.0 (um) last pin   1.1 (um) 2.0 (um)
+===== =========== =========== ============ ======== ======== ========== ======== ========
+west  84          85          rst_n        73.50    73.50    coef_valid 1,546.02 1,419.18
+east  68          68          vid_tdata[0] 981.54   1,106.70 vid_tvalid 1,037.82 1,162.98
+north 84          84          apb_paddr[0] 1,007.52 660.00   presetn    1,087.20 739.68
+south 18          18          scan_en      1,260.96 1,572.00 test_mode  1,277.28 1,588.32
+===== =========== =========== ============ ======== ======== ========== ======== ========
+
+Read from ``build/eco/13_eco.def`` (sha256 c0bdd957b9ea...) and
+``build/r20/11_eco.def`` (sha256 2b45369ead5d...).
+
+.. end of the release 2.0 pins table
+
+Clock arrivals
+^^^^^^^^^^^^^^
+
+The clock tree is new, and its root stands at the centre of the clk sinks
+over the line-memory column, so the clock arrivals at the port registers
+differ from those of release 1.1. The chip must balance its clocks against
+the arrivals of release 2.0, which the hand-off SDC of each corner gives. The
+table lists them, early and late, in ns.
+
+.. release 2.0 arrivals table, written by flow/release_compare.py
+
+====== =============== =============== =============== ===============
+corner clk in 1.1      clk in 2.0      pclk in 1.1     pclk in 2.0
+====== =============== =============== =============== ===============
+slow   2.091 and 2.311 2.021 and 2.233 0.763 and 0.843 0.736 and 0.813
+typ    1.342 and 1.483 1.308 and 1.446 0.489 and 0.540 0.471 and 0.521
+fast   0.911 and 1.007 0.897 and 0.991 0.330 and 0.364 0.318 and 0.351
+====== =============== =============== =============== ===============
+
+Read from the functional SDCs of the hand-off of ``build/eco/13_eco`` with the
+parasitics of ``build/signoff/neenah_idwt_eco`` and the hand-off of
+``build/r20/11_eco`` with the parasitics of ``build/signoff/neenah_idwt_4k``.
+
+.. end of the release 2.0 arrivals table
+
+Workload power
+^^^^^^^^^^^^^^
+
+The power table gives the workload power at the typical corner on the
+activity of the testbench. The 3840 figure of release 2.0 is that of its
+sign-off run, whose workload decodes a frame of 3840 x 16 pixels at the full
+rate. The 1920 figures are those of the release 1.1 sign-off run, whose
+workload decodes a frame of 1920 x 16 pixels, and of a power run of release
+2.0 on the full-rate 1280 run (``make r20-power-1920``). That run decodes a
+frame of 1280 x 8 pixels before its 1920 x 16 frame, and its figure is the
+mean over both frames, because the testbench marks no time at which the
+second frame starts. Release 1.1 has no 3840 figure, since it decodes no
+picture wider than 1920.
+
+.. release 2.0 power table, written by flow/release_compare.py
+
+================================== =========== =========== ======
+power (mW)                         release 1.1 release 2.0 change
+================================== =========== =========== ======
+workload 3840 wide, typical corner -           42.745      -
+workload 1920 wide, typical corner 47.088      41.278      -12.3%
+================================== =========== =========== ======
+
+Read from the power checks of ``build/signoff/neenah_idwt_4k`` (test=workload,
+typ_1p20V_25C), ``build/signoff/neenah_idwt_eco`` (test=workload,
+typ_1p20V_25C) and ``build/signoff/r20_power_1920`` (test=rate1280,
+typ_1p20V_25C).
+
+.. end of the release 2.0 power table
+
+The tables of this section are written by ``flow/release_compare.py`` from
+the DEFs, the hand-off SDCs and the sign-off and power reports of both
+releases (``make handoff-r20-doc``), and ``make handoff-r20-doc-check``
+compares them with the current views. The script refuses a power report
+whose run did not read the DEF of its release as it stands. The functional
+SDCs of release 1.1 are written by the same rules from its layout and its
+sign-off run into ``build/checks_r20/handoff/release_1_1`` (``make
+handoff-r20-released``). ``make handoff-r20-doc-check-bad`` raises the 3840
+power figure by 0.001 mW in a copy of this note and expects the check to
+fail on the power table.
+
+Hand-off of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The views of release 2.0 are those of release 1.1 under the same file names,
+in ``build/handoff_r20`` (``make handoff-r20``), with the spare cell list
+(40 groups, none used) and ``ports.tsv``. Because the RTL is new, the views
+include the sky130 reference netlist and the register comparison of the 2.0
+copy, in which the reference holds one register more in each of the nine
+memory wrappers (the depth select of its read mux). The views come from the
+2.0 layout (``build/r20/11_eco`` and ``build/r20/12_final.gds``), from the
+parasitics of the release 2.0 sign-off run in
+``build/signoff/neenah_idwt_4k``, and from the chain file of its scan stitch
+(``build/r20/6_scan_stitch.chains``). The timing models and the model check
+read the run-time copies of the 1024x64 SRAM views in ``build/r20/lib``, and
+the SRAM of each corner is RM_IHPSG13_1P_1024x64_c2_bm_bist in place of the
+512x64. The hand-off refuses a sign-off run whose ``layout/final.def``
+differs from the 2.0 layout, whose report lists steps not run or a
+parasitics step that did not pass, or whose GDS is not the one in
+``build/r20``. ``make handoff-r20-bad`` and ``make handoff-r20-models-bad``
+refuse the faults of release 1.2, and ``make handoff-r20-ports-bad`` a DEF
+with coef_sof and coef_band[0] swapped and coef_pos[10] left out.
+
 Pins
 ----
 

@@ -5,15 +5,17 @@ The sky130 reference build synthesizes the same RTL as the IHP block for
 SkyWater sky130 with the ``sky130_fd_sc_hd`` cells. It is synthesized only,
 and it serves to show that the RTL does not depend on one kit: its netlist
 must pass the top-level testbench, and its registers must match those of the
-IHP netlist by name. Only the two wrappers differ between the kits
-(``rtl/ihp`` and ``rtl/sky130``).
+IHP netlist by name, apart from the depth selects of the release 2.0 memory
+wrappers. Only the wrappers differ between the kits (``rtl/ihp`` and
+``rtl/sky130``).
 
 Memories and clock gates
 ------------------------
 
-Each 512x64 array is built from two ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros side by side, the low macro holding bits 31:0 and the high macro
-bits 63:32. Only the read-write port is used. The read port is tied off
+In releases 1.0 to 1.5, each 512x64 array is built from two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros side by side, the low macro
+holding bits 31:0 and the high macro bits 63:32. Only the read-write port is
+used. The read port is tied off
 (``clk1`` low, ``csb1`` high), and the write mask is tied to all ones
 because no memory is written partially. As in the IHP wrapper, the chip
 select and write enable are held inactive while scan_en is high.
@@ -75,11 +77,12 @@ Register comparison
 
 ``make register-compare`` reads both gate netlists and the Liberty of each
 kit, and takes every flop and latch outside the wrappers. A wrapper is an
-instance that holds a memory macro or a clock gate cell. No register lies
-inside a wrapper in either netlist. Both synthesis runs keep every register
-under its RTL name and append the register's type (for example
-``$_DFF_PP0_``), so registers are matched on the name without that suffix.
-The two sets must be equal. For each register the comparison records:
+instance that holds a memory macro or a clock gate cell. In releases 1.0 to
+1.5 no register lies inside a wrapper in either netlist. Both synthesis runs
+keep every register under its RTL name and append the register's type (for
+example ``$_DFF_PP0_``), so registers are matched on the name without that
+suffix. The two sets must be equal, apart from the nine depth selects of
+release 2.0 described below. For each register the comparison records:
 
 ============ ===============================================================
 attribute    taken from
@@ -138,3 +141,63 @@ synchronizers ``u_running_sync``, ``u_event_request_sync``,
 No register differs in its clock edge or in scan. Neither synthesized
 netlist has scan flops, because the IHP flow swaps its flops for
 ``sg13g2_sdfrbpq_1`` in the layout and the sky130 build excludes them.
+
+4K derivative (release 2.0)
+---------------------------
+
+Release 2.0 has a reference build of its own, made from the 2.0 copy of the
+RTL under ``build/r20/src`` and never from ``rtl/``. Its wrapper
+``sram_1024x64`` builds each 1024x64 array from four
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, two deep and two wide. Address
+bit 9 selects the depth row (``depth[0]`` or ``depth[1]``) through the chip
+selects, and in each row the low macro holds bits 31:0 and the high macro
+bits 63:32. Only the read-write port is used, the read port and write mask
+are tied as in the 512x64 wrapper, and the chip selects and write enable are
+held inactive while scan_en is high.
+
+The read data is taken from the row that was read. The wrapper keeps that
+row in a register, ``read_upper``, loaded with address bit 9 on every read
+outside scan shift, because the address input may already hold the next
+access in the cycle in which the data is taken. The depth select is the only
+register that the reference adds, one in each of the nine wrappers, and the
+only register difference from the IHP netlist, whose wrapper holds none.
+
+=================================== ================= ==================
+figure, release 2.0                 IHP               sky130
+=================================== ================= ==================
+memory macros                       9                 36
+cells, memory macros included       30,837            26,837
+registers                           9,486             9,495
+clock gates                         158               158
+area (mm2)                          3.040             10.557
+macro area (mm2)                    2.376             10.243
+=================================== ================= ==================
+
+``make r20-synth-sky130`` writes ``build/r20/sky130/synth.v`` with the
+script and constraints of the released reference build. Its netlist runs
+under the 2.0 testbench with every run that ``eco/release_2_0/design.json``
+lists (``make sky130-bench-r20``), and its registers are compared with the
+2.0 IHP synthesis (``make register-compare-r20``).
+
+In the 1024x64 reference the instances that hold the macros, and so the
+wrappers of the comparison, are the depth rows ``u_sram.depth[0]`` and
+``u_sram.depth[1]``, which hold no register. The depth select sits in
+``u_sram`` beside them, so the comparison takes it as a register that only
+the sky130 netlist holds. ``make register-compare-r20`` accepts exactly nine
+such registers, those named ``*.u_sram.read_upper``, and fails on any other
+number, and every other register must be found in both netlists. ``make
+register-compare-r20-bad`` renames one depth select as if it stood outside
+its memory wrapper (``u_strip.bank[2].read_upper``), and the comparison must
+refuse it. The other differences are of the kinds in the table of the
+register comparison above.
+
+=================================== ===========
+difference (IHP / sky130)           registers,
+                                    release 2.0
+=================================== ===========
+``reset: tied clear / none``        8,266
+``reset: clear / preset``           15
+``polarity: inverted / true``       15
+``enable: logic / cell``            6
+only in the sky130 netlist          9
+=================================== ===========

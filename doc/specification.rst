@@ -1765,3 +1765,602 @@ that repair adds to the selects' new loads, the layout's 3,779 added cells
 give 71.13%, inside the compact floorplan check's 1.5 points of 70% (``make
 utilization-r15`` counts every cell that the eco added into the compact
 floorplan).
+
+4K derivative (release 2.0)
+---------------------------
+
+Release 2.0 is the function of release 1.5 (the frame start event of release
+1.1 and the write-data isolation of release 1.5) for pictures of even width
+from 64 to 3840 samples, on nine RM_IHPSG13_1P_1024x64_c2_bm_bist macros, at
+115 MHz with the constraints of release 1.1 (``constraints/func.sdc`` and
+``constraints/shift.sdc``, clk period 8.695 ns) and every other target of
+release 1.0. It decodes 3840x2160 at 25 and 24 frames a second and every
+format that release 1.1 decodes. It is not a drop-in: the coef_pos port, the
+SIZE register, ID, the outline, the pins and the layout are new. Releases 1.0
+to 1.5 are still built and signed off from the same checkout.
+
+The RTL of release 2.0 is ``eco/release_2_0/rtl.patch``, applied after the
+patches of releases 1.1, 1.3 and 1.5 to a copy of the released sources
+(``build/r20/src``), and the released ``rtl/`` is not changed. Its sign-off
+level is ``neenah_idwt_4k``. The figures below are those of the release 2.0
+flow (``build/r20``), from its first synthesis, floorplan, placement and
+clock tree stage, and are measured again on a rerun.
+
+What changes
+~~~~~~~~~~~~
+
+Every counter, address, tag and bound that depends on the width is widened,
+and the memory wrappers become ``sram_1024x64``. The IHP wrapper ties A_BM,
+the BIST inputs and A_DLY as ``sram_512x64`` does. A start-of-frame beat with
+a width above 3840 raises size error.
+
+============================ ==================================== ====================================
+item                         releases 1.0 to 1.5                  release 2.0
+============================ ==================================== ====================================
+picture width                even, 64 to 1920                     even, 64 to 3840
+coef_pos                     10 bits                              11 bits, band positions up to 1,916
+SIZE                         width in 10:0, height in 27:16       width in 11:0, height in 27:16
+ID                           0x4944_0104 to 0x4944_0304           0x4944_0404 (version 0x04)
+memories                     nine 512x64, 1.351 mm2               nine 1024x64, 2.376 mm2
+line memory at full width    1,920 of 2,048 words at 1920         3,840 of 4,096 words at 3840
+strip buffer                 four slots of 640 words in 2,560     four slots of 1,280 words in 5,120
+line time target             1080p60 at 115 MHz (1,703 cycles),   4Kp25 (2,044 cycles) and 1080p60
+                             and from release 1.2 1080p120 at     (1,703 cycles) at 115 MHz
+                             135 MHz (1,000 cycles)
+sustained rate               lane_line_cycles 4,000 or less       7,987 or less at 3840 and 4,000 or
+                                                                  less at 1920
+============================ ==================================== ====================================
+
+Everything else is that of release 1.5 (the units and their pipelines, the
+bank interleave of both memories and its rates a cycle, the queues, the
+raster latency of 8 cycles, the register map apart from the width field and
+the ports apart from coef_pos), with the clocks, modes and port budgets of
+release 1.1.
+
+At 3840 every band length is a multiple of four, so a precinct takes 3,840
+beats and the input bound is 1,920 cycles a line. The sustained rate of
+LANES/2 pixels a clock is held, as in releases 1.0 to 1.5, within 4% of the
+input bound: at most 1,997 cycles a line at 3840 and 1,000 at 1920, which the
+sign-off goals lane_line_cycles (7,987) and lane_line_cycles_1920 (4,000)
+hold at four lanes. The testbench's workload run decodes a 3840-wide frame of
+16 lines at full rate, and the full-rate run goes on to a 1920-wide frame. In
+the sign-off run of release 2.0 (``build/signoff/neenah_idwt_4k``) they
+measured 1,937 cycles a line at 3840, 0.9% above the input bound
+(lane_line_cycles 7,748), and 977 at 1920 (3,908).
+
+========= ===== ============== ================= ============ ===============
+format    width line time (us) cycles at 115 MHz input bound  four lanes at
+                                                 (cycles)     115 MHz
+========= ===== ============== ================= ============ ===============
+4Kp24     3840  18.52          2,129             1,920        yes
+4Kp25     3840  17.78          2,044             1,920        yes
+4Kp30     3840  14.81          1,703             1,920        no
+1080p60   1920  14.81          1,703             961          yes
+========= ===== ============== ================= ============ ===============
+
+A 4Kp30 line is as short as a 1080p60 line and twice as wide, so four lanes
+would need at least 1,920 cycles in 14.81 us, a clock of about 130 MHz. At
+135 MHz a 4Kp30 line lasts 2,000 cycles, but the 135 MHz grade cannot take
+the 1024x64 macro, whose read alone exceeds that period (see the read budget
+below). A 4Kp30 grade would need a read of two cycles, which is not part of
+release 2.0.
+
+Memories at 3840
+~~~~~~~~~~~~~~~~
+
+The 1024x64 macro's LEF abstract gives 784.48 x 336.46 um, 0.2639 mm2 a
+macro and 2.376 mm2 for nine. Its pins lie on the same long edge as those of
+the 512x64, with A_ADDR and A_BIST_ADDR one bit wider (350 signal pins), and
+it has the Metal4 supply pins of the 512x64, with VDD! in the 38.8 um band
+at the pin edge. The wrapper uses 142 pins and ties 208.
+
+================================ =================================== ===== ============== ==============
+instance                         contents                            banks words at 3840  words at 1920
+================================ =================================== ===== ============== ==============
+``u_vlift.u_linemem.bank[0..3]`` H and even of the previous precinct 4     3,840 of 4,096 1,920 of 4,096
+``u_strip.bank[0..4]``           four output lines                   5     5,120 of 5,120 2,560 of 5,120
+================================ =================================== ===== ============== ==============
+
+The line-memory word is that of releases 1.0 to 1.5, and a picture of width
+``W`` takes ``W/2 + 2*ceil(W/4)`` words, 1,920 + 960 + 960 = 3,840 at 3840.
+The address is 12 bits wide. Word ``a`` is in bank ``a mod 4`` at row
+``floor(a/4)``, which is address bits 11:2, so a 3840-wide picture takes
+rows 0 to 959 of each bank. Reads still run through the addresses in order,
+one bank after the next, and the flush pass still reads two words that lie
+in two banks.
+
+A strip slot holds 1,280 words, and a line of width ``W`` takes
+``4*ceil(W/12)`` words, 1,280 at 3840 and 640 at 1920. Word ``w`` of slot
+``s`` has address ``1280s + w`` and is in bank ``(1280s + w) mod 5`` at row
+``256s + floor(w/5)``. The 10-bit row of a bank is the 2-bit slot above an
+8-bit row within the slot, 256 rows a slot. Since 1,280 is a multiple of 5,
+the two lines of a pass still hit the same bank, and any four consecutive
+words still lie in four banks. The words that the reader issues at each beat
+and the checks of the writer against the reader are those of releases 1.0 to
+1.5.
+
+Read budget of the 1024x64 at 115 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow model of the 1024x64 (L) gives A_CLK to A_DOUT of 7.27 ns to
+7.58 ns rising and 7.16 ns to 7.44 ns falling over its table. At a clock slew
+of 0.19 ns and a load of 10 fF it gives 7.36 ns rising, 0.87 ns more than
+the 512x64, and at 0.35 ns and 34 fF it gives 7.45 ns, the budget below. The
+setup and hold tables of its inputs span the same ranges as those of the
+512x64 at both corners, so the A_DIN hold budget of releases 1.0 to 1.5
+stands.
+
+========================================================== =======
+read path at the slow corner, 115 MHz                      ns
+========================================================== =======
+clock period                                               8.695
+A_CLK to A_DOUT, slews to 0.35 ns, loads to 34 fF (L)      -7.45
+OCV, 5% of the access                                      -0.37
+capture register setup (sg13g2_sdfrbpq_1)                  -0.33
+setup uncertainty                                          -0.26
+left for the A_DOUT wire and clock skew                    0.28
+========================================================== =======
+
+The read therefore keeps the grade's rules. The capture registers stand at
+the pin edge, no buffer drives A_DOUT (a sg13g2_buf_8 would take 0.185 ns of
+the 0.28 ns), and each A_CLK is taken from the deepest clock net that it
+shares with its capture registers and leads them by about 0.3 ns. In the
+tree stage's estimate the nine A_CLK pins lead their channel registers by
+0.267 ns to 0.322 ns at the slow corner, and the read margins are 0.562 ns
+to 0.623 ns.
+
+Release 2.0's read offsets on the parasitics of its sign-off run
+(``build/signoff/neenah_idwt_4k``), in ns, are given below (``make
+read-offsets-r20``). The arrivals are the report's, derated, so A_CLK carries
+5% late and the capture register 5% early. The margin is what the read rule
+of the 135 MHz grade leaves after its 0.05 ns to spare.
+
+=================== ======= ======= ======= ======== ======= ======
+macro               A_CLK   capture A_CLK   common   credit  margin
+                                    to D    latency
+=================== ======= ======= ======= ======== ======= ======
+strip bank 0        1.940   2.042   7.687   1.482    0.141   0.623
+strip bank 1        1.979   2.053   7.691   1.553    0.148   0.591
+strip bank 2        1.978   2.051   7.694   1.553    0.148   0.585
+strip bank 3        1.947   2.013   7.687   1.521    0.145   0.585
+strip bank 4        1.948   2.053   7.687   1.521    0.145   0.623
+line memory bank 0  2.019   2.059   7.688   1.538    0.146   0.565
+line memory bank 1  1.967   2.062   7.692   1.579    0.150   0.614
+line memory bank 2  2.001   2.103   7.689   1.559    0.148   0.628
+line memory bank 3  1.982   2.073   7.690   1.359    0.129   0.591
+=================== ======= ======= ======= ======== ======= ======
+
+At 135 MHz the period of 7.407 ns, less the uncertainty and the capture
+setup, leaves 6.82 ns, which holds an access of at most 6.49 ns with its 5%
+OCV. The smallest entry of the table, 7.16 ns, is over that by 0.67 ns, and
+the access reaches 7.58 ns, more than the period itself. The 135 MHz grade
+can therefore not take the 1024x64 with a read of one cycle.
+
+Outline from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of release 1.0: 3:2, width to height, sized for
+52% utilization after scan insertion from the first synthesis, and fixed at
+RTL freeze. The floorplan script counts a tie cell for each tied pin and the
+growth of each flop to its scan equivalent, and solves the die height as for
+release 1.4.
+
+================ ===================================================== ==================
+quantity         arithmetic                                            value
+================ ===================================================== ==================
+standard cells   synthesized netlist with a tie cell for each tied pin 738,356 um2
+scan growth      9,486 flops to their scan equivalents, 14.515 um2     137,691 um2
+                 each
+macros           9 x 784.48 x 336.46 um                                2,375,515 um2
+placed area      738,356 + 137,691 + 2,375,515                         3,251,562 um2
+core area        3,251,562 / 0.52                                      6,253,004 um2
+core margins     32 x 0.48 um across, 4 x 3.78 um up                   15.36 um, 15.12 um
+die height       root of the equation, m = 15.24 um                    2,067.14 um
+core height      2,067.14 - 2 x 15.12 = 2,036.90, to 539 rows          2,037.42 um
+die height       2,037.42 + 2 x 15.12                                  2,067.66 um
+die width        1.5 x 2,067.66 = 3,101.49, down to 6,461 sites        3,101.28 um
+core width       3,101.28 - 2 x 15.36, 6,397 sites                     3,070.56 um
+die area         3,101.28 x 2,067.66                                   6,412,393 um2
+core area        3,070.56 x 2,037.42                                   6,256,020 um2
+utilization      3,251,562 / 6,256,020                                 51.97%
+================ ===================================================== ==================
+
+The core height rounds up to whole rows, so the core is 3,016 um2 larger
+than the target. The die area lies inside the release 2.0 sign-off limits of
+6,316,000 to 6,508,000 um2, and the utilization check (``make
+utilization-r20``) holds the floorplan to 52% within 1.5 points. The routed
+layout, with its repair, hold and clock tree cells, is at 52.75%. Against release 1.1, the other release at 115 MHz and
+52% (die 2,545.92 x 1,697.22 um, 4,320,986 um2), the die is 1.22 times as
+wide and tall and 1.48 times the area.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated about 30,000 synthesized cells for release 2.0, from
+release 1.3's netlist, the 2,839 isolating cells of release 1.5 and the wider
+counters. The first synthesis replaces that estimate as the planned size:
+30,837 cells, the nine SRAMs among them (30,828 without them, the count that
+sign-off holds to its ceiling), and 9,486 registers. That is 2.8% above the
+estimate, and 522 cells and 121 registers more than release 1.5's
+synthesis (30,315 and 9,365). The count is recorded at RTL freeze and held
+by ``make r20-synth-count``, which also checks that the 2,839 isolating cells
+of release 1.5 are kept. The ceiling of 60,000 cells is 1.95 times the
+count.
+
+================= =========== ===========
+unit              registers,  registers,
+                  release 1.5 release 2.0
+================= =========== ===========
+u_hsynth          5,270       5,336
+u_strip           1,899       1,926
+u_vlift           1,314       1,337
+u_raster          521         521
+u_regs            202         207
+u_chroma          155         155
+resets            4           4
+all               9,365       9,486
+================= =========== ===========
+
+Columns of the 1024x64 macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns keep the banks, orientations and spaces of the Macro columns
+table, each space rounded up to whole rows from the macro below it. Since
+336.46 um is not a whole number of rows, a pin channel becomes 83.12 um, a
+gap 22.64 um and the channel under strip bank 0, which starts on the row
+grid, 83.16 um.
+
+====== ============================================ =========== ================
+column height                                       unrounded   left at the ends
+====== ============================================ =========== ================
+line   4 x 336.46 + 2 x 83.12 + 22.64 = 1,534.72 um 1,525.84 um 502.70 um north
+strip  5 x 336.46 + 83.16 + 2 x 83.12 +             1,962.30 um 30.24 um south,
+       2 x 22.64 = 1,976.98 um                                  30.20 um north
+====== ============================================ =========== ================
+
+The line-memory column stands on the south edge of the core, as in release
+1.4, with all of the 502.70 um left beside it to the north. The strip column
+is centred, with (2,037.42 - 1,976.98) / 2 = 30.22 um rounded up to 30.24 um
+below it. About 30 um is thus left at each end of the strip column. These
+rows, across the column and its 10 um halos, are hard placement blockages,
+so no cell stands north or south of the strip column, and the nets of the
+east band cross the column only through its three pin channels and on Metal5
+over the macros.
+
+============ ======================== ======================== ===============
+column       macros in x (um)         macros in y (um)         orientation,
+                                                               south to north
+============ ======================== ======================== ===============
+line memory  792.96 to 1,577.44       15.12 to 1,549.84        MX R0 MX R0
+strip        1,925.76 to 2,710.24     128.52 to 2,022.34       R0 MX R0 MX R0
+============ ======================== ======================== ===============
+
+The core spans y = 15.12 um to 2,052.54 um. South of the strip macros lie the
+30.24 um of blocked rows and the 83.16 um channel of bank 0.
+
+Bands and regions
+~~~~~~~~~~~~~~~~~
+
+Rather than by the base share of 0.42, the west band is sized by the share of
+``u_hsynth`` and ``u_regs`` in the area of the named cells of the floorplan's
+netlist, 326,075 of 569,270 um2 or 57.28%, with the rows north of the line
+memory (784.48 x 502.70 = 394,358 um2) counted as part of it. The east band
+keeps its base share of 1 - 0.42 - 0.33 = 0.25 of the free width, and the gap
+between the columns takes the rest. Each width is rounded up to whole sites.
+
+=============== ============================================================== =========
+band            arithmetic                                                     width
+=============== ============================================================== =========
+free width      3,070.56 - 2 x 784.48                                          1,501.60 um
+west band       (0.5728 x (1,501.60 x 2,037.42 + 394,358) - 394,358) /         777.60 um
+                2,037.42 = 777.42, up to 1,620 sites
+east band       0.25 x 1,501.60 = 375.40, with the column 1,159.88, up to      375.68 um
+                2,417 sites less 784.48
+gap             1,501.60 - 777.60 - 375.68                                     348.32 um
+=============== ============================================================== =========
+
+The columns thus start at x = 15.36 + 777.60 = 792.96 um and
+3,085.92 - 1,160.16 = 1,925.76 um, as placed. ``flow/regions.py`` takes the
+regions below from the placed layout (``make r20-regions``). Each region has
+the rows left after the cut around the macros and the placed cells whose
+centres it holds. The bands run the full core height, and the other regions
+lie within a column's width. Units are identified by instance-name prefix,
+which synthesized gates and repair buffers lack, so 63% to 85% of a region's
+cell area is named (75% over the core).
+
+=========================== ========= ========= ======= ==============================
+region                      rows      cells     density leading units, share of the
+                            (um2)     (um2)             region's cell area
+=========================== ========= ========= ======= ==============================
+west band                   1,569,933 485,844   0.309   u_hsynth 74%
+north of line memory        385,493   26,156    0.068   u_vlift 53%, u_regs 16%,
+                                                        u_hsynth 6%
+line-memory channels        94,891    50,048    0.527   u_vlift 85%
+between the columns         676,263   149,784   0.221   u_strip 48%, u_vlift 15%
+channel under strip bank 0  56,341    6,314     0.112   u_strip 83%
+strip channels              94,891    45,485    0.479   u_strip 74%
+east band                   746,253   91,268    0.122   u_raster 37%, u_strip 27%,
+                                                        u_chroma 11%
+strip column ends (blocked) 39,532    0         0
+all rows                    3,663,598 854,900   0.233   u_hsynth 42%, u_strip 16%,
+                                                        u_vlift 11%
+=========================== ========= ========= ======= ==============================
+
+As placed, hsynth lies entirely in the west band, and the register block 69%
+there and 30% in the rows north of the line memory. The line-memory banks'
+own logic (``u_vlift.u_linemem``) lies 87% in the line-memory channels, and
+the rest of vlift lies 38% in the gap, 31% in the west band and 26% north of
+the line memory. The strip write path lies entirely in the gap, the strip
+bank queues 55% in the gap and 45% in the strip channels, and the strip read
+path 77% in the east band, with chroma and the raster. The rows north of the
+line memory, which the sizing of the west band counts for hsynth, hold cells
+on 0.068 of their area, because the placer keeps all of hsynth in the west
+band at 0.309. The pin channels are the densest regions at 0.527 and 0.479,
+against 0.068 to 0.309 elsewhere and the placement density of 0.62.
+
+Routing across the strip column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the ends of the strip column closed to cells, the nets between the gap
+and the east band (strip read data and bank selects, the configuration,
+resets, scan and clock) cross the column in its three pin channels and its
+two 22.64 um gaps, or on Metal5 over the macros. The macros block Metal1 to
+Metal4, and TopMetal1 runs north to south with the supply stripes, so it
+crosses nothing eastward. Over each macro, 802 Metal5 tracks cross the
+336.46 um height, the straps (3.0 um at a pitch of 30 um) cover 192 of them,
+and 610 are left, or 518 after the router's adjustment of 0.15.
+
+``flow/column_crossings.py`` counts the crossing nets and wires on the
+global route of the placed layout (``make r20-congestion``), as for release
+1.4. At the strip column 35 nets cross (43 connections, following nets
+through buffers, inverters and delay cells), and the wires of all nets that
+pass the column's centre line are set against the free Metal1, Metal3 and
+Metal5 tracks after the router's adjustment. A net is counted on each path
+it takes.
+
+================================ ==================== ==== ===== ====== =====
+path across the strip column     y (um)               nets wires tracks use
+================================ ==================== ==== ===== ====== =====
+rows south, with bank 0 channel  0 to 128.52          0    31    547    5.7%
+over bank 0                      128.52 to 464.98     0    7     518    1.4%
+gap, banks 0 and 1               464.98 to 487.62     0    0     125    0.0%
+over bank 1                      487.62 to 824.08     1    8     518    1.5%
+channel, banks 1 and 2           824.08 to 907.20     2    190   360    52.8%
+over bank 2                      907.20 to 1,243.66   31   37    518    7.1%
+gap, banks 2 and 3               1,243.66 to 1,266.30 1    5     125    4.0%
+over bank 3                      1,266.30 to 1,602.76 0    9     518    1.7%
+channel, banks 3 and 4           1,602.76 to 1,685.88 0    78    360    21.7%
+over bank 4                      1,685.88 to 2,022.34 1    3     518    0.6%
+rows north                       2,022.34 to 2,067.66 0    0     215    0.0%
+all paths                                             36   368   4,324  8.5%
+================================ ==================== ==== ===== ====== =====
+
+Of the 43 crossing connections, 12 run within the strip read path and 14
+between the read path and the banks or line entries. The other 17 carry the
+clock, scan, the core reset and single controls of the raster and chroma.
+Over the five macros the wires take 64 of 2,590 free Metal5 tracks (2.5%),
+and the fullest path, the channel between banks 1 and 2, uses 52.8% of its
+tracks. At the line-memory column 93 nets cross (99 connections, 65 of them
+within vlift), 50 of them over bank 1, and all its paths together carry 407
+wires on 5,104 tracks (8.0%).
+
+``flow/congestion_map.py`` spreads the same guides over tiles of 50 um
+against the free track length of each layer after the router's adjustment.
+Over the die, Metal2 carries 23.6% of its capacity, Metal3 18.1%, Metal4
+13.1%, TopMetal1 10.3% and Metal5 6.0%.
+
+========================== ======= ========== ========= ========= =========
+region                     area    horizontal vertical  tiles     tiles
+                           (mm2)                        over 0.6  over 0.8
+========================== ======= ========== ========= ========= =========
+west of the line memory    1.640   0.09       0.19      2.0%      0
+line-memory channels       0.148   0.25       0.15      0         0
+between the columns        0.720   0.06       0.24      16.2%     1.0%
+strip channels             0.166   0.26       0.14      0         0
+rows south of the strip    0.101   0.05       0.03      0         0
+rows north of the strip    0.036   0.00       0.00      0         0
+east of the strip          0.809   0.02       0.06      0         0
+whole die                  6.412                        2.5%      under 0.1%
+========================== ======= ========== ========= ========= =========
+
+The tile shares are of the region's area, in the worse direction. The worst
+tile, at 0.81 vertical, lies on the west edge of the strip column beside the
+top of bank 3, just south of the west mouth of the channel between banks 3
+and 4 (x = 1,900 um to 1,950 um, y = 1,550 um to 1,600 um). The next ones,
+at 0.80, lie along the gap at x = 1,800 um to 1,850 um. No tile of either
+column's channels or of the east band is over 0.6, and no tile is over 0.9.
+The fullest strip channel tiles (0.54 horizontal) lie along the channel
+between banks 1 and 2.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the west edge within 60 um of its south end, as in
+releases 1.0 to 1.5, while the die is 1.22 times as large each way. The tree
+keeps the grade's methods and has a budget of its own at the slow corner:
+0.8 ns from the port to the root, 1.65 ns below the root and 0.25 ns of the
+2.7 ns limit kept for extraction, since estimated wires have read 0.13 ns to
+0.26 ns below extracted ones. The layout goes on to routing only when the
+tree's estimate is 2.45 ns or less of insertion and 0.45 ns or less of skew
+(``make r20-clock-budget``). The split between trunk and tree is a plan, and
+a share over its part is reported without stopping the flow.
+
+The root stands at the centroid of the clk sinks, computed on the placement:
+9,337 sinks with their centroid at (1,070.0, 1,107.7) um, over line-memory
+bank 2 rather than in the gap. The trunk of three sg13g2_buf_16 runs north
+along the west edge and then east to the root. The tree builder first put a
+root buffer of its own on the clock port's net, ahead of the trunk. The
+port's net is held so that the trunk starts at the port, which took 0.1 ns
+off the arrival at the root.
+
+========================= ========= ==================== ===================
+slow corner, estimated    budget    before, root buffer  as built, port net
+wires (ns)                          on the port net      held
+========================= ========= ==================== ===================
+port to root              0.80      0.751                0.652
+root to the latest sink   1.65      1.773                1.772
+insertion                 2.45      2.524                2.424
+skew                      0.45      0.351                0.350
+========================= ========= ==================== ===================
+
+The tree below the root takes 0.12 ns more than its share and the trunk
+0.15 ns less, so the insertion passes with 0.026 ns to spare and the skew
+with 0.10 ns. At the fast corner the estimate is 1.017 ns of insertion and
+0.191 ns of skew.
+
+The clock check (``make clock-check-r20``) holds the routed layout to 2.7 ns
+and 0.6 ns on the extracted wires of its sign-off run
+(``build/signoff/neenah_idwt_4k``). Over the 9,346 clk sinks, the nine A_CLK
+pins included, it measured the following.
+
+============== ============= ============= ========================================
+corner         insertion     skew          earliest and latest sink
+============== ============= ============= ========================================
+slow           2.347 ns      0.407 ns      strip bank 0 A_CLK at 1.940 ns, a
+                                           line-memory bank 3 capture register
+fast           1.036 ns      0.185 ns      strip bank 0 A_CLK at 0.851 ns
+============== ============= ============= ========================================
+
+The routed insertion is 0.077 ns below the tree's estimate, so the 0.25 ns
+kept for extraction was not needed on this layout. The skew counts the A_CLK
+pins, which lead their registers by design. The sign-off run gives a mean
+clk arrival of 2.127 ns at the port registers at the slow corner, with a
+spread of 0.091 ns among them.
+
+Spare cells of the release 2.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.0 layout carries 40 groups of the grade's spare gates, about
+one group for each 300 um square of its 3.66 mm2 of rows, placed as in the
+grade. The table below is written by ``flow/spare_table.py`` from the release
+2.0 placement and compared with it by the floorplan check (``make
+place-check-r20``).
+
+.. spare table, written by flow/spare_table.py from the release 2.0 layout
+
+===== ========= ========= ======================================================================
+group x (um)    y (um)    cells, each master with its instance suffixes
+===== ========= ========= ======================================================================
+g01   2340.00   56.70     sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g02   600.00    117.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g03   120.00    147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g04   360.00    147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g05   1770.24   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g06   2880.00   238.14    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g07   600.00    359.10    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g08   150.24    389.34    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g09   390.24    449.82    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g10   1740.00   506.52    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g11   599.04    627.48    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g12   119.04    653.94    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g13   2880.00   687.96    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g14   359.52    744.66    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g15   1736.16   808.92    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g16   568.80    926.10    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g17   147.84    960.12    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g18   1740.96   1081.08   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g19   2880.00   1107.54   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g20   360.00    1164.24   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g21   630.24    1168.02   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g22   146.88    1288.98   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g23   1739.52   1319.22   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g24   539.04    1409.94   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g25   2880.00   1496.88   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g26   1740.00   1527.12   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g27   210.24    1591.38   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g28   599.52    1644.30   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g29   930.24    1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g30   1260.00   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g31   1530.24   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g32   1770.24   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g33   150.24    1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g34   420.00    1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g35   2880.00   1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g36   749.28    1916.46   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g37   1080.00   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g38   1440.00   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g39   1770.24   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g40   2334.72   1670.76   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+===== ========= ========= ======================================================================
+
+.. end of the release 2.0 spare table
