@@ -226,6 +226,30 @@ release 1.2. An offset that differs from 0x000 in one bit of
 completes with ``apb_pslverr`` and reads zero, as for every offset outside
 the register map.
 
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0, the 4K derivative, takes pictures of even width from 64 to
+3840 at 115 MHz. It is not a drop-in for any release 1.x. The changes are
+these:
+
+=============== ==================================== ==============================================
+item            releases 1.0 to 1.5                  release 2.0
+=============== ==================================== ==============================================
+coef_pos        10 bits                              11 bits, band positions up to 1,916
+SIZE            10:0 width, 27:16 height             11:0 width, 27:16 height
+width           even, 64 to 1920                     even, 64 to 3840; a wider one raises size error
+ID              0x4944_0104 to 0x4944_0304           0x4944_0404
+=============== ==================================== ==============================================
+
+At 3840 wide a precinct takes 3,840 beats, or 1,920 cycles a line at one
+beat a cycle, and the band lengths are 120, 120, 240, 480, 960, 1920, 1920
+and 1920 for Y and half of each for Cb and Cr. Every other register bit,
+the other ports, the interrupt bits of release 1.1, the raster stream and
+its latency are those of release 1.5, with the clocks of release 1.1. A
+driver tells the derivative from release 1.x by the ID version 0x04, and it
+must write the width into SIZE bits 11:0.
+
 Errors and aborts
 ~~~~~~~~~~~~~~~~~
 

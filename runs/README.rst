@@ -66,6 +66,11 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 1.5 repair stage           eco          +0.108   0        +0.065    0        0     -          ``power_eco_1_5.rst``
 1.5 sign-off 3             sign-off     +0.153   0        +0.061    0        0     913,532    ``power_eco_1_5.rst``
 1.5 sign-off 4             sign-off     +0.153   0        +0.061    0        0     913,532    ``signoff.rst``
+2.0 first placement        placement    -1.818   -17.841  -0.672    -        -     855,736    ``derivative_2_0.rst``
+2.0 placement, repaired    placement    +0.442   0        -0.672    -        -     854,900    ``derivative_2_0.rst``
+2.0 run 1                  final        +0.587   0        -0.033    0        0     923,731    ``derivative_2_0.rst``
+2.0 sign-off 1             sign-off     +0.614   0        +0.064    0        0     924,240    ``derivative_2_0.rst``
+2.0 sign-off 2             sign-off     +0.614   0        +0.064    0        0     924,240    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -84,5 +89,7 @@ buffer. Rows marked 1.5 are the power eco on release 1.4's routed layout:
 its placement row is read at global route before any repair, its first
 sign-off found the eco's cells under unescaped names, its second a released
 net that the incremental route moved to lower metal, and its eco row is the
-repair stage's own extraction. Tie cells are recorded in
+repair stage's own extraction. Rows marked 2.0 are the 4K derivative (clk at
+8.695 ns) laid out from its own synthesis, and its second placement row
+repairs again on the legal placement. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -94,6 +94,27 @@ neenah_idwt_135_lp,setup_slack_ns,0.153387
 neenah_idwt_135_lp,synth_cells,30306
 neenah_idwt_135_lp,timed_endpoints,40918
 neenah_idwt_135_lp,wire_length_um,3.74932e+06
+neenah_idwt_4k,bench_cycles,37210
+neenah_idwt_4k,bench_frame_end_ns,320730
+neenah_idwt_4k,bench_frame_start_ns,51571
+neenah_idwt_4k,bench_lanes,4
+neenah_idwt_4k,bench_line_cycles,1937
+neenah_idwt_4k,bench_line_cycles_1920,977
+neenah_idwt_4k,cell_area_um2,924239
+neenah_idwt_4k,core_area_um2,6.25602e+06
+neenah_idwt_4k,die_area_um2,6.41239e+06
+neenah_idwt_4k,excepted_endpoints,3371
+neenah_idwt_4k,exceptions,18
+neenah_idwt_4k,hold_slack_ns,0.063898
+neenah_idwt_4k,lane_line_cycles,7748
+neenah_idwt_4k,lane_line_cycles_1920,3908
+neenah_idwt_4k,max_delays_ns,8
+neenah_idwt_4k,period_ns,8.695
+neenah_idwt_4k,power_mw,42.7454
+neenah_idwt_4k,setup_slack_ns,0.614425
+neenah_idwt_4k,synth_cells,30828
+neenah_idwt_4k,timed_endpoints,41525
+neenah_idwt_4k,wire_length_um,3.59448e+06
 neenah_idwt_eco,bench_cycles,18969
 neenah_idwt_eco,bench_frame_end_ns,162115
 neenah_idwt_eco,bench_frame_start_ns,26527

@@ -573,3 +573,34 @@ and ``make arrivals-r15-bad``, then passed in the same checkout (180 minutes
 in all). Its DEFs of releases 1.0 to 1.4 are byte for byte those of their
 release commits (md5 414819d5, 78e975b9, f1619b3c, 1bcfa1d9 and 16d9b4ad),
 and its 1.5 DEF equals the signed one of the working tree (4c203e5b).
+
+Release 2.0
+-----------
+
+Sign-off run 2 of release 2.0 (``signoff run signoff/neenah_idwt_4k.toml
+--record``, working tree on 5097455 with the records of this section not yet
+written) signed off the layout of ``runs/derivative_2_0.rst``::
+
+    SIGNOFF PASS neenah_idwt_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+at the slow corner setup +0.614 ns (func, 5% OCV, 0.26 ns uncertainty) and
+recovery and removal +2.232 and +0.842 ns, hold +0.064 ns (fast), shift
+setup +4.785, hold +0.088 and recovery +1.428 ns, power 42.745 mW on the
+3840 workload (typical corner), static drop 0.099% on VDD and 0.113% on VSS,
+DRC, LVS and antennas clean, and the goals 1,937 cycles a line at 3840 and
+977 at 1920 (lane_line_cycles 7,748 and 3,908), a die of 6,412,393 um2 and
+30,828 synthesized cells of the 60,000. Mutants caught 27 of 30 and 17 of
+20, coverage 99.64% of lines and 99.67% of branches, and every run passed on
+the synthesized and the final netlist from four starts.
+
+The project's own checks of 2.0 passed on the same layout (``make
+checks-r20``): scan shift through 6 chains of 1,186 and 2 of 1,185 flops
+with one lockup latch, the floorplan check with the 2.0 settings and spare
+table on the placed and the routed layout (2,778 checks, the strip column's
+ends free of cells), four-state, line latency 7 of 8 cycles, clock insertion
+2.347 and 1.036 ns and skew 0.407 and 0.185 ns (slow and fast, SRAM clock
+pins in), utilization 51.97% at the floorplan against 52% (52.75% routed),
+read margins of 0.565 ns or more on all nine macros beyond the 0.05 ns to
+spare, the sky130 reference bench (12 of 12 runs) and the register
+comparison with its nine depth selects. ``make checks-r20-bad`` refused
+every fault, and ``make handoff-r20`` wrote and checked the 2.0 views.

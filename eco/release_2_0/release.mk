@@ -73,3 +73,16 @@ r20-synth-count: $(R20_BUILD)/1_synth.v
 	@count=$$(grep -cE '^ *sg13g2_and2_1 \\\S*u_isolate[^ .]*\.gen_bit\[[0-9]+\]\.u_cell ' $(R20_BUILD)/1_synth.v); \
 	  echo "isolating cells: $$count, release 1.5 has $(R15_ISOLATING_CELLS)"; \
 	  [ "$$count" -eq $(R15_ISOLATING_CELLS) ] || { echo "the 2.0 synthesis kept $$count isolating cells"; exit 1; }
+
+# pictures of release 2.0 for the documents, cut to 32 colours so that they are small enough to commit
+.PHONY: r20-doc-pictures
+r20-doc-pictures: doc/r20_layout.png doc/r20_placement.png doc/r20_congestion.png
+
+doc/r20_layout.png: r20-final-picture
+	$(IMAGE_RUN) $(R20_BUILD)/11_eco.png -colors 32 PNG8:$@
+
+doc/r20_placement.png: r20-place-picture
+	$(IMAGE_RUN) $(R20_BUILD)/7_detail_place.png -resize 1000x -colors 32 PNG8:$@
+
+doc/r20_congestion.png: $(R20_BUILD)/congestion/congestion.txt
+	$(IMAGE_RUN) $(R20_BUILD)/congestion/congestion.png -colors 32 PNG8:$@

@@ -2,16 +2,62 @@
 
 NEENAH-IDWT is the inverse wavelet transform and raster output reorderer of a
 JPEG XS decoder. It takes dequantized coefficients of 4:2:2 video (10 or 8 bits,
-up to 1920 wide, precincts of two lines, five horizontal levels and one
-vertical) and returns 4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat.
-It is one flat block, `neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0
-and 1.1) and at 135 MHz (releases 1.2 to 1.5), with four horizontal lifting lanes and
-nine 512x64 single-port SRAMs (four for the line memory of the vertical step,
-five for the strip buffer).
+up to 1920 wide in releases 1.0 to 1.5 and up to 3840 wide in release 2.0,
+precincts of two lines, five horizontal levels and one vertical) and returns
+4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat. It is one flat block,
+`neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0, 1.1 and 2.0) and at
+135 MHz (releases 1.2 to 1.5), with four horizontal lifting lanes and nine
+single-port SRAMs (four for the line memory of the vertical step, five for the
+strip buffer), 512x64 in releases 1.x and 1024x64 in release 2.0.
 
 ![placed and routed layout](doc/layout.png)
 
 The picture is the release 1.2 layout, generated from its signed DEF by `make picture`; release 1.3 differs from it only in a few wires on Metal1 to Metal3.
+
+## Release 2.0
+
+Release 2.0 is the 4K derivative: release 1.5's function (the frame start
+event of 1.1 and the write-data isolation of 1.5) for even picture widths of
+64 to 3840, on nine 1024x64 SRAMs at 115 MHz. It decodes 3840x2160 at 25 and
+24 frames a second and every format that release 1.1 decodes. It is a new
+product, not a drop-in: coef_pos has 11 bits, the SIZE width field is 11:0,
+ID reads 0x4944_0404, and the outline, pins and layout are new. The RTL is a
+patch on the 1.5 copy (`eco/release_2_0/rtl.patch`), the testbench a patch
+on the released one, and the layout a new one on an outline that the
+floorplan script computed from the first synthesis (`runs/derivative_2_0.rst`).
+The figures below come from sign-off run 2 of release 2.0
+(`signoff/neenah_idwt_4k.toml`, `--record`, working tree on commit 5097455)
+and the project's own checks of 2.0 on that layout, unless the source column
+says otherwise.
+
+![release 2.0 layout](doc/r20_layout.png)
+
+The picture is the routed release 2.0 layout; `doc/r20_placement.png` and
+`doc/r20_congestion.png` show its first placement and congestion map (`make
+r20-doc-pictures`).
+
+| target | limit | release 2.0 | source |
+|---|---|---|---|
+| core clock, setup | 8.695 ns, slow corner, 5% OCV, 0.26 ns uncertainty | +0.614 ns | 2.0 sign-off run 2 |
+| hold, slow and fast | 0 ns | +0.064 ns (fast) | 2.0 sign-off run 2 |
+| reset recovery and removal, func | 0 ns | +2.232 and +0.842 ns | 2.0 sign-off run 2 |
+| scan shift | 25 MHz, 8 chains within one flop | setup +4.785, hold +0.088, recovery +1.428 ns; 6 chains of 1,186 and 2 of 1,185 shift cleanly | 2.0 sign-off run 2, `make scan-shift-r20` |
+| set_max_delay bounds | at most 8.0 ns | 8.0 ns | 2.0 sign-off run 2 |
+| clock insertion and skew, SRAM clock pins in | 2.7 ns and 0.6 ns | 2.347 and 0.407 ns (slow), 1.036 and 0.185 ns (fast) | `make clock-check-r20` |
+| clock tree estimate before routing | 2.45 ns and 0.45 ns | 2.424 and 0.350 ns | `make r20-clock-budget` |
+| SRAM read rule | 0.05 ns to spare | least margin 0.565 ns beyond it | `make read-offsets-r20` |
+| raster latency | 8 cycles | 7 | `make line-latency-r20` |
+| 4Kp25 line time at 3840 | 2,044 cycles | 1,937 | 2.0 sign-off run 2 (goals) |
+| 1080p60 line time at 1920 | 1,703 cycles | 977 | 2.0 sign-off run 2 (goals) |
+| sustained rate, lanes times line cycles | 7,987 at 3840, 4,000 at 1920 | 7,748 and 3,908 | 2.0 sign-off run 2 (goals) |
+| die | 6,316,000 to 6,508,000 um2 | 3,101.28 x 2,067.66 um, 6,412,393 um2 | 2.0 sign-off run 2 (goals) |
+| utilization | 52% at the floorplan, within 1.5 points | 51.97% (52.75% routed) | `make utilization-r20` |
+| cells | at most 60,000 synthesized | 30,828 (30,837 with the macros; plan 30,000) | 2.0 sign-off run 2 (size), `make r20-synth-count` |
+| DRC, LVS, antennas | none | none | 2.0 sign-off run 2 |
+| static IR drop | 1.0% per rail, the block's share | 0.099% VDD, 0.113% VSS | 2.0 sign-off run 2 (goals) |
+| power, typical | - | 42.745 mW at 3840, 41.278 mW on the 1920 run (1.1: 47.088 mW) | 2.0 sign-off run 2, `make r20-power-1920` |
+| testbench | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% and 99.7%; 27 of 30 and 17 of 20 (drawn at 3f0b5fd) | 2.0 sign-off run 2 |
+| bench time | 40 s for all runs | 6.3 s on the RTL, 9.7 s a start on the synthesized netlist | `runs/derivative_2_0.rst` |
 
 ## Release 1.5
 
@@ -236,6 +282,31 @@ column says otherwise. They stand for release 1.0 as released.
 | testbench | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.7%; 26 of 30 and 18 of 20 | sign-off run 8 |
 
 ## Status
+
+Release 2.0: sign-off run 2 of the 4K derivative gave **SIGNOFF PASS** in
+the working tree (29 passed, `--record`, working tree on 5097455), where the
+locked limits of the derivative are compared, with the configuration's own
+goal holding the static drop at 0.113% (at most 1.0%). Sign-off run 1, the
+first full pass in both modes, failed only for want of its record row, and
+RTL freeze was declared after it. The project's own checks of 2.0 (`make
+checks-r20`) passed on the same layout and `make checks-r20-bad` refused
+every fault; `make handoff-r20` wrote and checked the 2.0 views. Closed for
+2.0: the bench within twelve runs with its time recorded at RTL freeze (K1),
+the strip column's ends free of cells with the crossings counted against
+the channel and Metal5 tracks (K2), the tree's estimate held to 2.45 and
+0.45 ns before routing and the extracted clock within 2.7 and 0.6 ns (K3),
+and the sustained-rate goals at 3840 and 1920 (K4). `signoff/pending` is
+empty, and no locked limit was found to misstate the requirements. The
+release run, the clean-checkout rebuild of all seven releases and CI of the
+release commit are recorded in `runs/signoff.rst` once made.
+
+Weaknesses of 2.0: the tree below the root takes 1.772 ns against its 1.65
+ns share of the budget, which the trunk's 0.652 ns (budget 0.8) makes up;
+the routed insertion read 0.077 ns below the estimate, so the 0.25 ns kept
+for extraction was not needed here; the six mutant survivors of 1.5 survive
+in 2.0 too, none visible at the ports; the power of the 1920 run is averaged
+over the whole rate1280 run, whose first frame is 1280 wide; and a flush at
+half rate is not seen by the bench in a single frame.
 
 Release 1.5: sign-off run 4 of the power ECO gave **SIGNOFF PASS** in the
 working tree (30 passed, `--record`, working tree on 2635dde), where the
@@ -465,10 +536,12 @@ Known weaknesses, none of which a limit measures:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model self-test, bench with mutants for releases 1.0, 1.1 and 1.3, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, the release 1.1 register comparison with its faulty-report check, the release 1.3 synthesis comparison with its faulty case, the release 1.4 flow through placement with its report, congestion map, spare table, floorplan checks and early sign-off, and the release 1.5 bench with mutants, its synthesis with the count of isolating cells, the isolation proof with its faulty copy and the flop power split on a sample with its faulty inputs |
-| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks, and makes and signs off the metal-only change of release 1.3 with its own checks, then lays out release 1.4 on the compact outline and runs its sign-off and own checks, then makes the power ECO of release 1.5 on the 1.4 layout and runs its sign-off and own checks |
-| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and of release 1.3, with its sky130 reference, spare list with the used gates marked and mask list, into `build/handoff_r13`, and of releases 1.4 and 1.5, with their port tables, into `build/handoff_compact` and `build/handoff_r15`, and checks each set against its DEF and its models against flat timing |
-| `make handoff-views`, `make handoff-eco`, `make handoff-135`, `make handoff-r13`, `make handoff-compact`, `make handoff-r15` | the views of one release, 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5 |
+| `make test` | the CI run: model self-test, bench with mutants for releases 1.0, 1.1 and 1.3, flow through placement with its checks for 1.0 and for the 135 MHz grade, early sign-off of both, equivalence of the placed netlist, the release 1.1 register comparison with its faulty-report check, the release 1.3 synthesis comparison with its faulty case, the release 1.4 flow through placement with its report, congestion map, spare table, floorplan checks and early sign-off, and the release 1.5 bench with mutants, its synthesis with the count of isolating cells, the isolation proof with its faulty copy and the flop power split on a sample with its faulty inputs, and the release 2.0 bench and the cell count of its synthesis |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, signs off release 1.0 with its own checks, applies the ECO and signs off release 1.1 with its own checks, then lays out and signs off the 135 MHz grade (release 1.2) with its own checks, and makes and signs off the metal-only change of release 1.3 with its own checks, then lays out release 1.4 on the compact outline and runs its sign-off and own checks, then makes the power ECO of release 1.5 on the 1.4 layout and runs its sign-off and own checks, then lays out the 4K derivative (release 2.0), holds its clock tree to its budget before routing, and runs its sign-off and own checks |
+| `make handoff` | after `make signoff`, writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains, sky130 reference, register comparison) of release 1.0 into `build/handoff`, of release 1.1 into `build/handoff_eco` and of release 1.2, with its spare cell list, into `build/handoff_135`, and of release 1.3, with its sky130 reference, spare list with the used gates marked and mask list, into `build/handoff_r13`, and of releases 1.4 and 1.5, with their port tables, into `build/handoff_compact` and `build/handoff_r15`, and of release 2.0 into `build/handoff_r20`, and checks each set against its DEF and its models against flat timing |
+| `make handoff-views`, `make handoff-eco`, `make handoff-135`, `make handoff-r13`, `make handoff-compact`, `make handoff-r15`, `make handoff-r20` | the views of one release, 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 2.0 |
+| `make r20-synth`, `make r20-place`, `make r20-clock-budget`, `make r20-route`, `make r20-gds`, `make r20-congestion`, `make r20-doc-pictures` | the release 2.0 layout flow in `build/r20` up to a stage, the tree's budget before routing, the congestion map and column crossings, and the pictures |
+| `make checks-r20`, `make checks-r20-bad`, `make bench-r20`, `make handoff-r20` | the project's own checks of release 2.0 and their faults, its testbench with coverage and mutants, and its hand-off views |
 | `make r15-plan`, `make r15-place`, `make r15-layout`, `make r15-gds`, `make r15-doc-pictures` | the release 1.5 power ECO in `build/r15`: the patch for the routed database, the first ECO placement judged at global route, the routed and repaired ECO, its GDS and pictures |
 | `make power-split-1-4`, `make power-split-r15`, `make power-split-bad` | the flop power split of a sign-off run of release 1.4 or 1.5, and its faulty inputs |
 | `make compact-place`, `make compact-gds`, `make compact-place-paths`, `make compact-congestion`, `make compact-pictures` | the release 1.4 layout flow in `build/compact` up to a stage, the worst placed paths, the congestion map and column crossings of the placement, and the pictures in `doc/` |
@@ -506,7 +579,7 @@ Python 3. `build/` is a link to a scratch folder and is never committed.
   comparison.
 - `runs/`: the run table and the records of the runs that decided something,
   `runs/eco_release_1_1.rst`, `runs/grade_1_2.rst` and
-  `runs/eco_release_1_3.rst` among them.
+  `runs/eco_release_1_3.rst` and `runs/derivative_2_0.rst` among them.
 - `grade/`: the grade's settings, kept outline and pins, and make rules.
 - `eco/`: the release 1.1 patches and the make rules that apply them, and in
   `eco/release_1_3/` the release 1.3 patches, design file and make rules.
