@@ -604,3 +604,21 @@ read margins of 0.565 ns or more on all nine macros beyond the 0.05 ns to
 spare, the sky130 reference bench (12 of 12 runs) and the register
 comparison with its nine depth selects. ``make checks-r20-bad`` refused
 every fault, and ``make handoff-r20`` wrote and checked the 2.0 views.
+
+The release run (``signoff run signoff/neenah_idwt_4k.toml --release``) in
+the working tree at 2b52559, on the same layout, gave ``SIGNOFF PASS
+neenah_idwt_4k: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+with nothing pending, in about 40 minutes beside the runs below. Release 2.0
+is tagged v2.0 at 2b52559. CI (``.ci/run`` with an empty HOME) passed on a
+clone of 2b52559 in 32 minutes.
+
+In a clean checkout of 2b52559 (empty HOME, four layout threads), ``make
+signoff-r20-run`` and ``make checks-r20`` alone rebuilt the 2.0 layout to a
+DEF byte for byte the signed one (md5 4c6b0f5e), gave ``SIGNOFF PASS
+neenah_idwt_4k: 29 passed`` with the record compared (23 of 23 figures), and
+every own check of 2.0 passed there, the sky130 bench 12 of 12 included. Its
+``make handoff-r20`` stopped at the port table, which compares the 2.0 pins
+with release 1.1's routed layout, not built in that checkout. ``make
+signoff`` and ``make handoff`` of all seven releases were started in a
+second clean checkout of 2b52559; its release 1.0 DEF is that of the
+release commit (md5 414819d5), and releases 1.0 and 1.1 signed off.

@@ -296,9 +296,18 @@ the strip column's ends free of cells with the crossings counted against
 the channel and Metal5 tracks (K2), the tree's estimate held to 2.45 and
 0.45 ns before routing and the extracted clock within 2.7 and 0.6 ns (K3),
 and the sustained-rate goals at 3840 and 1920 (K4). `signoff/pending` is
-empty, and no locked limit was found to misstate the requirements. The
-release run, the clean-checkout rebuild of all seven releases and CI of the
-release commit are recorded in `runs/signoff.rst` once made.
+empty, and no locked limit was found to misstate the requirements.
+
+Release 2.0's release run (`signoff run signoff/neenah_idwt_4k.toml
+--release`, working tree at 2b52559) gave **SIGNOFF PASS** (30 passed) with
+nothing pending, and release 2.0 is tagged `v2.0` there. CI passed on a
+clone of 2b52559 in 32 minutes. In a clean checkout of 2b52559 the 2.0
+layout, its sign-off (**SIGNOFF PASS**) and its own checks were rebuilt
+alone, to the signed DEF byte for byte. Open: `make signoff` and `make
+handoff` of all seven releases from a clean checkout of 2b52559 had not
+finished when these records were written (releases 1.0 and 1.1 had signed
+off, 1.0's DEF that of its release commit); `runs/signoff.rst` records
+what was seen. Later commits change records only.
 
 Weaknesses of 2.0: the tree below the root takes 1.772 ns against its 1.65
 ns share of the budget, which the trunk's 0.652 ns (budget 0.8) makes up;
