@@ -619,6 +619,21 @@ neenah_idwt_4k: 29 passed`` with the record compared (23 of 23 figures), and
 every own check of 2.0 passed there, the sky130 bench 12 of 12 included. Its
 ``make handoff-r20`` stopped at the port table, which compares the 2.0 pins
 with release 1.1's routed layout, not built in that checkout. ``make
-signoff`` and ``make handoff`` of all seven releases were started in a
-second clean checkout of 2b52559; its release 1.0 DEF is that of the
-release commit (md5 414819d5), and releases 1.0 and 1.1 signed off.
+signoff`` from a second clean checkout of 2b52559 (empty HOME, four layout
+threads) rebuilt and signed off all seven releases in 162 minutes, beside
+the release run, CI and the other checkout::
+
+    SIGNOFF PASS neenah_idwt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_135_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS neenah_idwt_4k: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with every own check of the seven passing. Its DEFs of releases 1.0 to 1.5
+are byte for byte those of their release commits (md5 414819d5, 78e975b9,
+f1619b3c, 1bcfa1d9, 16d9b4ad and 4c203e5b), and its 2.0 DEF equals the
+signed one (4c6b0f5e). ``make handoff`` in that checkout had not finished
+when this was written, so the hand-off from a clean checkout of 2b52559 is
+not yet shown.

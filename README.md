@@ -303,11 +303,11 @@ Release 2.0's release run (`signoff run signoff/neenah_idwt_4k.toml
 nothing pending, and release 2.0 is tagged `v2.0` there. CI passed on a
 clone of 2b52559 in 32 minutes. In a clean checkout of 2b52559 the 2.0
 layout, its sign-off (**SIGNOFF PASS**) and its own checks were rebuilt
-alone, to the signed DEF byte for byte. Open: `make signoff` and `make
-handoff` of all seven releases from a clean checkout of 2b52559 had not
-finished when these records were written (releases 1.0 and 1.1 had signed
-off, 1.0's DEF that of its release commit); `runs/signoff.rst` records
-what was seen. Later commits change records only.
+alone, to the signed DEF byte for byte. `make signoff` from a clean checkout of 2b52559 gave **SIGNOFF PASS** for
+all seven releases with every own check passing, the 1.0 to 1.5 layouts
+byte for byte those of their release commits and the 2.0 layout the signed
+one. Open: `make handoff` in that checkout had not finished when these
+records were written (`runs/signoff.rst`). Later commits change records only.
 
 Weaknesses of 2.0: the tree below the root takes 1.772 ns against its 1.65
 ns share of the budget, which the trunk's 0.652 ns (budget 0.8) makes up;
