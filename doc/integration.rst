@@ -405,8 +405,10 @@ typ_1p20V_25C).
 The tables of this section are written by ``flow/release_compare.py`` from
 the DEFs, the hand-off SDCs and the sign-off and power reports of both
 releases (``make handoff-r20-doc``), and ``make handoff-r20-doc-check``
-compares them with the current views. The script refuses a power report
-whose run did not read the DEF of its release as it stands. The functional
+compares them with the current views; both make the 1920 power run first
+(``make r20-power-1920``) where it is missing or older than the layout. The
+script refuses a power report whose run did not read the DEF of its release
+as it stands. The functional
 SDCs of release 1.1 are written by the same rules from its layout and its
 sign-off run into ``build/checks_r20/handoff/release_1_1`` (``make
 handoff-r20-released``). ``make handoff-r20-doc-check-bad`` raises the 3840

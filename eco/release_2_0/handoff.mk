@@ -129,8 +129,9 @@ $(R20_POWER_1920)/report.json: $(R20_CONFIG) $(R20_LAYOUT).def $(R20_BUILD)/12_f
 	(cat $(R20_CONFIG); printf '\n[power]\nworkload = "test=rate1280"\n') > $(R20_POWER_1920_CONFIG)
 	signoff run $(R20_POWER_1920_CONFIG) --only power --out $(R20_POWER_1920)
 
-# The outline, pin range, clock arrival and power tables of the integration notes, beside release 1.1. The power
-# runs are not started here: the script refuses a report that is missing or did not read the layout compared.
+# The outline, pin range, clock arrival and power tables of the integration notes, beside release 1.1. The 1920
+# power run is a prerequisite, so that a clean checkout needs no step of its own; the script still refuses a report
+# that is missing or did not read the layout compared.
 R20_DOC = python3 flow/release_compare.py doc --def $(R20_HANDOFF_LAYOUT).def --views $(R20_HANDOFF_VIEW) \
   --signoff $(R20_HANDOFF_SIGNOFF) --released $(R20_RELEASED_LAYOUT).def --released-views $(R20_RELEASED_VIEW) \
   --released-signoff $(R20_RELEASED_SIGNOFF) --label 2.0 --released-label 1.1 $(R20_NEW_PINS) \
@@ -138,15 +139,15 @@ R20_DOC = python3 flow/release_compare.py doc --def $(R20_HANDOFF_LAYOUT).def --
   --power-row "workload 1920 wide, typical corner" $(R20_RELEASED_SIGNOFF) $(R20_POWER_1920)
 
 .PHONY: handoff-r20-doc handoff-r20-doc-check handoff-r20-doc-check-bad
-handoff-r20-doc: handoff-r20 handoff-r20-released
+handoff-r20-doc: handoff-r20 handoff-r20-released $(R20_POWER_1920)/report.json
 	$(R20_DOC) --spec doc/integration.rst
 
-handoff-r20-doc-check: handoff-r20 handoff-r20-released
+handoff-r20-doc-check: handoff-r20 handoff-r20-released $(R20_POWER_1920)/report.json
 	$(R20_DOC) --spec doc/integration.rst --check
 
 # the check must refuse the notes with the 3840 power figure raised by 1 uW
 R20_DOC_BAD = $(R20_HANDOFF_CHECKS)/doc_bad
-handoff-r20-doc-check-bad: handoff-r20 handoff-r20-released
+handoff-r20-doc-check-bad: handoff-r20 handoff-r20-released $(R20_POWER_1920)/report.json
 	@mkdir -p $(R20_DOC_BAD)
 	@awk '/^\.\. release 2\.0 power table/ {table = 1} /^\.\. end of the release 2\.0 power table/ {table = 0} \
 	  table && /^workload 3840/ && !edited {match($$0, /[0-9]+\.[0-9][0-9][0-9]/); value = substr($$0, RSTART, RLENGTH); \
