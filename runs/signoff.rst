@@ -634,6 +634,34 @@ the release run, CI and the other checkout::
 with every own check of the seven passing. Its DEFs of releases 1.0 to 1.5
 are byte for byte those of their release commits (md5 414819d5, 78e975b9,
 f1619b3c, 1bcfa1d9, 16d9b4ad and 4c203e5b), and its 2.0 DEF equals the
-signed one (4c6b0f5e). ``make handoff`` in that checkout had not finished
-when this was written, so the hand-off from a clean checkout of 2b52559 is
-not yet shown.
+signed one (4c6b0f5e). ``make handoff`` then wrote and checked the views
+of all seven releases in the same checkout (HANDOFF-DONE at 15:30 UTC, 170
+minutes from the start of ``make signoff``); the 2.0 views match their DEF
+(255 pins, 42,680 nets), the spare list has the 40 groups (520 cells), and
+the slow and fast models are within 25 ps optimistic and 50 ps pessimistic
+of flat timing at every port (worst input hold -39.0 ps at apb_pwrite,
+pessimistic).
+
+Every faulty-view target of the seven releases then ran there in 17 minutes
+(``handoff-bad``, ``handoff-models-bad``, ``handoff-eco-bad``,
+``handoff-eco-models-bad``, ``handoff-135-bad``, ``handoff-135-models-bad``,
+``handoff-r13-bad``, ``handoff-r13-models-bad``, ``handoff-compact-bad``,
+``handoff-compact-models-bad``, ``handoff-compact-ports-bad``,
+``handoff-r15-bad``, ``handoff-r15-models-bad``, ``handoff-r15-ports-bad``,
+``arrivals-r15-bad``, ``handoff-r20-bad``, ``handoff-r20-models-bad``,
+``handoff-r20-ports-bad`` and ``checks-r20-bad``): each refused its faults,
+and the doc checks of 1.4 and 1.5 passed. ``make handoff-r20-doc-check`` and
+``make handoff-r20-doc-check-bad`` failed there at 2b52559 for want of
+``build/signoff/r20_power_1920/report.json``, the 1920 power run, which
+neither target made and ``make signoff`` does not make either: the script
+refused the missing report, as it should. With ``make r20-power-1920`` run
+first (193 s, power 4 of 4 items) both passed: the release 2.0 tables of the
+integration notes hold the figures of the clean checkout's hand-off, 41.278
+mW at 1920 included, and the power figure raised by 0.001 mW was refused.
+Commit 2945499 makes that power run a prerequisite of both targets; in the
+same checkout moved to 2945499, with the power run's folder deleted, ``make
+handoff-r20-doc-check`` made the run (208 s) and passed, and ``make
+handoff-r20-doc-check-bad`` refused the edited figure. So ``make signoff``
+and ``make handoff`` from a clean checkout of the release commit pass; the
+doc checks of 2.0 need the one extra step at 2b52559 and none from
+2945499.

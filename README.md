@@ -306,8 +306,12 @@ layout, its sign-off (**SIGNOFF PASS**) and its own checks were rebuilt
 alone, to the signed DEF byte for byte. `make signoff` from a clean checkout of 2b52559 gave **SIGNOFF PASS** for
 all seven releases with every own check passing, the 1.0 to 1.5 layouts
 byte for byte those of their release commits and the 2.0 layout the signed
-one. Open: `make handoff` in that checkout had not finished when these
-records were written (`runs/signoff.rst`). Later commits change records only.
+one; `make handoff` and every faulty-view target of the seven releases then
+passed in the same checkout. The 2.0 doc checks there needed the 1920 power
+run made first (`make r20-power-1920`) at 2b52559; 2945499 makes it their
+prerequisite and was seen to pass there from a deleted power folder
+(`runs/signoff.rst`). Later commits change records and that prerequisite
+only.
 
 Weaknesses of 2.0: the tree below the root takes 1.772 ns against its 1.65
 ns share of the budget, which the trunk's 0.652 ns (budget 0.8) makes up;
