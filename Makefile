@@ -32,6 +32,7 @@ include eco/release_2_0/checks.mk
 include eco/release_2_0/congestion.mk
 include eco/release_2_0/regions.mk
 include eco/release_2_0/handoff.mk
+include eco/release_2_1/release.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
