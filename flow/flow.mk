@@ -188,6 +188,23 @@ $(FLOW_BUILD)/11_final.paths: $(call flow_hash,flow/path_slack.tcl $(FLOW_SETTIN
 	$(call flow_stage,11_final_paths,$(FLOW_BUILD)/11_final.odb,path_slack,FLOW_SPEF=$(FLOW_BUILD)/11_final.slow.spef) ; mv $(FLOW_BUILD)/11_final_paths $@
 	@cat $@
 
+# worst path to each endpoint of the core clock, sorted by class, before repair and once placed
+TRIAL_PATHS ?= 400
+TRIAL_BELOW ?= 0.0
+$(FLOW_BUILD)/5_global_place.trial: $(call flow_hash,flow/trial_paths.tcl flow/trial_paths.py $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/5_global_place.odb)
+	$(call flow_stage,5_global_place_trial,$(FLOW_BUILD)/5_global_place.odb,trial_paths,TRIAL_PATHS=$(TRIAL_PATHS))
+	python3 flow/trial_paths.py --report $(FLOW_BUILD)/5_global_place_trial.rpt --def $(FLOW_BUILD)/5_global_place_trial.def \
+	  --below $(TRIAL_BELOW) --title "global placement, before repair" > $@
+
+$(FLOW_BUILD)/7_detail_place.trial: $(call flow_hash,flow/trial_paths.tcl flow/trial_paths.py $(FLOW_SETTINGS) $(FLOW_SDC_FUNC) $(FLOW_BUILD)/7_detail_place.odb)
+	$(call flow_stage,7_detail_place_trial,$(FLOW_BUILD)/7_detail_place.odb,trial_paths,TRIAL_PATHS=$(TRIAL_PATHS))
+	python3 flow/trial_paths.py --report $(FLOW_BUILD)/7_detail_place_trial.rpt --def $(FLOW_BUILD)/7_detail_place_trial.def \
+	  --below $(TRIAL_BELOW) --title "detailed placement, after both repairs" > $@
+
+.PHONY: trial-paths
+trial-paths: $(FLOW_BUILD)/5_global_place.trial $(FLOW_BUILD)/7_detail_place.trial
+	@cat $^
+
 # every sign-off check on the final layout, from the synthesized netlist on
 signoff-run: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	$(SIGNOFF_RUN) --out build/signoff/neenah_idwt

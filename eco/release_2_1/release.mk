@@ -28,3 +28,12 @@ bench-r21: $(R21_SRC)/applied
 # the testbench alone, for CI
 bench-r21-ci: $(R21_SRC)/applied
 	signoff run $(R21_CONFIG) --only lock,design,bench --out build/signoff/bench_r21_ci
+
+# trial before the RTL: release 2.0's copy synthesized and placed at 135 MHz on 2.0's floorplan, with every SRAM
+# read taken as two-cycle, to list the logic paths that the grade breaks
+R21_TRIAL_BUILD = build/r21_trial
+R21_TRIAL_VARS = FLOW_BUILD=$(R21_TRIAL_BUILD) FLOW_SOURCES="$(R20_SOURCES)" IHP_MACRO=$(R20_MACRO) FLOW_SETTINGS_EXTRA=$(R20_SETTINGS) \
+  FLOW_SETTINGS_READ=$(GRADE_SETTINGS) FLOW_SPARES=1 FLOW_SDC_FUNC=eco/release_2_1/trial.sdc FLOW_SDC_SHIFT=constraints/shift_135.sdc
+.PHONY: r21-trial
+r21-trial: $(R20_SRC)/applied
+	@$(MAKE) --no-print-directory $(R21_TRIAL_VARS) place-report trial-paths TRIAL_BELOW=0.37
