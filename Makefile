@@ -130,6 +130,23 @@ drc-extra: $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/12_final.gds
 	@grep -q '^extra_rules = true$$' build/signoff/drc_extra.toml || { echo "no extra_rules line to turn on in $(CONFIG)"; exit 1; }
 	signoff run build/signoff/drc_extra.toml --only drc --out build/signoff/drc_extra
 
+# the extra rules once on the signed layouts of releases 1.4, 2.0 and 2.1, each compared first with the layout that
+# its sign-off run judged
+DRC_EXTRA_CONFIG_r14 = $(COMPACT_CONFIG)
+DRC_EXTRA_SIGNED_r14 = $(COMPACT_SIGNOFF)
+DRC_EXTRA_CONFIG_r20 = $(R20_CONFIG)
+DRC_EXTRA_SIGNED_r20 = $(R20_SIGNOFF)
+DRC_EXTRA_CONFIG_r21 = $(R21_CONFIG)
+DRC_EXTRA_SIGNED_r21 = $(R21_SIGNOFF)
+.PHONY: drc-extra-r14 drc-extra-r20 drc-extra-r21
+drc-extra-r14 drc-extra-r20 drc-extra-r21: drc-extra-%:
+	@mkdir -p build/signoff
+	@def=$$(sed -n 's/^def = "\(.*\)"$$/\1/p' $(DRC_EXTRA_CONFIG_$*)); \
+	  cmp -s $(DRC_EXTRA_SIGNED_$*)/layout/final.def $$def || { echo "$$def is not the layout that $(DRC_EXTRA_SIGNED_$*) signed off"; exit 1; }
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG_$*) > build/signoff/drc_extra_$*.toml
+	@grep -q '^extra_rules = true$$' build/signoff/drc_extra_$*.toml || { echo "no extra_rules line to turn on in $(DRC_EXTRA_CONFIG_$*)"; exit 1; }
+	signoff run build/signoff/drc_extra_$*.toml --only drc --out build/signoff/drc_extra_$*
+
 # the grade's flow through placement with its report and floorplan checks, the spare table included
 .PHONY: grade-flow-ci
 grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares-135-check

@@ -149,10 +149,14 @@ if {[info exists clock_port_net_kept] && $clock_port_net_kept} {
 
 # each macro clock leads the registers in its channel, which gives A_DIN its hold margin
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
-set_clock_latency [expr {-$macro_clock_lead}] $macro_clocks
+if {$macro_clock_lead > 0} {
+  set_clock_latency [expr {-$macro_clock_lead}] $macro_clocks
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
   {*}[expr {[info exists ::env(FLOW_CTS_ARGS)] ? $::env(FLOW_CTS_ARGS) : {}}]
-unset_clock_latency $macro_clocks
+if {$macro_clock_lead > 0} {
+  unset_clock_latency $macro_clocks
+}
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
@@ -169,8 +173,10 @@ if {[info exists macro_tap_max_buffers]} {
 }
 
 # the tree builds the lead only roughly
-set trimmed [trim_macro_clocks $macro_clocks -placement]
-puts "macro clocks: $trimmed trim buffers"
+if {![info exists macro_clock_trim] || $macro_clock_trim} {
+  set trimmed [trim_macro_clocks $macro_clocks -placement]
+  puts "macro clocks: $trimmed trim buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 clock_report $::env(FLOW_OUT).clock_tree $macro_clocks

@@ -35,7 +35,9 @@ global_route -start_incremental
 
 # macro clock leads again, on the global routes
 set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
-puts "macro clocks: [trim_macro_clocks $macro_clocks -global_routing] trim buffers at global route"
+if {![info exists macro_clock_trim] || $macro_clock_trim} {
+  puts "macro clocks: [trim_macro_clocks $macro_clocks -global_routing] trim buffers at global route"
+}
 clock_report $::env(FLOW_OUT).clock_tree $macro_clocks
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin

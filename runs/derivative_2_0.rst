@@ -149,6 +149,46 @@ Sign-off run 2 (``--record``) on the same layout gave SIGNOFF PASS with
 the same figures; it and the own checks of 2.0 are recorded in
 ``runs/signoff.rst``.
 
+Worst paths at sign-off
+-----------------------
+
+The five worst paths of each mode in the signed run (``make
+r20-signoff-paths`` on the timing reports of sign-off run 2), setup at the
+slow corner and hold at the fast corner. Every worst setup path in
+functional mode is a read of line-memory bank 0 into its capture registers,
+so the read rule sets the clock, as the plan expected. The worst hold paths
+are input ports into their first registers (APB writes into the size
+registers, the coefficient start flag into hsynth's beat register), held by
+the ports' minimum delay of 0 ns. In shift mode the worst bound is the reset
+port into the raster's output registers under the 8.0 ns bound, and the
+worst hold paths are the configuration hand-over from the registers into
+hsynth.
+
+================ ========== ========= ====================== ======================================== ======================================
+run              slack (ns) check     class                  startpoint                               endpoint
+================ ========== ========= ====================== ======================================== ======================================
+func setup slow  0.614      setup     SRAM read to capture   u_vlift.u_linemem.bank[0].u_sram.u_macro u_vlift.u_linemem.bank[0].captured[19]
+func setup slow  0.617      setup     SRAM read to capture   u_vlift.u_linemem.bank[0].u_sram.u_macro u_vlift.u_linemem.bank[0].captured[11]
+func setup slow  0.618      setup     SRAM read to capture   u_vlift.u_linemem.bank[0].u_sram.u_macro u_vlift.u_linemem.bank[0].captured[6]
+func setup slow  0.618      setup     SRAM read to capture   u_vlift.u_linemem.bank[0].u_sram.u_macro u_vlift.u_linemem.bank[0].captured[15]
+func setup slow  0.618      setup     SRAM read to capture   u_vlift.u_linemem.bank[0].u_sram.u_macro u_vlift.u_linemem.bank[0].captured[31]
+func hold fast   0.064      hold      input port to register apb_pwdata[11]                           u_regs.size_width[11]
+func hold fast   0.064      hold      input port to register apb_pwdata[22]                           u_regs.size_height[6]
+func hold fast   0.076      hold      input port to register coef_sof                                 u_hsynth.beat[80]
+func hold fast   0.078      hold      input port to register coef_sof                                 u_hsynth.beat[161]
+func hold fast   0.079      hold      input port to register coef_data[61]                            u_hsynth.beat[142]
+shift setup slow 1.428      max_delay reset port bound       rst_n                                    u_raster.port_data[3]
+shift setup slow 1.428      max_delay reset port bound       rst_n                                    u_raster.port_data[1]
+shift setup slow 1.428      max_delay reset port bound       rst_n                                    u_raster.port_data[4]
+shift setup slow 1.428      max_delay reset port bound       rst_n                                    u_raster.port_data[8]
+shift setup slow 1.428      max_delay reset port bound       rst_n                                    u_raster.port_data[2]
+shift hold fast  0.088      hold      register to register   u_regs.u_holder.cfg_format[0]            u_hsynth.hv_format[0]
+shift hold fast  0.092      hold      register to register   u_regs.u_holder.cfg_width[2]             u_hsynth.hv_width[2]
+shift hold fast  0.092      hold      register to register   u_vlift.tag_b[26]                        u_vlift.u_linemem.bank[2].data_in[37]
+shift hold fast  0.093      hold      register to register   u_regs.u_holder.cfg_height[1]            u_hsynth.hv_height[1]
+shift hold fast  0.094      hold      register to register   u_regs.u_holder.cfg_seq                  u_hsynth.frame_seq
+================ ========== ========= ====================== ======================================== ======================================
+
 What failed
 -----------
 

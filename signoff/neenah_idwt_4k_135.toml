@@ -7,6 +7,11 @@ synth = "build/r21/1_synth.v"
 def = "build/r21/11_eco.def"
 gds = "build/r21/12_final.gds"
 
+[frozen]
+start = "build/r20/11_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 4Kp30 grade is a drop-in for release 2.0: the chip keeps its floorplan, so the outline, ports, pin positions and pin order stay those of release 2.0, while synthesis, placement, clock tree and routing are new"
+
 # the block's own bar: a static drop within the block's share of the chip's 2.5%
 [[goal]]
 figure = "ir_drop_pct"
