@@ -33,6 +33,8 @@ include eco/release_2_0/congestion.mk
 include eco/release_2_0/regions.mk
 include eco/release_2_0/handoff.mk
 include eco/release_2_1/release.mk
+include eco/release_2_1/power.mk
+include tools/release_2_1.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -1,5 +1,5 @@
-# 135 MHz grade, functional mode: release 1.1's constraints with the core clock at 7.407 ns and every
-# bound below one core clock period (7.0 ns); ports keep their budgets from the mean clock arrival
+# 4Kp30 grade of the 4K derivative, functional mode: the 135 MHz grade's constraints with every SRAM read
+# taken over two core clock periods
 source /opt/signoff/sdc.tcl
 
 # clocks
@@ -22,6 +22,34 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# clk: two-cycle SRAM reads
+# A bank read at edge N is captured at N+2 by the wrapper's capture registers, which load at no other edge, and
+# the wrapper's clock gate gives the macro no clock edge at N+1, so A_CLK to A_DOUT has two periods. Only these
+# nine paths get the exception. Every wrapper asserts the rule in simulation, and the width sweep checks it at
+# the macro pins.
+
+# strip buffer banks
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[0\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[0\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[1\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[1\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[2\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[2\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[3\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[3\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[4\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[4\].u_sram.captured*}]
+
+# line memory banks
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[0\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[0\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[1\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[1\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[2\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[2\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[3\].u_sram.captured*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[3\].u_sram.captured*}]
 
 # clk: coefficient stream, west edge
 set clk_at [at_mean_arrival clk]
