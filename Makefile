@@ -34,6 +34,7 @@ include eco/release_2_0/regions.mk
 include eco/release_2_0/handoff.mk
 include eco/release_2_1/release.mk
 include eco/release_2_1/power.mk
+include tools/release_2_1.mk
 include eco/release_2_1/checks.mk
 
 CONFIG = signoff/neenah_idwt.toml
