@@ -36,6 +36,9 @@ include eco/release_2_1/release.mk
 include eco/release_2_1/power.mk
 include tools/release_2_1.mk
 include eco/release_2_1/checks.mk
+include eco/release_2_1/reference.mk
+include eco/release_2_1/layout_checks.mk
+include eco/release_2_1/congestion.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)

@@ -27,29 +27,30 @@ set_timing_derate -late 1.05 -net_delay
 # A bank read at edge N is captured at N+2 by the wrapper's capture registers, which load at no other edge, and
 # the wrapper's clock gate gives the macro no clock edge at N+1, so A_CLK to A_DOUT has two periods. Only these
 # nine paths get the exception. Every wrapper asserts the rule in simulation, and the width sweep checks it at
-# the macro pins.
+# the macro pins. The capture registers are matched by a regular expression, since some databases keep the
+# brackets of their names escaped.
 
 # strip buffer banks
-set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[0\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[0\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[1\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[1\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[2\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[2\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[3\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[3\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[4\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells {u_strip.bank\[4\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[4\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[4\\?\]\.u_sram\.captured.*}]
 
 # line memory banks
-set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[0\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[0\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[1\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[1\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[2\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[2\].u_sram.captured*}]
-set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[3\].u_sram.captured*}]
-set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells {u_vlift.u_linemem.bank\[3\].u_sram.captured*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
 
 # clk: coefficient stream, west edge
 set clk_at [at_mean_arrival clk]

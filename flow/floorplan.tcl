@@ -176,6 +176,11 @@ if {[info exists west_band_units]} {
   set north_area [expr {$macro_width * ($core_height - $linemem_height)}]
   set west_width [expr {($west_share * ($free_width * $core_height + $north_area) - $north_area) / $core_height}]
   set east_width [expr {(1.0 - $west_band_share - $middle_band_share) * $free_width}]
+
+  # a grade that keeps an earlier layout's macro columns gives its band width instead
+  if {[info exists west_band_width]} {
+    set west_width $west_band_width
+  }
   set linemem_x [expr {$core_x0 + [snap_up $west_width $site_width]}]
   set strip_x [expr {$core_x0 + $core_width - [snap_up [expr {$east_width + $macro_width}] $site_width]}]
   puts [format "west band: %.1f%% of the named cells, %.1f um; gap %.1f um; east band %.1f um" [expr {100.0 * $west_share}] \

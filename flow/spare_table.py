@@ -12,6 +12,7 @@ TABLES = {
     "grade": (BEGIN, END),
     "compact": (".. spare table, written by flow/spare_table.py from the compact layout", ".. end of the compact spare table"),
     "r20": (".. spare table, written by flow/spare_table.py from the release 2.0 layout", ".. end of the release 2.0 spare table"),
+    "r21": (".. spare table, written by flow/spare_table.py from the release 2.1 layout", ".. end of the release 2.1 spare table"),
 }
 SPARE_NAME = re.compile(r"spare_(g\d+)_(tie\d+|\d+)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -16,7 +17,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros", type=int, required=True, help="number of SRAM macros in the layout")
     parser.add_argument("--spare", type=float, required=True, help="margin that the needed offset keeps, ns")
+    parser.add_argument("--cycles", type=int, default=1, help="clock periods that a read takes")
+    parser.add_argument("--clock-period", type=float, help="clk period, ns, which --cycles other than 1 needs")
+    parser.add_argument("--capture", help="pattern of the capture pins within the wrapper of each macro")
     args = parser.parse_args()
+    if args.cycles != 1 and args.clock_period is None:
+        parser.error("--cycles needs --clock-period")
 
     log = Path(args.log).read_text() if Path(args.log).exists() else ""
     summary = re.search(r"^read offsets: (\d+) macros of \S+ in (\S+), wires from (\S+), constraints (\S+)$", log, re.M)
@@ -45,6 +51,16 @@ def main():
                                                    "setup_ns", "uncertainty_ns", "period_ns", "slack_ns",
                                                    "common_latency_ns", "common_early_ns")}
         periods.add((values["period_ns"], values["uncertainty_ns"]))
+
+        # a read of several cycles must be timed over them, into the capture registers of its own wrapper
+        if args.cycles != 1 and abs(values["period_ns"] - args.cycles * args.clock_period) > TOLERANCE:
+            failures.append(f"{name}: read timed over {values['period_ns']:.3f} ns, not {args.cycles} periods of "
+                            f"{args.clock_period:.3f} ns")
+        if args.capture:
+            wrapper = name.rpartition(".")[0] + "."
+            pin = row["capture_pin"]
+            if not pin.startswith(wrapper) or not fnmatch.fnmatchcase(pin[len(wrapper):], args.capture):
+                failures.append(f"{name}: worst read ends at {row['capture_pin']}, not at its capture registers")
         offset = values["capture_arrival_ns"] - values["macro_arrival_ns"]
         needed = (values["clock_to_d_ns"] + values["setup_ns"] + values["uncertainty_ns"] - values["period_ns"]
                   + args.spare)
@@ -88,6 +104,8 @@ def main():
 
     for period, uncertainty in sorted(periods):
         print(f"clk period {period:.3f} ns, setup uncertainty {uncertainty:.3f} ns, {args.spare} ns to spare")
+    if args.cycles != 1:
+        print(f"reads of {args.cycles} periods of {args.clock_period:.3f} ns")
     if table:
         worst = min(table, key=lambda row: float(row["margin_ns"]))
         print(f"FIGURE read_margin_min_ns {worst['margin_ns']}")

@@ -49,7 +49,7 @@ def rtl_kind(name):
     return {"rtl_reset": reset, "rtl_enable": "yes" if "E" in parts[0] else "no"}
 
 
-def registers(path, liberty):
+def registers(path, liberty, compared=()):
     module = netlist.read(path)
     cells = netlist.read_liberty(liberty)
     constants = constant_nets(module, cells)
@@ -67,10 +67,12 @@ def registers(path, liberty):
         sequential = cell.get("ff") or cell.get("latch")
         if not sequential or "gate" in cell:
             continue
-        if any(inst.name.startswith(prefix + ".") for prefix in wrappers):
+        base = SUFFIX.sub("", inst.name)
+        # a wrapper's own logic, such as a capture pipeline, is compared like any other register
+        if any(inst.name.startswith(prefix + ".") for prefix in wrappers) and \
+                not any(fnmatch.fnmatchcase(base, pattern) for pattern in compared):
             inside.append(inst.name)
             continue
-        base = SUFFIX.sub("", inst.name)
 
         # reset: the cell's own clear or preset, unless its pin is tied inactive
         reset = "none"
@@ -133,12 +135,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--reference-only", help="registers that only the sky130 reference may hold, as a name pattern")
     parser.add_argument("--reference-only-count", type=int, help="how many registers match --reference-only")
+    parser.add_argument("--wrapper-register", action="append", default=[],
+                        help="registers inside a wrapper that are compared all the same, as a name pattern")
     args = parser.parse_args()
     if (args.reference_only is None) != (args.reference_only_count is None):
         parser.error("--reference-only and --reference-only-count go together")
 
-    ihp, ihp_inside = registers(args.ihp, args.ihp_liberty)
-    sky, sky_inside = registers(args.sky130, args.sky130_liberty)
+    ihp, ihp_inside = registers(args.ihp, args.ihp_liberty, args.wrapper_register)
+    sky, sky_inside = registers(args.sky130, args.sky130_liberty, args.wrapper_register)
     document = Path(args.explained).read_text() if Path(args.explained).exists() else ""
     failures = []
 

@@ -2,6 +2,12 @@
 # grade's methods) are taken whole, then what the two-cycle read changes.
 source eco/release_2_0/settings.tcl
 
+# floorplan
+# The outline and pins are release 2.0's, and so are the macro columns. The 2.1 netlist gives hsynth and the
+# registers a smaller share of the named cells (54.7% against 57.3%), which would move the line-memory column 42.7 um
+# west, so the west band keeps release 2.0's width.
+set west_band_width 777.60
+
 # clock tree
 # Every macro read is captured two cycles later, so the macro clocks need no lead over their channel registers.
 # Each macro clock pin stands behind its own clock gate and is balanced with the capture registers like any sink.
