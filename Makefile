@@ -39,6 +39,7 @@ include eco/release_2_1/checks.mk
 include eco/release_2_1/reference.mk
 include eco/release_2_1/layout_checks.mk
 include eco/release_2_1/congestion.mk
+include eco/release_2_1/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml
 SIGNOFF_RUN = signoff run $(CONFIG)
@@ -76,7 +77,8 @@ SIGNOFF_PARASITICS = build/signoff/neenah_idwt/parasitics
 # release 1.0 is rebuilt and signed off first, then the eco is applied to its layout and release 1.1 is signed off,
 # then the 135 MHz grade is laid out anew from the 1.1 copy and signed off, release 1.3 is made on its routed layout,
 # release 1.4 is laid out anew from the 1.3 synthesis on the compact outline, release 1.5 is a power eco on its routed layout,
-# and release 2.0, the 4K derivative, is laid out anew from its own copy
+# release 2.0, the 4K derivative, is laid out anew from its own copy, and release 2.1, its 4Kp30 grade, is laid out
+# anew from its own copy on release 2.0's outline and pins
 signoff:
 	$(MAKE) signoff-run
 	$(MAKE) checks SCAN_NETLIST=$(FLOW_BUILD)/11_eco.v SCAN_DATABASE=$(FLOW_BUILD)/11_eco.odb CLOCK_LAYOUT=$(FLOW_BUILD)/11_eco.def \
@@ -93,6 +95,8 @@ signoff:
 	$(MAKE) checks-r15
 	$(MAKE) signoff-r20-run
 	$(MAKE) checks-r20
+	$(MAKE) signoff-r21-run
+	$(MAKE) checks-r21
 
 signoff-eco-run: $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/14_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/neenah_idwt_eco
@@ -159,7 +163,7 @@ grade-flow-ci: grade-place-report grade-place-check grade-place-check-bad spares
 
 ci: model-test bench bench-eco flow-ci early equiv eco-compare eco-compare-bad grade-flow-ci early-135 bench-r13 r13-compare \
   r13-compare-bad compact-flow-ci bench-r15 r15-synth-count r15-proof r15-proof-bad power-split-sample power-split-sample-bad \
-  bench-r20-ci r20-synth-count
+  bench-r20-ci r20-synth-count bench-r21-ci r21-synth-count
 
 test: ci
 

@@ -137,7 +137,7 @@ handoff-eco: $(ECO_BUILD)/14_final.gds register-compare-eco
 
 # the views of every release
 .PHONY: handoff
-handoff: handoff-views handoff-eco handoff-135 handoff-r13 handoff-compact handoff-r15 handoff-r20
+handoff: handoff-views handoff-eco handoff-135 handoff-r13 handoff-compact handoff-r15 handoff-r20 handoff-r21
 
 handoff-eco-bad: $(ECO_BUILD)/14_final.gds
 	@$(ECO_HANDOFF_MAKE) handoff-bad

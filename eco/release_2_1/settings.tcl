@@ -14,3 +14,8 @@ set west_band_width 777.60
 set macro_clock_lead 0.0
 set macro_clock_trim 0
 unset -nocomplain macro_tap_max_buffers
+
+# The sink centroid falls over the line-memory column, where the tree builder cannot place its first buffer; it
+# put that buffer 750 um away in the gap between the columns and missed the insertion budget (2.608 ns). The root
+# therefore stands at the centroid's height on the west edge of the gap, as in releases 1.0 to 1.5.
+set clock_root_at_centroid 0
