@@ -520,3 +520,78 @@ with the plan.
        line times.
      - the goals lane_line_cycles and lane_line_cycles_1920 of
        ``signoff/neenah_idwt_4k.limits.toml``
+
+Release 2.1
+-----------
+
+The plan of the 4Kp30 grade has four findings against the two-cycle read
+(cases T1 to T4), each fixed in the RTL patch of release 2.1 and covered by
+the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The strip reader reads one bank in two consecutive cycles. At group
+       0, beat 0 reads words 0, 2 and 3 (banks 0, 2, 3) and beat 1 words 6
+       and 7 (banks 1, 2). At 1280 wide the last beat of a line reads word
+       425 (bank 0) and the next line starts on word 0 (bank 0), as at every
+       width with W mod 12 of 2 or 8. The second read replaces A_DOUT before
+       the capture at N+2, and the multicycle exception hides the one-cycle
+       path.
+     - high
+     - The look-ahead read of word 7 moves to beat 2. The strip shows the
+       next line ready one cycle later when the finishing beat reads a bank
+       of the next line's first beat, so the raster's request and the
+       latency counted from it move with it. No queued write goes to a bank
+       in the cycle after its read.
+     - the wrapper assertion in every bench run, seen firing on a faulty
+       copy that starts the next line at once (``make wrapper-faults-r21``);
+       the width sweep over every even width from 64 to 3840 with a read
+       monitor at the macro pins (``make width-sweep-r21``), which fails on
+       release 2.0's copy
+   * - T2
+     - The raster FIFO is one entry short. Seven entries cover six cycles
+       from issue to arrival. With seven the reader stops one cycle in
+       eight, so a 3840 line takes about 2,194 cycles (limit 2,000) and a
+       1920 line about 1,097 (limit 1,000), with gaps inside lines.
+     - high
+     - Eight entries, room threshold 8, 4-bit counts, and the raster's own
+       arrival assertion at seven cycles.
+     - the bench's gapless-line check; the sign-off goals
+       bench_line_cycles (1,937) and bench_line_cycles_1920 (977)
+   * - T3
+     - The line memory breaks the rule in two places. The flush reads two
+       words a cycle (banks 0 and 1, then 2 and 3), so no bank is free for
+       the last pass's six queued writes (words 3,834 to 3,839), bank 3's
+       queue overflows and the flush reads words before they are written.
+       And the line memory keeps read_enable high on a stall, so a bank is
+       read again every cycle.
+     - high
+     - The flush starts only when the last pass's items and writes have
+       drained. Each word is read once, and on a stall the word is held
+       (``captured``, then the bank's ``held`` register) and the bank is
+       not read again.
+     - the line memory's overflow and read-ahead assertions; the wrapper
+       assertion; the bench's flush limit; a faulty copy whose flush starts
+       with writes queued fires the overflow assertion (``make
+       wrapper-faults-r21``)
+   * - T4
+     - The sky130 reference cannot pass the bench. Its macro model sets
+       dout0 to X one time unit after every rising clk0, accessed or not,
+       and the 2.0 sky130 wrapper clocks its macros every cycle, so every
+       capture at N+2 takes X.
+     - high
+     - Each macro's clock passes a clock gate enabled by its access, in the
+       sky130 wrapper (clk0) as in the IHP wrapper (A_CLK). The IHP gate
+       also covers the Liberty's unconditional A_CLK to A_DOUT arc. The
+       register comparison compares the wrappers' capture registers by
+       name.
+     - ``make sky130-bench-r21`` (12 of 12 runs) and ``make
+       register-compare-r21`` (only the nine depth selects differ)

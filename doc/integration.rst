@@ -437,6 +437,111 @@ parasitics step that did not pass, or whose GDS is not the one in
 refuse the faults of release 1.2, and ``make handoff-r20-ports-bad`` a DEF
 with coef_sof and coef_band[0] swapped and coef_pos[10] left out.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the 4Kp30 grade of release 2.0: the same function at 135 MHz
+(clk period 7.407 ns), with every read of the nine
+RM_IHPSG13_1P_1024x64_c2_bm_bist taking two cycles. It is a drop-in for
+release 2.0. The outline, ports, pin positions and pin order, the register
+map and the scan ports are those of release 2.0, so the chip keeps its
+floorplan and its driver. Its constraints are ``constraints/func_4k_135.sdc``
+and ``constraints/shift_135.sdc``, and the chip must now close its own paths
+to the block's ports at 135 MHz with the port budgets of release 2.0.
+
+=================== ============================ ============================ ==============================================
+item                release 2.0                  release 2.1                  what the chip changes
+=================== ============================ ============================ ==============================================
+clk                 115 MHz                      135 MHz                      the clock and the budgets at the block's pins
+ID                  0x4944_0404                  0x4944_0504                  software accepts version 0x05
+line latency        7 cycles from the request    8 cycles from the request    nothing: the raster stream allows 8
+scan chains         6 of 1,186 and 2 of 1,185    see the hand-off chain file  the test program shifts the longest chain
+layout              ``build/r20/11_eco``         ``build/r21/11_eco``
+hand-off views      ``build/handoff_r20``        ``build/handoff_r21``
+=================== ============================ ============================ ==============================================
+
+Formats
+^^^^^^^
+
+Release 2.1 decodes every picture that release 2.0 decodes and, in
+addition, 3840 x 2160 at 30 and 29.97 frames a second and 1920 x 1080 at
+120. The line time of each format is given in cycles of the 135 MHz clock.
+Sign-off holds the decoder to 2,000 cycles a line on a 3840-wide frame and
+to 1,000 on a 1920-wide frame, and it measured 1,937 and 977.
+
+================================ ========= ================= =========== ===========
+format                           line time cycles at 135 MHz release 2.0 release 2.1
+================================ ========= ================= =========== ===========
+3840 x 2160, 30 frames a second  14.81 us  2,000             no          yes
+3840 x 2160, 25 frames a second  17.78 us  2,400             yes         yes
+1920 x 1080, 120 frames a second 7.41 us   1,000             no          yes
+1920 x 1080, 60 frames a second  14.81 us  2,000             yes         yes
+================================ ========= ================= =========== ===========
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+.. release 2.1 outline table, written by flow/release_compare.py
+
+.. end of the release 2.1 outline table
+
+.. release 2.1 pins table, written by flow/release_compare.py
+
+.. end of the release 2.1 pins table
+
+Sign-off's frozen check holds the outline, the pin shapes and the pin order
+to the release 2.0 layout, and ``make handoff-r21-ports`` checks the order on
+each edge.
+
+Clock arrivals
+^^^^^^^^^^^^^^
+
+The clock tree is new. Its root stands at the height of the clk sinks'
+centre on the west edge of the gap between the macro columns, so the
+arrivals at the port registers differ from those of release 2.0. The table
+lists them, early and late, in ns.
+
+.. release 2.1 arrivals table, written by flow/release_compare.py
+
+.. end of the release 2.1 arrivals table
+
+Workload power
+^^^^^^^^^^^^^^
+
+The power table gives the workload power at the typical corner on the
+activity of the testbench, at each release's own clock. The 3840 figures
+are those of the sign-off runs, whose workload decodes a frame of 3840 x 16
+pixels at the full rate. The 1920 figures are taken over the 1920 x 16
+frame of the full-rate 1280 run alone, from its first coefficient to its
+last output line, the window being read from the run's port activity
+(``make r20-power-1920-frame`` and ``make r21-power-1920-frame``).
+
+.. release 2.1 power table, written by flow/release_compare.py
+
+.. end of the release 2.1 power table
+
+The tables of this section are written by ``flow/release_compare.py`` from
+the DEFs, the hand-off SDCs and the sign-off and power reports of both
+releases (``make handoff-r21-doc``), and ``make handoff-r21-doc-check``
+compares them with the current views, making the power runs first.
+``make handoff-r21-doc-check-bad`` raises the 3840 power figure by 0.001 mW
+in a copy of this note and expects the check to fail on the power table.
+
+Hand-off of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The views of release 2.1 are those of release 2.0 under the same file names,
+in ``build/handoff_r21`` (``make handoff-r21``): GDS, LEF, Liberty at the
+slow, typical and fast corners, netlists, SPEF, the SDC of each corner and
+of shift, the chain file, the spare cell list (40 groups, none used),
+``ports.tsv`` against release 2.0, the sky130 reference netlist and the
+register comparison of the 2.1 copy. They come from the 2.1 layout
+(``build/r21/11_eco`` and ``build/r21/12_final.gds``) and the parasitics of
+the release 2.1 sign-off run in ``build/signoff/neenah_idwt_4k_135``, and
+the hand-off refuses a sign-off run of another layout or GDS. ``make
+handoff-r21-bad``, ``make handoff-r21-models-bad`` and ``make
+handoff-r21-ports-bad`` refuse the faults of release 2.0's hand-off.
+
 Pins
 ----
 

@@ -250,6 +250,26 @@ its latency are those of release 1.5, with the clocks of release 1.1. A
 driver tells the derivative from release 1.x by the ID version 0x04, and it
 must write the width into SIZE bits 11:0.
 
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1, the 4Kp30 grade, is release 2.0 at 135 MHz and a drop-in for
+it: the ports, pins, register map and every bit of it are those of release
+2.0. It decodes 3840x2160 at 30 and 29.97 frames a second and 1920x1080 at
+120. The changes are these:
+
+=================================== ============================ ============================
+item                                release 2.0                  release 2.1
+=================================== ============================ ============================
+clk                                 115 MHz (8.695 ns)           135 MHz (7.407 ns)
+ID                                  0x4944_0404                  0x4944_0504
+line request to first beat at vid   7 clk                        8 clk
+=================================== ============================ ============================
+
+A driver tells the grade by the ID version 0x05. A line request is still
+answered within the 8 cycles that the raster stream allows, now with no
+cycle to spare, and the stream stays gapless within a line.
+
 Errors and aborts
 ~~~~~~~~~~~~~~~~~
 
@@ -358,7 +378,7 @@ IRQ_STATUS bit to irq                       1 pclk
 start-of-frame beat to STATUS.pending clear as an event
 unit busy to STATUS.busy                    1 clk + 2 to 3 pclk
 rst_n to STATUS.core_in_reset               2 to 3 pclk
-line request to first beat at vid           7 clk
+line request to first beat at vid           7 clk (8 clk in release 2.1)
 =========================================== ===========================================
 
 Resets

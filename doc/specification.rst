@@ -2364,3 +2364,252 @@ g40   2334.72   1670.76   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5
 ===== ========= ========= ======================================================================
 
 .. end of the release 2.0 spare table
+
+4Kp30 grade (release 2.1)
+-------------------------
+
+Release 2.1 is release 2.0 closed at 135 MHz (clk period 7.407 ns) with every
+read of the nine RM_IHPSG13_1P_1024x64_c2_bm_bist macros taking two cycles.
+It decodes 3840x2160 at 30 and 29.97 frames a second, 1920x1080 at 120, and
+every format that release 2.0 decodes. It is a drop-in for release 2.0: the
+outline (3,101.28 x 2,067.66 um), the ports, the pin positions and pin order
+and the register map are those of release 2.0, and ID reads 0x4944_0504
+(version 0x05). Releases 1.0 to 2.0 are still built and signed off from the
+same checkout.
+
+The RTL of release 2.1 is ``eco/release_2_1/rtl.patch``, applied after the
+patches of releases 1.1, 1.3, 1.5 and 2.0 to a copy of the released sources
+(``build/r21/src``). The released ``rtl/`` and the 2.0 patch are not changed.
+Its constraints are ``constraints/func_4k_135.sdc`` (those of the 135 MHz
+grade with the nine two-cycle reads) and ``constraints/shift_135.sdc``, its
+settings ``eco/release_2_1/settings.tcl``, read after those of the base, the
+grade and release 2.0, and its sign-off level is ``neenah_idwt_4k_135``.
+
+Line times at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+A 4Kp30 line (4,400 pixel times at 297 MHz) lasts 14.815 us, which is 1,703
+cycles at 115 MHz, below the input bound of 1,920 cycles at four lanes, and
+2,000 cycles at 135 MHz. The bench's workload run measured 1,937 cycles a
+line at 3840 on release 2.0, and the design's cycle counts do not depend on
+the clock, so 135 MHz holds 4Kp30 with 3.2% to spare.
+
+========= ===== ============== ================= ============ ================
+format    width line time (us) cycles at 135 MHz input bound  measured (cycles)
+========= ===== ============== ================= ============ ================
+4Kp30     3840  14.815         2,000             1,920        1,937
+1080p120  1920  7.407          1,000             961          977
+========= ===== ============== ================= ============ ================
+
+The sustained rate stays within 4% of the input bound (lane_line_cycles
+7,748 and 3,908 against 7,987 and 4,000).
+
+Read budget at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The access of the 1024x64 at the slow corner is that of the 2.0 budget,
+7.45 ns at slews up to 0.35 ns and loads up to 34 fF (7.27 ns to 7.58 ns over
+the Liberty table). One period of 7.407 ns is shorter than the access itself.
+
+============================================== =========== ============
+read path at the slow corner, 135 MHz          one cycle   two cycles
+============================================== =========== ============
+time from the read edge to the capture edge    7.407       14.814
+A_CLK to A_DOUT (L)                            -7.45       -7.45
+OCV, 5% of the access                          -0.37       -0.37
+capture register setup (sg13g2_sdfrbpq_1)      -0.33       -0.33
+setup uncertainty                              -0.26       -0.26
+left for the A_DOUT wire and clock skew        -1.00       6.40
+============================================== =========== ============
+
+A macro clock lead of the 1.2 grade's kind would have to be about 1.3 ns to
+close the one-cycle read, more than the 0.6 ns of core skew that the macro
+clock pins are held to. Every read therefore takes two cycles, and the macro
+clocks get no lead: they are balanced with the other sinks.
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+A bank read at edge N is captured at edge N+2, and the bank is not accessed,
+read or write, at edge N+1. Each memory wrapper (``sram_1024x64``, IHP and
+sky130) holds the rule in one place:
+
+- the macro clock (A_CLK, or clk0 of the sky130 macros) passes a clock gate
+  enabled by the bank's access, so the macro sees no clock edge in a cycle
+  without an access, and none in the cycle after a read;
+- two registers (``read_done``, ``capture_load``) follow the read, and the
+  capture registers ``captured`` load through a clock gate enabled by
+  ``capture_load``, at N+2 and at no other edge;
+- the wrapper's output is ``captured``, so a held word stays there until the
+  next read of that bank, and a stalled consumer never causes a second read;
+- an assertion fires when the bank is accessed in the cycle after a read,
+  and another when ``captured`` loads without a read two cycles before or
+  misses one.
+
+The gate covers the Liberty's A_CLK to A_DOUT arc, which has no condition,
+and the kit's behavioural model, which changes A_DOUT only on a read. The
+clock gates' test enable is scan_en, so in shift the macros see the clock
+with A_MEN low, as in release 2.0. The constraints give the nine paths from
+each A_CLK to the ``captured`` registers of its own wrapper
+set_multicycle_path -setup 2 and -hold 1, named by instance, and no other
+path gets an exception. The strip buffer captures the low 60 bits of a word,
+the line memory all 64.
+
+Strip reader
+~~~~~~~~~~~~
+
+The reader of release 2.0 read one bank in two consecutive cycles in two
+places. At group 0, beat 0 reads words 0, 2 and 3 (banks 0, 2 and 3) and beat
+1 the look-ahead words 6 and 7 (banks 1 and 2). Where lines join at widths
+with ``W mod 12`` of 2 or 8 (80, 86, 1280 and others), the last beat of a line
+reads bank 0 and the next line's first beat reads bank 0 again. In release
+2.1 the reader issues the reads as follows, with ``b`` the bank of word
+``4g``.
+
+===== ========== ======================================================== ==============
+phase beat       words read                                               banks
+===== ========== ======================================================== ==============
+0     ``6g``     ``4g``, and words 2 and 3 when ``g = 0``                 ``b``, 2, 3
+1     ``6g+1``   ``4g+6`` when the line has a group ``g+1``               ``b+1``
+2     ``6g+2``   ``4g+7`` when the line has a group ``g+1``               ``b+2``
+3     ``6g+3``   ``4g+1``                                                 ``b+1``
+===== ========== ======================================================== ==============
+
+Word 7's data is not needed before phase 4, so its read moves to beat 2. A
+line's first beat always reads words 0, 2 and 3 of its slot (banks 0, 2 and
+3). The last beat of a line lets the next line start in the next cycle only
+when it reads none of those banks. Otherwise the strip shows the next line
+ready one cycle later, and the raster's request, and the latency counted
+from it, start one cycle later. The reads of the next beat of a line are
+worked out from registers alone, and the request, which arrives late from
+the raster, only selects the fixed first-beat reads. A queued write is not
+issued to a bank in the cycle after that bank's read. The writer's checks
+against the reader are those of release 2.0 with the new beat of word 7.
+
+Raster
+~~~~~~
+
+The read pipeline gains one cycle, so the first beat of a requested line is
+valid at the port exactly 8 cycles after the request, at the limit with no
+cycle to spare. Issue to arrival at the raster becomes seven cycles, so the
+output FIFO grows from seven entries to eight, with its room threshold at 8
+and 4-bit counts. With seven entries the reader would stop one cycle in
+eight, about 2,194 cycles a line at 3840 and 1,097 at 1920. The raster's
+assertion now checks the first beat of a line seven cycles after its
+request.
+
+The cycle-by-cycle latency of a line start was read from the line-latency
+check's testbench with the strip's and raster's signals printed each cycle
+(``make latency-table-r21``, ``scripts/latency_probe.sv``), on the 2.1 and
+the 2.0 copies. Cycle 0 is the cycle in which the raster's
+line_request is high, and a macro reads at the edge that ends the cycle in
+which its bank's read enable is high.
+
+===== =============================================== ===============================================
+cycle release 2.1                                     release 2.0
+===== =============================================== ===============================================
+0     request, the reader issues beat 0 (banks 0,     request, the reader issues beat 0 (banks 0,
+      2, 3)                                           2, 3)
+1     read enables of banks 0, 2, 3, the macros read  read enables of banks 0, 2, 3, the macros read
+2     read_done, A_DOUT settles, no access of those   capture registers load at the end
+      banks
+3     capture_load, ``captured`` loads at the end     captured words at the reader
+4     captured words at the reader                    unpack_valid with the first-beat flag
+5     unpack_valid with the first-beat flag           chroma
+6     chroma                                          pixel_valid at the raster
+7     pixel_valid at the raster                       first beat at vid_tvalid (7 cycles)
+8     first beat at vid_tvalid (8 cycles)
+===== =============================================== ===============================================
+
+The check (``make line-latency-r21``) measured 8 cycles on each of its 24
+lines, with a ready and a stalling sink, against its limit of 8.
+
+Line memory
+~~~~~~~~~~~
+
+Reads and writes interleave over the four banks as in release 2.0. Each
+item's words are read once. A write is not issued to a bank in the cycle
+after a read of it, and the write stream, which trails the read by six
+items, lands on a free cycle. The flush reads two words a cycle, so every
+bank is read every second cycle and no write could land. The flush therefore
+starts only when the last pass's items and queued writes have drained,
+about 8 cycles a frame, inside the bench's flush limit of 1.25 line times.
+A stalled item keeps its word: the word stays in ``captured``, and when a
+later read of the same bank lands before the item takes it (two items on in
+a flush, three at a pass join) it moves to the bank's ``held`` register. The
+vertical step gains one stage (stage c) for the extra read cycle, and the
+stages after it are renamed d to f.
+
+The bank select of release 2.0 ran from vlift over the 1.5 mm line-memory
+column to the word muxes in its channels. Each bank now has a pair of select
+registers (``first_select`` and ``second_select``) in its own channel,
+loaded from vlift's stage c when an item moves, and the word is picked by an
+AND-OR of registered terms, so no single-cycle select path crosses the
+column.
+
+sky130 reference
+~~~~~~~~~~~~~~~~
+
+The sky130 macro model sets dout0 to X after every rising clk0, accessed or
+not, so a capture at N+2 of a macro clocked every cycle takes X. The sky130
+wrapper therefore gates clk0 of its four macros with the access, as the IHP
+wrapper gates A_CLK, registers its depth select at the read, and holds the
+same capture registers and assertions. The register comparison of the two
+netlists compares the wrappers' ``captured``, ``read_done`` and
+``capture_load`` by name, and the nine depth selects ``u_sram.read_upper``
+remain the only registers of the reference alone.
+
+Paths at 135 MHz
+~~~~~~~~~~~~~~~~
+
+Release 2.0 had +0.614 ns at 8.695 ns, so any path with less than 1.288 ns
+there fails at 7.407 ns. Before the RTL was changed, release 2.0's copy was
+synthesized at 7.407 ns and placed on 2.0's floorplan with the reads
+constrained as two-cycle (``make r21-trial``, ``eco/release_2_1/trial.sdc``).
+Synthesis gave 30,886 cells. The worst path to each of 400 endpoints was
+sorted by the units at its ends (``flow/trial_paths.py``), at global
+placement before any repair and after the flow's two placement repairs, with
+ideal clocks at the slow corner with 5% OCV and 0.26 ns of uncertainty.
+
+========================================= ========= ======== ===== ======= ===============================================
+class (from, to)                          endpoints slack ns cells wire um fix in release 2.1
+========================================= ========= ======== ===== ======= ===============================================
+raster line request to strip bank         48        -0.309   23    1,799   next beat's reads from registers, the request
+address                                                                    only selects the first beat's reads
+hsynth column-order lookahead             10        -0.030   42    216     none needed, +0.655 ns after placement repair
+line-memory bank select (vlift tag to the 5         +0.020   15    2,920   select registers in each bank's channel
+channel muxes and back)
+========================================= ========= ======== ===== ======= ===============================================
+
+The first placement repair also left -1.356 ns on the strip write data into
+bank 4's queue, where repair buffers were legalized far across the strip
+column. The second repair on the legal placement, which release 2.0 added,
+took the trial to +0.642 ns with no path over the period. On the 2.1 RTL no
+endpoint of the 400 worst is below +0.37 ns (5% of the period) at global
+placement, and the placed slack is given with the layout runs.
+
+Floorplan of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline and the 255 signal pins are release 2.0's, written from its
+layout into ``eco/release_2_1/floorplan_2_0.txt`` (``make
+r21-floorplan-file``, compared with the layout by ``make
+r21-floorplan-check``). The macro columns are those of release 2.0. The west
+band of release 2.0 is sized from the share of hsynth and the registers in
+the named cells, which is 54.7% in the 2.1 netlist against 57.3% in 2.0,
+because the new registers lie in vlift, the line memory and the raster. That
+share would move the line-memory column 42.7 um west, and no report showed a
+reason to move it, so the 2.1 settings keep the band at release 2.0's
+777.60 um and all nine macros stand where they stood in release 2.0.
+
+Spare cells of the release 2.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.1 layout carries 40 groups of the grade's spare gates, placed
+as in release 2.0. The table below is written by ``flow/spare_table.py``
+from the release 2.1 placement and compared with it by the floorplan check
+(``make place-check-r21``).
+
+.. spare table, written by flow/spare_table.py from the release 2.1 layout
+
+.. end of the release 2.1 spare table
