@@ -39,6 +39,7 @@ include eco/release_2_1/checks.mk
 include eco/release_2_1/reference.mk
 include eco/release_2_1/layout_checks.mk
 include eco/release_2_1/congestion.mk
+include eco/release_2_1/regions.mk
 include eco/release_2_1/handoff.mk
 
 CONFIG = signoff/neenah_idwt.toml

@@ -2602,6 +2602,35 @@ share would move the line-memory column 42.7 um west, and no report showed a
 reason to move it, so the 2.1 settings keep the band at release 2.0's
 777.60 um and all nine macros stand where they stood in release 2.0.
 
+Clock tree of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 2.0's trunk, which runs north along the west edge and
+then east, its budget (0.8 ns to the root, 1.65 ns below it, estimated
+insertion of 2.45 ns or less and skew of 0.45 ns or less at the slow corner
+before routing, ``make r21-clock-budget``) and its held port net. The 9,803
+clk sinks of the 2.1 placement have their centroid at (1,095.4, 1,133.2) um,
+over the line-memory column. With the root there the builder placed its
+first buffer in the gap between the columns, 750 um east of the root, and the
+estimate came to 2.608 ns. The root therefore stands at the centroid's
+height on the west edge of the gap, at (1,627.4, 1,133.2) um, 40 um clear of
+the macro halo, as in releases 1.0 to 1.5.
+
+============================= ========= ===================== ====================
+slow corner, estimated wires  budget    root at the centroid  root on the gap edge
+(ns)                                                          (release 2.1)
+============================= ========= ===================== ====================
+port to root                  0.80      0.660                 0.755
+root to the latest sink       1.65      1.948                 1.674
+insertion                     2.45      2.608                 2.429
+skew                          0.45      0.338                 0.292
+============================= ========= ===================== ====================
+
+The tree below the root takes 0.024 ns more than its share and the trunk
+0.045 ns less, so the insertion passes with 0.021 ns to spare. The nine A_CLK
+pins stand behind their wrappers' clock gates and have no lead, so they are
+balanced like any other sink.
+
 Spare cells of the release 2.1 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2611,5 +2640,130 @@ from the release 2.1 placement and compared with it by the floorplan check
 (``make place-check-r21``).
 
 .. spare table, written by flow/spare_table.py from the release 2.1 layout
+
+===== ========= ========= ======================================================================
+group x (um)    y (um)    cells, each master with its instance suffixes
+===== ========= ========= ======================================================================
+g01   2340.00   56.70     sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g02   600.00    117.18    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g03   120.00    147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g04   360.00    147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g05   1770.24   147.42    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g06   2880.00   238.14    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g07   600.00    359.10    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g08   150.24    389.34    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g09   390.24    449.82    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g10   1740.00   506.52    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g11   599.04    631.26    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g12   120.00    657.72    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g13   2880.00   687.96    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g14   360.48    748.44    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g15   1737.12   808.92    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g16   569.76    929.88    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g17   149.76    956.34    sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g18   1739.52   1077.30   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g19   2877.60   1107.54   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g20   360.00    1168.02   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g21   626.40    1168.02   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g22   146.40    1288.98   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g23   1738.56   1319.22   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g24   539.04    1409.94   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g25   2880.00   1496.88   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g26   1740.00   1527.12   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g27   210.24    1587.60   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g28   599.52    1651.86   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g29   930.24    1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g30   1260.00   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g31   1530.24   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g32   1770.24   1708.56   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g33   150.24    1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g34   420.00    1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g35   2880.00   1890.00   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g36   750.24    1916.46   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g37   1080.00   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g38   1440.00   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g39   1770.24   1946.70   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+g40   2338.08   1670.76   sg13g2_nand2_2 1 2, sg13g2_nor2_2 3 4, sg13g2_and2_2 5,
+                          sg13g2_or2_2 6, sg13g2_inv_2 7 8, sg13g2_mux2_2 9, sg13g2_buf_2 10,
+                          sg13g2_tielo tie1 tie2 tie3
+===== ========= ========= ======================================================================
 
 .. end of the release 2.1 spare table

@@ -23,7 +23,7 @@ r21-parasitics: $(R21_LAYOUT).def
 	@ls $(R21_PARASITICS)/slow_1p08V_125C.spef $(R21_PARASITICS)/fast_1p32V_m40C.spef > /dev/null
 
 # eight chains within one flop of each other, and the lockup latch where a chain passes from pclk to clk
-R21_CHAIN_LENGTHS ?= 6x1186,2x1185
+R21_CHAIN_LENGTHS ?= 8x1244
 R21_LOCKUP_LATCHES = 1
 R21_SETTINGS_FILES = --settings flow/settings.tcl --settings $(GRADE_SETTINGS) --settings $(R20_SETTINGS) --settings $(R21_SETTINGS)
 R21_PLACE_CHECK = python3 flow/check_floorplan.py $(R21_SETTINGS_FILES) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -67,7 +67,7 @@ read-offsets-r21: r21-parasitics wrapper-faults-r21
 	@+$(R21_CHECK_MAKE) read-offsets READ_OFFSETS_JUDGE="$(R21_READ_JUDGE)"
 
 checks-r21: scan-shift-r21 place-check-r21 four-state-r21 line-latency-r21 clock-check-r21 utilization-r21 read-offsets-r21 \
-  sky130-bench-r21 register-compare-r21
+  sky130-bench-r21 register-compare-r21 width-sweep-r21 wrapper-faults-r21 r21-floorplan-check
 
 # the base faults on the 2.1 inputs, and faults of the checks that are new in 2.1
 .PHONY: checks-r21-bad scan-shift-r21-bad place-check-r21-bad four-state-r21-bad line-latency-r21-bad clock-check-r21-bad \
@@ -148,7 +148,8 @@ register-compare-r21-bad: $(R21_REGISTER_NETLIST) $(R21_SKY130_NETLIST)
 	@echo "the register comparison refused the moved depth select as expected"
 
 checks-r21-bad: scan-shift-r21-bad place-check-r21-bad four-state-r21-bad line-latency-r21-bad clock-check-r21-bad \
-  utilization-r21-bad read-offsets-r21-bad r21-clock-budget-bad register-compare-r21-bad r21-regions-bad
+  utilization-r21-bad read-offsets-r21-bad r21-clock-budget-bad register-compare-r21-bad r21-regions-bad width-sweep-r21-bad \
+  power-window-bad
 
 # the line start cycle by cycle on the 2.1 and 2.0 copies, for the latency table of the specification
 R21_LATENCY_TABLE = $(R21_CHECKS)/latency_table
