@@ -31,25 +31,43 @@ set_timing_derate -late 1.05 -net_delay
 # brackets of their names escaped.
 
 # strip buffer banks
+# strip bank 0 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+# strip bank 0 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+# strip bank 1 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+# strip bank 1 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+# strip bank 2 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+# strip bank 2 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+# strip bank 3 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+# strip bank 3 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+# strip bank 4 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[4\\?\]\.u_sram\.captured.*}]
+# strip bank 4 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_strip.bank\[4\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_strip\.bank\\?\[4\\?\]\.u_sram\.captured.*}]
 
 # line memory banks
+# line-memory bank 0 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+# line-memory bank 0 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[0\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[0\\?\]\.u_sram\.captured.*}]
+# line-memory bank 1 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+# line-memory bank 1 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[1\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[1\\?\]\.u_sram\.captured.*}]
+# line-memory bank 2 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+# line-memory bank 2 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[2\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[2\\?\]\.u_sram\.captured.*}]
+# line-memory bank 3 read at edge N, captured at N+2
 set_multicycle_path -setup 2 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
+# line-memory bank 3 hold checked against the read edge
 set_multicycle_path -hold 1 -from [get_pins {u_vlift.u_linemem.bank\[3\].u_sram.u_macro/A_CLK}] -to [get_cells -regexp {u_vlift\.u_linemem\.bank\\?\[3\\?\]\.u_sram\.captured.*}]
 
 # clk: coefficient stream, west edge

@@ -4,13 +4,17 @@
 POWER_WINDOW_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(R20_MACRO).v) \
   scripts/cells/sg13g2_slgcp_1.v scripts/cells/sg13g2_and2_1.v
 
+# the run takes the clock of the release's own design file, as sign-off's power run does
+R20_POWER_PERIOD = 8.695
+R21_POWER_PERIOD = 7.407
+
 define power_frame_rules
 $(1)_POWER_FRAME = build/signoff/$(2)_power_1920_frame
 $(1)_POWER_WINDOW = build/checks_$(2)/power_window
 
-$$($(1)_POWER_WINDOW)/config.toml: $$($(1)_SRC)/applied scripts/frame_window.sv scripts/power_window.py $$($(1)_CONFIG)
+$$($(1)_POWER_WINDOW)/config.toml: $$($(1)_SRC)/applied scripts/frame_window.sv scripts/power_window.py $$($(1)_CONFIG) $$($(1)_DESIGN)
 	@mkdir -p $$($(1)_POWER_WINDOW)
-	$$(call four_state_run,neenah_idwt_tb,1,$$(POWER_WINDOW_MODELS) $$($(1)_SOURCES) $$($(1)_SRC)/tb/neenah_idwt_tb.sv scripts/frame_window.sv +test=rate1280) \
+	$$(call four_state_run,neenah_idwt_tb,1,$$(POWER_WINDOW_MODELS) $$($(1)_SOURCES) $$($(1)_SRC)/tb/neenah_idwt_tb.sv scripts/frame_window.sv +test=rate1280 +period_ns=$$($(1)_POWER_PERIOD)) \
 	  > $$($(1)_POWER_WINDOW)/run.log 2>&1 || { tail -n 30 $$($(1)_POWER_WINDOW)/run.log; exit 1; }
 	python3 scripts/power_window.py --log $$($(1)_POWER_WINDOW)/run.log --config $$($(1)_CONFIG) --workload test=rate1280 --out $$@
 
