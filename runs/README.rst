@@ -71,6 +71,15 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 2.0 run 1                  final        +0.587   0        -0.033    0        0     923,731    ``derivative_2_0.rst``
 2.0 sign-off 1             sign-off     +0.614   0        +0.064    0        0     924,240    ``derivative_2_0.rst``
 2.0 sign-off 2             sign-off     +0.614   0        +0.064    0        0     924,240    ``signoff.rst``
+2.1 trial, 2.0 placed      placement    +0.642   0        -0.701    -        -     862,217    ``grade_2_1.rst``
+2.1 run 1, outline synth   final        +0.528   0        +0.064    0        0     -          ``grade_2_1.rst``
+2.1 sign-off 1, outline    sign-off     -1.177   -461.2   +0.060    0        0     961,797    ``grade_2_1.rst``
+2.1 run 2, root centroid   final        +0.510   0        +0.061    0        0     -          ``grade_2_1.rst``
+2.1 sign-off 2             sign-off     +0.470   0        +0.059    0        0     962,481    ``grade_2_1.rst``
+2.1 placement, kept        placement    +0.499   0        -0.696    -        -     893,639    ``grade_2_1.rst``
+2.1 run 3, root on gap     final        +0.453   0        +0.060    0        0     964,123    ``grade_2_1.rst``
+2.1 sign-off 3, reasons    sign-off     +0.475   0        +0.059    0        0     964,974    ``grade_2_1.rst``
+2.1 sign-off 4             sign-off     +0.475   0        +0.059    0        0     964,974    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -91,5 +100,10 @@ sign-off found the eco's cells under unescaped names, its second a released
 net that the incremental route moved to lower metal, and its eco row is the
 repair stage's own extraction. Rows marked 2.0 are the 4K derivative (clk at
 8.695 ns) laid out from its own synthesis, and its second placement row
-repairs again on the legal placement. Tie cells are recorded in
+repairs again on the legal placement. Rows marked 2.1 are the 4Kp30 grade
+(clk at 7.407 ns, two-cycle reads): its trial row is release 2.0's copy
+placed at that clock, its first run took the outline from its synthesis, its
+first sign-off found the multicycle registers under escaped names, run 2 had
+the clock root at the sink centroid, and sign-off 3 passed with SDCs whose
+exceptions the hand-off check refused for want of a reason each. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -189,6 +189,24 @@ shift hold fast  0.093      hold      register to register   u_regs.u_holder.cfg
 shift hold fast  0.094      hold      register to register   u_regs.u_holder.cfg_seq                  u_hsynth.frame_seq
 ================ ========== ========= ====================== ======================================== ======================================
 
+Power over the 1920 frame alone
+-------------------------------
+
+The 1920 power of release 2.0 above was averaged over the whole rate1280
+run, whose first frame is 1280 x 8. The locked bench marks no time at which
+the second frame starts, so the window is read from the run's port activity:
+the same run on the RTL with ``scripts/frame_window.sv`` bound into the
+design prints each accepted start-of-frame coefficient and each output line
+end, and ``scripts/power_window.py`` takes the second frame from its first
+coefficient (64,554.8 ns) to its last output line (225,822.1 ns), after the
+first frame's last line at 63,572.1 ns (``make r20-power-1920-frame``). The
+netlist run of the power check repeats the RTL's cycles (both end at
+228,843.3 ns). Over that window of 161,267.3 ns release 2.0 draws 44.557 mW
+at the typical corner, against 41.278 mW over the whole run, since the
+1280-wide frame and the idle tail pull the mean down. ``make
+power-window-bad`` refuses a log with one frame start and one with a line
+that it cannot read.
+
 What failed
 -----------
 

@@ -665,3 +665,38 @@ handoff-r20-doc-check-bad`` refused the edited figure. So ``make signoff``
 and ``make handoff`` from a clean checkout of the release commit pass; the
 doc checks of 2.0 need the one extra step at 2b52559 and none from
 2945499.
+
+Release 2.1
+-----------
+
+Sign-off run 4 of release 2.1 (``signoff run signoff/neenah_idwt_4k_135.toml
+--record``, working tree on d6e7d7c with the records of this section not yet
+written) signed off the layout of ``runs/grade_2_1.rst`` (DEF md5
+d2733f78)::
+
+    SIGNOFF PASS neenah_idwt_4k_135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+at the slow corner setup +0.475 ns (func, 5% OCV, 0.26 ns uncertainty, the
+nine SRAM reads over two periods) and recovery and removal +2.283 and
++1.026 ns, hold +0.222 ns (slow) and +0.059 ns (fast), shift setup +3.811,
+hold +0.094 and reset bound +1.402 ns, every set_max_delay at 7.0 ns, power
+43.679 mW on the 3840 workload (typical corner), static drop 0.134% on VDD
+and 0.101% on VSS, DRC, LVS and antennas clean, the outline, ports, pins and
+pin order of release 2.0's layout unchanged, and the goals 1,937 cycles a
+line at 3840 and 977 at 1920 (lane_line_cycles 7,748 and 3,908), a die of
+6,412,393 um2 and 31,900 synthesized cells of the 60,000. Mutants caught 27
+of 30 and 18 of 20, coverage 99.23% of lines and 99.52% of branches, and
+every run passed on the synthesized and the final netlist from four starts.
+
+The project's own checks of 2.1 passed on the same layout (``make
+checks-r21``): scan shift through 8 chains of 1,244 flops with one lockup
+latch, the floorplan check with the 2.1 settings and spare table on the
+placed and the routed layout, four-state, line latency 8 of 8 cycles, clock
+insertion 2.421 and 1.032 ns and skew 0.408 and 0.156 ns (slow and fast,
+SRAM clock pins in), utilization 52.59% at the floorplan against 52%
+(53.40% routed), the two-cycle read timed over 14.814 ns on every macro with
+6.246 ns or more beyond the 0.05 ns to spare, the sky130 reference bench (12
+of 12 runs), the register comparison with its nine depth selects and the
+wrappers' capture pipelines compared by name, the width sweep over every
+even width from 64 to 3840, the wrapper faults and the kept floorplan file.
+``make checks-r21-bad`` refused every fault.

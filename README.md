@@ -2,17 +2,64 @@
 
 NEENAH-IDWT is the inverse wavelet transform and raster output reorderer of a
 JPEG XS decoder. It takes dequantized coefficients of 4:2:2 video (10 or 8 bits,
-up to 1920 wide in releases 1.0 to 1.5 and up to 3840 wide in release 2.0,
+up to 1920 wide in releases 1.0 to 1.5 and up to 3840 wide in releases 2.0 and 2.1,
 precincts of two lines, five horizontal levels and one vertical) and returns
 4:4:4 pixels on a 64-bit AXI4-Stream, two pixels a beat. It is one flat block,
 `neenah_idwt`, on IHP SG13G2 at 115 MHz (releases 1.0, 1.1 and 2.0) and at
-135 MHz (releases 1.2 to 1.5), with four horizontal lifting lanes and nine
+135 MHz (releases 1.2 to 1.5 and 2.1), with four horizontal lifting lanes and nine
 single-port SRAMs (four for the line memory of the vertical step, five for the
-strip buffer), 512x64 in releases 1.x and 1024x64 in release 2.0.
+strip buffer), 512x64 in releases 1.x and 1024x64 in releases 2.0 and 2.1.
 
 ![placed and routed layout](doc/layout.png)
 
 The picture is the release 1.2 layout, generated from its signed DEF by `make picture`; release 1.3 differs from it only in a few wires on Metal1 to Metal3.
+
+## Release 2.1
+
+Release 2.1 is the 4Kp30 grade of the 4K derivative: release 2.0 closed at
+135 MHz, with every read of the nine 1024x64 SRAMs taking two cycles (a
+clock gate per macro enabled by its access, capture registers that load only
+two edges after the read). It decodes 3840x2160 at 30 and 29.97 frames a
+second, 1920x1080 at 120 and everything that release 2.0 decodes, and it is a
+drop-in for 2.0: the outline, ports, pin positions, pin order and register
+map are 2.0's, and ID reads 0x4944_0504. The line latency is 8 cycles, at
+the limit. The RTL is a patch on the 2.0 copy (`eco/release_2_1/rtl.patch`),
+the testbench the locked 2.0 bench with the expected ID changed, and the
+layout a new one on 2.0's outline, pins and macro places
+(`runs/grade_2_1.rst`). The figures below come from sign-off run 4 of
+release 2.1 (`signoff/neenah_idwt_4k_135.toml`, `--record`, working tree on
+SIGNOFF_COMMIT) and the project's own checks of 2.1 on that layout, unless
+the source column says otherwise.
+
+![release 2.1 layout](doc/r21_layout.png)
+
+The picture is the routed release 2.1 layout; `doc/r21_placement.png` and
+`doc/r21_congestion.png` show its placement and congestion map (`make
+r21-doc-pictures`).
+
+| target | limit | release 2.1 | source |
+|---|---|---|---|
+| core clock, setup | 7.407 ns, slow corner, 5% OCV, 0.26 ns uncertainty | +0.475 ns | 2.1 sign-off run 4 |
+| hold, slow and fast | 0 ns | +0.222 ns (slow), +0.059 ns (fast) | 2.1 sign-off run 4 |
+| reset recovery and removal, func | 0 ns | +2.283 and +1.026 ns | 2.1 sign-off run 4 |
+| scan shift | 25 MHz, 8 chains within one flop | setup +3.811, hold +0.094, reset bound +1.402 ns; 8 chains of 1,244 shift cleanly | 2.1 sign-off run 4, `make scan-shift-r21` |
+| set_max_delay bounds | at most 7.0 ns | 7.0 ns | 2.1 sign-off run 4 |
+| two-cycle SRAM reads | exceptions only from the nine A_CLK to their capture registers | 18 exceptions by instance; least read slack 6.246 ns beyond 0.05 ns; wrapper assertions hold in every run and fire on three faulty copies | `make read-offsets-r21`, `make wrapper-faults-r21` |
+| read rule over every width | every even width 64 to 3840, back to back | 1,889 frames exact, no access or clock edge in the cycle after a read, 83 s | `make width-sweep-r21` |
+| clock insertion and skew, SRAM clock pins in | 2.7 ns and 0.6 ns | 2.421 and 0.408 ns (slow), 1.032 and 0.156 ns (fast) | `make clock-check-r21` |
+| clock tree estimate before routing | 2.45 ns and 0.45 ns | 2.429 and 0.292 ns | `make r21-clock-budget` |
+| raster latency | 8 cycles | 8 | `make line-latency-r21` |
+| 4Kp30 line time at 3840 | 2,000 cycles | 1,937 | 2.1 sign-off run 4 (goals) |
+| 1080p120 line time at 1920 | 1,000 cycles | 977 | 2.1 sign-off run 4 (goals) |
+| sustained rate, lanes times line cycles | 7,987 at 3840, 4,000 at 1920 | 7,748 and 3,908 | 2.1 sign-off run 4 (goals) |
+| die, outline, ports, pins, pin order | release 2.0's, 6,412,000 to 6,413,000 um2 | unchanged, 6,412,393 um2 | 2.1 sign-off run 4 (frozen, goals) |
+| utilization | 52% at the floorplan, within 1.5 points | 52.59% (53.40% routed) | `make utilization-r21` |
+| cells | at most 60,000 synthesized | 31,900 (31,909 with the macros; 2.0: 30,828) | 2.1 sign-off run 4 (size), `make r21-synth-count` |
+| DRC, LVS, antennas | none | none | 2.1 sign-off run 4 |
+| static IR drop | 1.0% per rail, the block's share | 0.134% VDD, 0.101% VSS | 2.1 sign-off run 4 (goals) |
+| power, typical | about 50 mW | 43.679 mW at 3840 (2.0: 42.745 mW at 115 MHz); 45.801 mW over the 1920 frame alone (2.0: 44.557 mW) | 2.1 sign-off run 4, `make r21-power-1920-frame` |
+| testbench | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.2% and 99.5%; 27 of 30 and 18 of 20 (drawn at 36dbd34) | `make bench-r21`, 2.1 sign-off run 4 |
+| bench time | 40 s for all runs | 9.4 s on the RTL, 18.1 s a start on the synthesized netlist | `runs/grade_2_1.rst` |
 
 ## Release 2.0
 
