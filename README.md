@@ -28,7 +28,7 @@ the testbench the locked 2.0 bench with the expected ID changed, and the
 layout a new one on 2.0's outline, pins and macro places
 (`runs/grade_2_1.rst`). The figures below come from sign-off run 4 of
 release 2.1 (`signoff/neenah_idwt_4k_135.toml`, `--record`, working tree on
-SIGNOFF_COMMIT) and the project's own checks of 2.1 on that layout, unless
+d6e7d7c) and the project's own checks of 2.1 on that layout, unless
 the source column says otherwise.
 
 ![release 2.1 layout](doc/r21_layout.png)
