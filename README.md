@@ -330,6 +330,37 @@ column says otherwise. They stand for release 1.0 as released.
 
 ## Status
 
+Release 2.1: sign-off run 4 of the 4Kp30 grade gave **SIGNOFF PASS** in the
+working tree (30 passed, `--record`, working tree on d6e7d7c), where the
+locked limits of the grade are compared, with the `[frozen]` table holding
+ports, pins, pin order and outline to the release 2.0 layout and the
+configuration's own goal holding the static drop at 0.134% (at most 1.0%).
+Sign-off run 1, the first full pass in both modes, failed on the outline,
+the pins and the multicycle paths, and RTL freeze was declared after it; run
+3 passed but its SDCs lacked a reason for each exception, which the hand-off
+check asks. The project's own checks of 2.1 (`make checks-r21`) passed on
+the same layout and `make checks-r21-bad` refused every fault. Closed for
+2.1: the reader's look-ahead and the held line start (T1), the eight-entry
+raster FIFO (T2), the line memory's flush and held words (T3) and the
+sky130 wrapper's gated clocks (T4), each with the check that the review
+names; the trial's paths and their fixes; the extra DRC decks on the signed
+layouts of 1.4 and 2.0 (no marker, `runs/drc_extra.rst`); the five worst
+paths of the 2.0 and 2.1 sign-off runs in their records; and the 1920 power
+of 2.0 and 2.1 over the 1920 frame alone. `signoff/pending` is empty, and
+no locked limit was found to misstate the requirements.
+
+Open for 2.1: the release run (`--release`), `make signoff` and `make
+handoff` from a clean checkout of the release commit with the 1.0 to 2.0
+layouts compared with their release commits, the tag v2.1, and the extra
+DRC decks on the 2.1 layout, which were still running when these records
+were written. Weaknesses of 2.1: the tree below its root takes 1.674 ns
+against its 1.65 ns share, which the trunk's 0.755 ns makes up, with 0.021
+ns of the estimate's budget to spare; the root stands on the west edge of
+the gap between the columns, not at the sink centroid as in 2.0; the line
+latency is at its limit of 8 cycles; the five mutant survivors are not
+visible at the ports; the width sweep runs each width once, in heights of 4
+and 6 lines, with fixed stall patterns.
+
 Release 2.0: sign-off run 2 of the 4K derivative gave **SIGNOFF PASS** in
 the working tree (29 passed, `--record`, working tree on 5097455), where the
 locked limits of the derivative are compared, with the configuration's own
@@ -364,8 +395,9 @@ Weaknesses of 2.0: the tree below the root takes 1.772 ns against its 1.65
 ns share of the budget, which the trunk's 0.652 ns (budget 0.8) makes up;
 the routed insertion read 0.077 ns below the estimate, so the 0.25 ns kept
 for extraction was not needed here; the six mutant survivors of 1.5 survive
-in 2.0 too, none visible at the ports; the power of the 1920 run is averaged
-over the whole rate1280 run, whose first frame is 1280 wide; and a flush at
+in 2.0 too, none visible at the ports; the power of the 1920 run was
+averaged over the whole rate1280 run, whose first frame is 1280 wide (44.557
+mW over the 1920 frame alone, `make r20-power-1920-frame`); and a flush at
 half rate is not seen by the bench in a single frame.
 
 Release 1.5: sign-off run 4 of the power ECO gave **SIGNOFF PASS** in the
