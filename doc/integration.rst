@@ -483,9 +483,33 @@ Outline and pins
 
 .. release 2.1 outline table, written by flow/release_compare.py
 
+=============== ================================== ==================================
+item            release 2.0                        release 2.1
+=============== ================================== ==================================
+die (um)        3,101.28 x 2,067.66                3,101.28 x 2,067.66
+core (um)       15.36, 15.12 to 3,085.92, 2,052.54 15.36, 15.12 to 3,085.92, 2,052.54
+die area (mm2)  6.412                              6.412
+core area (mm2) 6.256                              6.256
+=============== ================================== ==================================
+
+Read from ``build/r20/11_eco.def`` (sha256 2b45369ead5d...) and
+``build/r21/11_eco.def`` (sha256 17e954331517...).
+
 .. end of the release 2.1 outline table
 
 .. release 2.1 pins table, written by flow/release_compare.py
+
+===== ==== ============ ======== ======== ========== ======== ========
+edge  pins first pin    2.0 (um) 2.1 (um) last pin   2.0 (um) 2.1 (um)
+===== ==== ============ ======== ======== ========== ======== ========
+west  85   rst_n        73.50    73.50    coef_valid 1,419.18 1,419.18
+east  68   vid_tdata[0] 1,106.70 1,106.70 vid_tvalid 1,162.98 1,162.98
+north 84   apb_paddr[0] 660.00   660.00   presetn    739.68   739.68
+south 18   scan_en      1,572.00 1,572.00 test_mode  1,588.32 1,588.32
+===== ==== ============ ======== ======== ========== ======== ========
+
+Read from ``build/r20/11_eco.def`` (sha256 2b45369ead5d...) and
+``build/r21/11_eco.def`` (sha256 17e954331517...).
 
 .. end of the release 2.1 pins table
 
@@ -503,6 +527,19 @@ lists them, early and late, in ns.
 
 .. release 2.1 arrivals table, written by flow/release_compare.py
 
+====== =============== =============== =============== ===============
+corner clk in 2.0      clk in 2.1      pclk in 2.0     pclk in 2.1
+====== =============== =============== =============== ===============
+slow   2.021 and 2.233 2.037 and 2.251 0.736 and 0.813 0.655 and 0.725
+typ    1.308 and 1.446 1.310 and 1.448 0.471 and 0.521 0.418 and 0.463
+fast   0.897 and 0.991 0.889 and 0.983 0.318 and 0.351 0.282 and 0.312
+====== =============== =============== =============== ===============
+
+Read from the functional SDCs of the hand-off of ``build/r20/11_eco`` with the
+parasitics of ``build/signoff/neenah_idwt_4k`` and the hand-off of
+``build/r21/11_eco`` with the parasitics of
+``build/signoff/neenah_idwt_4k_135``.
+
 .. end of the release 2.1 arrivals table
 
 Workload power
@@ -517,6 +554,19 @@ last output line, the window being read from the run's port activity
 (``make r20-power-1920-frame`` and ``make r21-power-1920-frame``).
 
 .. release 2.1 power table, written by flow/release_compare.py
+
+============================================== =========== =========== ======
+power (mW)                                     release 2.0 release 2.1 change
+============================================== =========== =========== ======
+workload 3840 wide, typical corner             42.745      43.679      +2.2%
+1920 frame of the rate1280 run, typical corner 44.557      45.801      +2.8%
+============================================== =========== =========== ======
+
+Read from the power checks of ``build/signoff/neenah_idwt_4k`` (test=workload,
+typ_1p20V_25C), ``build/signoff/neenah_idwt_4k_135`` (test=workload,
+typ_1p20V_25C), ``build/signoff/r20_power_1920_frame`` (test=rate1280,
+typ_1p20V_25C) and ``build/signoff/r21_power_1920_frame`` (test=rate1280,
+typ_1p20V_25C).
 
 .. end of the release 2.1 power table
 

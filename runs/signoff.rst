@@ -700,3 +700,25 @@ of 12 runs), the register comparison with its nine depth selects and the
 wrappers' capture pipelines compared by name, the width sweep over every
 even width from 64 to 3840, the wrapper faults and the kept floorplan file.
 ``make checks-r21-bad`` refused every fault.
+
+``make handoff-r21`` wrote and checked the 2.1 views in ``build/handoff_r21``
+(255 pins and 44,476 nets matching the DEF, the spare list of 40 groups,
+``ports.tsv`` with every edge in 2.0's order, slow and fast models within
+25 ps optimistic and 50 ps pessimistic of flat timing at every port), and
+``make handoff-r21-bad``, ``handoff-r21-models-bad`` and
+``handoff-r21-ports-bad`` refused their faults. ``make handoff-r21-doc``
+wrote the release 2.1 tables of the integration notes, ``make
+handoff-r21-doc-check`` passed and ``make handoff-r21-doc-check-bad``
+refused the edited power figure.
+
+The release run (``signoff run signoff/neenah_idwt_4k_135.toml --release
+--out build/signoff/release_4k_135``, working tree on 1701e8d with these
+records and the integration tables not yet committed, the same layout) gave
+``SIGNOFF PASS neenah_idwt_4k_135: 31 passed; not applicable: rebuilt,
+levels, faults`` with nothing pending and the record compared. CI
+(``.ci/run`` with an empty HOME) passed on a clone of e1576e1 in 25.5
+minutes.
+
+Not yet done for 2.1: ``make signoff`` and ``make handoff`` from a clean
+checkout of the release commit, with the 1.0 to 2.0 layouts compared with
+those of their release commits, and therefore the tag v2.1.

@@ -344,16 +344,18 @@ the same layout and `make checks-r21-bad` refused every fault. Closed for
 raster FIFO (T2), the line memory's flush and held words (T3) and the
 sky130 wrapper's gated clocks (T4), each with the check that the review
 names; the trial's paths and their fixes; the extra DRC decks on the signed
-layouts of 1.4 and 2.0 (no marker, `runs/drc_extra.rst`); the five worst
+layouts of 1.4, 2.0 and 2.1 (no marker, `runs/drc_extra.rst`); the five worst
 paths of the 2.0 and 2.1 sign-off runs in their records; and the 1920 power
 of 2.0 and 2.1 over the 1920 frame alone. `signoff/pending` is empty, and
 no locked limit was found to misstate the requirements.
 
-Open for 2.1: the release run (`--release`), `make signoff` and `make
-handoff` from a clean checkout of the release commit with the 1.0 to 2.0
-layouts compared with their release commits, the tag v2.1, and the extra
-DRC decks on the 2.1 layout, which were still running when these records
-were written. Weaknesses of 2.1: the tree below its root takes 1.674 ns
+The release run (`signoff run signoff/neenah_idwt_4k_135.toml --release`,
+working tree on 1701e8d) gave **SIGNOFF PASS** (31 passed) with nothing
+pending, and CI passed on a clone of e1576e1 in 25.5 minutes. `make
+handoff-r21` wrote and checked the 2.1 views, and its faulty-view and doc
+targets passed (`runs/signoff.rst`). Open for 2.1: `make signoff` and `make
+handoff` from a clean checkout of the release commit, with the 1.0 to 2.0
+layouts compared with their release commits, and then the tag v2.1. Weaknesses of 2.1: the tree below its root takes 1.674 ns
 against its 1.65 ns share, which the trunk's 0.755 ns makes up, with 0.021
 ns of the estimate's budget to spare; the root stands on the west edge of
 the gap between the columns, not at the sink centroid as in 2.0; the line
