@@ -722,3 +722,9 @@ minutes.
 Not yet done for 2.1: ``make signoff`` and ``make handoff`` from a clean
 checkout of the release commit, with the 1.0 to 2.0 layouts compared with
 those of their release commits, and therefore the tag v2.1.
+
+In a clean checkout of bf3c7aa (empty HOME, four layout threads), ``make
+signoff-r21-run`` alone rebuilt the 2.1 layout to the signed DEF byte for
+byte (md5 d2733f78, tree estimate 2.429 and 0.292 ns). Its sign-off failed
+only the frozen check, because that run had not built release 2.0's layout,
+which the frozen table compares against; ``make signoff`` builds 2.0 first.
