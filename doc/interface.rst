@@ -171,6 +171,8 @@ offset register    access contents
 ====== =========== ====== ==================================================
 
 Reset values are 0. Width must be even, 64 to 1920; height even, 2 to 4094.
+A width or height that is odd or outside its range sets size error. A write
+to ID or STATUS changes nothing and completes without apb_pslverr.
 
 Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +184,8 @@ and is latched by the next start-of-frame beat that the core accepts, which
 clears STATUS.pending. A frame uses the snapshot latched at its
 start-of-frame beat from its first beat to its last output line, so frames
 of different sizes and formats follow each other without a gap. The core
-starts a frame only while its snapshot has enable set.
+starts a frame only while its snapshot has enable set. Only a CTRL write
+sets STATUS.pending; a snapshot sent after either reset leaves it as it is.
 
 Interrupts and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -194,8 +197,9 @@ lets a display timing generator lock to the output frames. order error is set wh
 size error is set when a start-of-frame beat is accepted with a snapshot
 whose width or height is out of range. STATUS.frame_count counts frame done
 events since presetn, modulo 65536. STATUS.busy is high while any unit holds
-part of a frame. STATUS.core_in_reset is high while the core logic is held
-in reset.
+part of a frame. A start-of-frame beat waiting for enable, and beats dropped
+after an error, are not part of a frame. STATUS.core_in_reset is high while
+the core logic is held in reset.
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -290,9 +294,9 @@ that arrives inside a frame sets order error, aborts that frame the same
 way and starts the new frame; it is not dropped. A beat without coef_sof while no frame is in
 progress sets order error and is dropped.
 
-A start-of-frame beat accepted with an out-of-range size sets size error;
-that beat and the frame's later beats are dropped until the next
-start-of-frame beat.
+A start-of-frame beat with an out-of-range size sets size error alone,
+whatever its tags. That beat and the frame's later beats are dropped until
+the next start-of-frame beat.
 
 Simultaneous requests
 ---------------------
@@ -342,8 +346,11 @@ the previous frame                               previous frame has drained.
 beat with wrong tags inside a frame              Order error and abort, and the beat is dropped.
 start-of-frame beat with tags other than LL5     The snapshot is latched, order error is set and
 beat 0 of Y                                      beats are dropped until a start-of-frame beat.
-beat without coef_sof outside a frame            Order error, and the beat is dropped. After an
-                                                 error, beats are dropped without an event.
+beat without coef_sof outside a frame            Order error for each such beat, and the beat
+                                                 is dropped. After an abort, a size error or a
+                                                 start-of-frame beat with wrong tags, beats are
+                                                 dropped without an event until a start-of-frame
+                                                 beat.
 event raised during presetn or within about      The event is dropped.
 90 ns after the APB logic leaves reset
 ================================================ ==============================================
@@ -363,7 +370,8 @@ Latencies
 
 The figures below are for an idle crossing and hold to within a cycle of
 the synchronizer phase. The APB logic leaves reset two pclk cycles after
-presetn rises.
+presetn rises. Either clock may run slower than its rated frequency, in any
+ratio and phase to the other.
 
 =========================================== ===========================================
 path                                        latency

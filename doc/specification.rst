@@ -156,9 +156,10 @@ Errors and aborts
 A frame ends in hsynth when its last beat is taken. A later beat without
 coef_sof raises order error and is dropped without an abort marker. While
 hsynth drops beats after an error it raises no further error. A
-start-of-frame beat with a bad size raises size error, and one whose tags
-are not those of LL5 beat 0 of Y raises order error. Both latch the
-snapshot (snapshot latched event) before their beats are dropped.
+start-of-frame beat with a bad size raises size error alone, whatever its
+tags. One with a good size whose tags are not those of LL5 beat 0 of Y
+raises order error. Both latch the snapshot (snapshot latched event) before
+their beats are dropped.
 
 On an order error inside a frame, the held op and pending tail ops are
 discarded and the order generator stops. Ops already issued finish, and
@@ -1820,8 +1821,8 @@ release 1.1.
 At 3840 every band length is a multiple of four, so a precinct takes 3,840
 beats and the input bound is 1,920 cycles a line. The sustained rate of
 LANES/2 pixels a clock is held, as in releases 1.0 to 1.5, within 4% of the
-input bound: at most 1,997 cycles a line at 3840 and 1,000 at 1920, which the
-sign-off goals lane_line_cycles (7,987) and lane_line_cycles_1920 (4,000)
+input bound at every width of 1280 or more: at most 1,997 cycles a line at
+3840 and 1,000 at 1920, which the sign-off goals lane_line_cycles (7,987) and lane_line_cycles_1920 (4,000)
 hold at four lanes. The testbench's workload run decodes a 3840-wide frame of
 16 lines at full rate, and the full-rate run goes on to a 1920-wide frame. In
 the sign-off run of release 2.0 (``build/signoff/neenah_idwt_4k``) they
@@ -2401,8 +2402,8 @@ format    width line time (us) cycles at 135 MHz input bound  measured (cycles)
 1080p120  1920  7.407          1,000             961          977
 ========= ===== ============== ================= ============ ================
 
-The sustained rate stays within 4% of the input bound (lane_line_cycles
-7,748 and 3,908 against 7,987 and 4,000).
+The sustained rate stays within 4% of the input bound at every width of 1280
+or more (lane_line_cycles 7,748 and 3,908 against 7,987 and 4,000).
 
 Read budget at 135 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
