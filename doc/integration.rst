@@ -460,6 +460,10 @@ layout              ``build/r20/11_eco``         ``build/r21/11_eco``
 hand-off views      ``build/handoff_r20``        ``build/handoff_r21``
 =================== ============================ ============================ ==============================================
 
+Releases 1.0 to 2.0 can drop lines 0 to 2p-2 of a frame aborted in precinct
+p, because an abort that arrives while hsynth still holds the last ops of
+precinct p-1 clears them. Release 2.1 sends those lines.
+
 Formats
 ^^^^^^^
 

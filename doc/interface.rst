@@ -282,7 +282,8 @@ dropped. The frame in progress is aborted: an abort marker follows its last
 good data through every unit, so all earlier frames, including their last
 lines, complete first. hsynth then clears its contexts, vlift abandons its
 pass, and the strip frees the slots of the open pass, which discards its
-lines. The lines of the aborted frame that are complete are still sent.
+lines. A frame aborted in precinct p sends lines 0 to 2p-2, all of whose
+coefficients were taken.
 vid_tuser travels with line 0 of each frame, so the next frame's first beat
 carries it. Frame done is not set for an aborted frame. In release 1.1 an aborted
 frame sets frame start exactly when its line 0 was complete in the strip

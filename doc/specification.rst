@@ -161,10 +161,13 @@ tags. One with a good size whose tags are not those of LL5 beat 0 of Y
 raises order error. Both latch the snapshot (snapshot latched event) before
 their beats are dropped.
 
-On an order error inside a frame, the held op and pending tail ops are
-discarded and the order generator stops. Ops already issued finish, and
-complete column pairs still leave. Half-filled pairs are discarded, and the
-marker follows once the lanes are empty. hsynth holds the frame until vlift
+On an order error inside a frame the order generator stops. Every held
+beat, held op and tail op of a precinct whose beats were all taken still
+issues, and only then are the gearbox and the lanes cleared, which discards
+the work of the aborted precinct. A frame aborted in precinct p therefore
+keeps precincts 0 to p-1 whole. Ops already issued finish, and complete
+column pairs still leave. Half-filled pairs are discarded, and the marker
+follows once the lanes are empty. hsynth holds the frame until vlift
 takes the marker. When a component width is odd, the ``x+1`` half of its
 last item is zero.
 

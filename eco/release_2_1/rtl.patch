@@ -1,3 +1,215 @@
+diff -ruN a/rtl/hsynth.sv b/rtl/hsynth.sv
+--- a/rtl/hsynth.sv
++++ b/rtl/hsynth.sv
+@@ -109,6 +109,7 @@
+   logic [8:0]  expect_index;
+   logic        expect_last;
+   logic        expect_comp_first;
++  logic        expect_comp_last;
+   logic        expect_frame_last;
+   logic        tags_match;
+   logic        opening_tags;
+@@ -283,6 +284,7 @@
+     .expect_index      (expect_index),
+     .expect_last       (expect_last),
+     .expect_comp_first (expect_comp_first),
++    .expect_comp_last  (expect_comp_last),
+     .expect_frame_last (expect_frame_last)
+   );
+ 
+@@ -325,6 +327,43 @@
+   logic [1:0]  lane_comp;
+   logic        lane_comp_first;
+   logic [63:0] lane_data;
++  logic        gearbox_holding;
++  logic        lanes_holding;
++  logic        lanes_precinct_held;
++  logic        lanes_tails_pending;
++  logic        precinct_issue;
++
++  // an abort clears the lanes only once the precinct whose beats were all
++  // taken has issued every op, because its last ops can still wait in the
++  // gearbox, the held op or the tail ops when the wrong beat arrives
++  logic precinct_ended;
++  logic earlier_work;
++  logic finishing;
++  logic lanes_clear;
++
++  assign earlier_work = precinct_ended
++                        && (lanes_tails_pending || (!lanes_precinct_held && (lanes_holding || gearbox_holding)));
++  assign lanes_clear  = frame_start || ((abort || finishing) && !earlier_work);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      precinct_ended <= 1'b0;
++      finishing      <= 1'b0;
++    end else begin
++      if (frame_start) begin
++        precinct_ended <= 1'b0;
++      end else if (expect_take && expect_comp == 2'd2 && expect_comp_last) begin
++        precinct_ended <= 1'b1;
++      end else if (precinct_issue) begin
++        precinct_ended <= 1'b0;
++      end
++      if (abort && earlier_work) begin
++        finishing <= 1'b1;
++      end else if (!earlier_work) begin
++        finishing <= 1'b0;
++      end
++    end
++  end
+ 
+   hsynth_gearbox #(
+     .LANES (LANES)
+@@ -332,7 +371,7 @@
+     .clk             (clk),
+     .rst_n           (rst_n),
+     .scan_en         (scan_en),
+-    .clear           (frame_start || abort),
++    .clear           (lanes_clear),
+     .luma_size       (luma_size),
+     .chroma_size     (chroma_size),
+     .beat_valid      (op_valid),
+@@ -354,7 +393,8 @@
+     .op_tail         (lane_tail),
+     .op_comp         (lane_comp),
+     .op_comp_first   (lane_comp_first),
+-    .op_data         (lane_data)
++    .op_data         (lane_data),
++    .holding         (gearbox_holding)
+   );
+ 
+   hsynth_lanes #(
+@@ -363,7 +403,7 @@
+     .clk            (clk),
+     .rst_n          (rst_n),
+     .scan_en        (scan_en),
+-    .clear          (frame_start || abort),
++    .clear          (lanes_clear),
+     .hold           (settling),
+     .op_valid       (lane_valid),
+     .op_ready       (lane_ready),
+@@ -385,7 +425,11 @@
+     .out_index      (out_index),
+     .out_done       (out_done),
+     .out_data       (out_data),
+-    .empty          (lanes_empty)
++    .empty          (lanes_empty),
++    .holding        (lanes_holding),
++    .precinct_held  (lanes_precinct_held),
++    .tails_pending  (lanes_tails_pending),
++    .precinct_issue (precinct_issue)
+   );
+ 
+   hsynth_align #(
+@@ -396,7 +440,7 @@
+     .scan_en           (scan_en),
+     .clear             (frame_start),
+     .abort             (abort && state == RUN),
+-    .drained           (lanes_empty),
++    .drained           (lanes_empty && !finishing),
+     .write_low         (out_write_low),
+     .write_high        (out_write_high),
+     .write_index       (out_index),
+diff -ruN a/rtl/hsynth_gearbox.sv b/rtl/hsynth_gearbox.sv
+--- a/rtl/hsynth_gearbox.sv
++++ b/rtl/hsynth_gearbox.sv
+@@ -26,7 +26,8 @@
+   output logic        op_tail,
+   output logic [1:0]  op_comp,
+   output logic        op_comp_first,
+-  output logic [63:0] op_data
++  output logic [63:0] op_data,
++  output logic        holding
+ );
+ 
+   function automatic logic [2:0] band_rest(input logic [71:0] luma, input logic [71:0] chroma, input logic [1:0] comp, input logic [2:0] filter);
+@@ -54,6 +55,7 @@
+     assign op_comp       = beat_comp;
+     assign op_comp_first = beat_comp_first;
+     assign op_data       = beat_data;
++    assign holding       = 1'b0;
+ 
+   end else begin : gen_split
+ 
+@@ -72,6 +74,7 @@
+     logic        held_done;
+ 
+     assign beat_ready = !held_valid || held_done;
++    assign holding    = held_valid;
+     assign held_load  = beat_valid && beat_ready;
+ 
+     clock_gate u_held_gate (
+diff -ruN a/rtl/hsynth_lanes.sv b/rtl/hsynth_lanes.sv
+--- a/rtl/hsynth_lanes.sv
++++ b/rtl/hsynth_lanes.sv
+@@ -26,7 +26,11 @@
+   output logic [9:0]             out_index,
+   output logic                   out_done,
+   output logic [2*LANES*16-1:0]  out_data,
+-  output logic                   empty
++  output logic                   empty,
++  output logic                   holding,
++  output logic                   precinct_held,
++  output logic                   tails_pending,
++  output logic                   precinct_issue
+ );
+ 
+   localparam int CONTEXTS   = 6;
+@@ -267,6 +271,15 @@
+ 
+   assign empty = !stage1_valid && !stage2_valid;
+ 
++  // work left ahead of the first beat of a precinct
++  logic head_precinct_first;
++
++  assign head_precinct_first = head_fill && head_comp_first && head_comp == 2'd0;
++  assign holding             = head_valid;
++  assign precinct_held       = head_valid && head_precinct_first;
++  assign tails_pending       = |tail_pending;
++  assign precinct_issue      = head_go && head_precinct_first;
++
+   // lanes
+   logic [15:0] lane_low [LANES];
+   logic [15:0] lane_high [LANES];
+diff -ruN a/rtl/hsynth_order.sv b/rtl/hsynth_order.sv
+--- a/rtl/hsynth_order.sv
++++ b/rtl/hsynth_order.sv
+@@ -14,6 +14,7 @@
+   output logic [8:0]  expect_index,
+   output logic        expect_last,
+   output logic        expect_comp_first,
++  output logic        expect_comp_last,
+   output logic        expect_frame_last
+ );
+ 
+@@ -339,16 +340,16 @@
+   // expected beat queue
+   localparam int ENTRIES = 4;
+ 
+-  logic [ENTRIES-1:0][16:0] entry;
++  logic [ENTRIES-1:0][17:0] entry;
+   logic [1:0]  write_slot;
+   logic [1:0]  read_slot;
+   logic [2:0]  filled;
+-  logic [16:0] pushed;
++  logic [17:0] pushed;
+   logic        take;
+   logic        others_done;
+ 
+   assign others_done = &(done | (8'd1 << band));
+-  assign pushed      = {band_last && others_done && frame_end, fresh, band_last, count[band], band, comp};
++  assign pushed      = {band_last && others_done, band_last && others_done && frame_end, fresh, band_last, count[band], band, comp};
+   assign take        = expect_take && expect_valid;
+   assign fifo_room   = filled < 3'(ENTRIES) || take;
+ 
+@@ -392,5 +393,6 @@
+   assign expect_last       = entry[read_slot][14];
+   assign expect_comp_first = entry[read_slot][15];
+   assign expect_frame_last = entry[read_slot][16];
++  assign expect_comp_last  = entry[read_slot][17];
+ 
+ endmodule
 diff -ruN a/rtl/ihp/sram_1024x64.sv b/rtl/ihp/sram_1024x64.sv
 --- a/rtl/ihp/sram_1024x64.sv
 +++ b/rtl/ihp/sram_1024x64.sv
