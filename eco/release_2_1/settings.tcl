@@ -19,3 +19,14 @@ unset -nocomplain macro_tap_max_buffers
 # put that buffer 750 um away in the gap between the columns and missed the insertion budget (2.608 ns). The root
 # therefore stands at the centroid's height on the west edge of the gap, as in releases 1.0 to 1.5.
 set clock_root_at_centroid 0
+# The latest sinks sit behind clock gates whose 64 to 128 registers spread over up to 500 um, and leaves of eight
+# registers at the builder's own 84 ps aim gave those branches three levels below the gate (2.53 ns estimated).
+# Leaves of up to sixteen registers, aimed at 150 ps (the make include sets the builder's slew aim), take a level
+# off them.
+set clock_leaf_fanout 16
+
+# repair
+# vid_tready arrives 4.4 ns into the period and reaches the raster FIFO's entry gates, which the tree clocks about
+# 0.85 ns ahead of the mean arrival, so repairs aim at 0.3 ns of setup slack rather than 0.05 ns.
+set setup_margin 0.3
+set eco_setup_margin 0.3
