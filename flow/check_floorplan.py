@@ -250,7 +250,7 @@ def check_macros(check, layout, masters, settings):
                              f"no soft blockage at the channel mouth x={end:.1f} of {plain(name)}")
 
 
-def check_strip_ends(check, layout, masters, settings):
+def check_strip_ends(check, layout, masters, settings, row_height):
     if not settings.get("strip_ends_blocked"):
         return
     strip = [box_of(component, masters) for name, component in layout["components"].items()
@@ -261,7 +261,8 @@ def check_strip_ends(check, layout, masters, settings):
     halo = settings["macro_halo"]
     west = min(box[0] for box in strip) - halo
     east = max(box[2] for box in strip) + halo
-    south = min(box[1] for box in strip) - settings["macro_channel"]
+    # the channel under the lowest bank is stacked in whole rows, as the floorplan stacks it
+    south = round(min(box[1] for box in strip) - math.ceil(settings["macro_channel"] / row_height - 1e-9) * row_height, 3)
     north = max(box[3] for box in strip)
     # filler cells fill every row, blocked or not, and carry no logic
     fillers = set(settings.get("fill_cells", []))
@@ -676,7 +677,7 @@ def main():
     check = Checker()
     utilization = check_utilization(check, floorplan, masters, settings, row_height)
     check_macros(check, placed, masters, settings)
-    check_strip_ends(check, placed, masters, settings)
+    check_strip_ends(check, placed, masters, settings, row_height)
     check_pins(check, placed, settings)
     check_layers(check, placed, settings)
     lengths = check_chains(check, placed, masters, settings)

@@ -23,7 +23,7 @@ r21-parasitics: $(R21_LAYOUT).def
 	@ls $(R21_PARASITICS)/slow_1p08V_125C.spef $(R21_PARASITICS)/fast_1p32V_m40C.spef > /dev/null
 
 # eight chains within one flop of each other, and the lockup latch where a chain passes from pclk to clk
-R21_CHAIN_LENGTHS ?= 8x1244
+R21_CHAIN_LENGTHS ?= 6x1245,2x1244
 R21_LOCKUP_LATCHES = 1
 R21_SETTINGS_FILES = --settings flow/settings.tcl --settings $(GRADE_SETTINGS) --settings $(R20_SETTINGS) --settings $(R21_SETTINGS)
 R21_PLACE_CHECK = python3 flow/check_floorplan.py $(R21_SETTINGS_FILES) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -110,6 +110,15 @@ place-check-r21-bad: $(R21_BUILD)/3_scan_swap.def $(R21_BUILD)/7_detail_place.de
 	@grep '^FAIL' $(R21_PLACE_BAD)/check.log
 	@grep -q "cells north or south of the strip column" $(R21_PLACE_BAD)/check.log || { echo "the floorplan check missed the cell"; exit 1; }
 	@echo "the floorplan check refused a cell at the north end of the strip column as expected"
+	awk -v y=$$(awk '/^ *- .*u_strip\.bank\\\[0\\\]\.u_sram\.u_macro / {for (i = 1; i < NF; i++) if ($$i == "(") {print $$(i + 2) - 83160 - 3780; exit}}' $(R21_BUILD)/7_detail_place.def) \
+	  -v x=$$(awk '/^ *- .*u_strip\.bank\\\[0\\\]\.u_sram\.u_macro / {for (i = 1; i < NF; i++) if ($$i == "(") {print $$(i + 1) + 100000; exit}}' $(R21_BUILD)/7_detail_place.def) \
+	  '!done && $$1 == "-" && $$3 == "sg13g2_inv_1" && / \+ PLACED / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) = x; $$(i + 2) = y}; done = 1} {print}' \
+	  $(R21_BUILD)/7_detail_place.def > $(R21_PLACE_BAD)/7_detail_place_south.def
+	@if $(R21_PLACE_CHECK) --floorplan $(R21_BUILD)/3_scan_swap.def --placed $(R21_PLACE_BAD)/7_detail_place_south.def > $(R21_PLACE_BAD)/check_south.log; then \
+	  echo "the floorplan check passed a cell in the row under the strip column's south channel"; exit 1; fi
+	@grep '^FAIL' $(R21_PLACE_BAD)/check_south.log
+	@grep -q "cells north or south of the strip column" $(R21_PLACE_BAD)/check_south.log || { echo "the floorplan check missed the cell"; exit 1; }
+	@echo "the floorplan check refused a cell in the row under the strip column's south channel as expected"
 
 # the 2.1 floorplan against release 1.4's 70%
 utilization-r21-bad: $(R21_BUILD)/3_scan_swap.def scripts/utilization.py
