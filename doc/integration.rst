@@ -497,7 +497,7 @@ core area (mm2) 6.256                              6.256
 =============== ================================== ==================================
 
 Read from ``build/r20/11_eco.def`` (sha256 2b45369ead5d...) and
-``build/r21/11_eco.def`` (sha256 17e954331517...).
+``build/r21/11_eco.def`` (sha256 ae58e3779c20...).
 
 .. end of the release 2.1 outline table
 
@@ -513,7 +513,7 @@ south 18   scan_en      1,572.00 1,572.00 test_mode  1,588.32 1,588.32
 ===== ==== ============ ======== ======== ========== ======== ========
 
 Read from ``build/r20/11_eco.def`` (sha256 2b45369ead5d...) and
-``build/r21/11_eco.def`` (sha256 17e954331517...).
+``build/r21/11_eco.def`` (sha256 ae58e3779c20...).
 
 .. end of the release 2.1 pins table
 
@@ -534,9 +534,9 @@ lists them, early and late, in ns.
 ====== =============== =============== =============== ===============
 corner clk in 2.0      clk in 2.1      pclk in 2.0     pclk in 2.1
 ====== =============== =============== =============== ===============
-slow   2.021 and 2.233 2.037 and 2.251 0.736 and 0.813 0.655 and 0.725
-typ    1.308 and 1.446 1.310 and 1.448 0.471 and 0.521 0.418 and 0.463
-fast   0.897 and 0.991 0.889 and 0.983 0.318 and 0.351 0.282 and 0.312
+slow   2.021 and 2.233 1.940 and 2.144 0.736 and 0.813 0.738 and 0.816
+typ    1.308 and 1.446 1.261 and 1.394 0.471 and 0.521 0.471 and 0.521
+fast   0.897 and 0.991 0.865 and 0.956 0.318 and 0.351 0.317 and 0.350
 ====== =============== =============== =============== ===============
 
 Read from the functional SDCs of the hand-off of ``build/r20/11_eco`` with the
@@ -562,8 +562,8 @@ last output line, the window being read from the run's port activity
 ============================================== =========== =========== ======
 power (mW)                                     release 2.0 release 2.1 change
 ============================================== =========== =========== ======
-workload 3840 wide, typical corner             42.745      43.679      +2.2%
-1920 frame of the rate1280 run, typical corner 44.557      45.801      +2.8%
+workload 3840 wide, typical corner             42.745      43.032      +0.7%
+1920 frame of the rate1280 run, typical corner 44.557      45.142      +1.3%
 ============================================== =========== =========== ======
 
 Read from the power checks of ``build/signoff/neenah_idwt_4k`` (test=workload,

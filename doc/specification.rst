@@ -2612,28 +2612,41 @@ Clock tree of release 2.1
 The tree keeps release 2.0's trunk, which runs north along the west edge and
 then east, its budget (0.8 ns to the root, 1.65 ns below it, estimated
 insertion of 2.45 ns or less and skew of 0.45 ns or less at the slow corner
-before routing, ``make r21-clock-budget``) and its held port net. The 9,803
-clk sinks of the 2.1 placement have their centroid at (1,095.4, 1,133.2) um,
-over the line-memory column. With the root there the builder placed its
-first buffer in the gap between the columns, 750 um east of the root, and the
-estimate came to 2.608 ns. The root therefore stands at the centroid's
-height on the west edge of the gap, at (1,627.4, 1,133.2) um, 40 um clear of
-the macro halo, as in releases 1.0 to 1.5.
+before routing, ``make r21-clock-budget``) and its held port net. The 9,809
+clk sinks of the 2.1 placement have their centroid at (1,098.0, 1,123.8) um,
+over the line-memory column. With the root there, the builder placed its
+first buffer in the gap between the columns, 750 um east of the root, and on
+the first 2.1 netlist the estimate came to 2.608 ns. The root therefore
+stands at the centroid's height on the west edge of the gap, at (1,627.4,
+1,123.8) um, 40 um clear of the macro halo, as in releases 1.0 to 1.5.
 
-============================= ========= ===================== ====================
-slow corner, estimated wires  budget    root at the centroid  root on the gap edge
-(ns)                                                          (release 2.1)
-============================= ========= ===================== ====================
-port to root                  0.80      0.660                 0.755
-root to the latest sink       1.65      1.948                 1.674
-insertion                     2.45      2.608                 2.429
-skew                          0.45      0.338                 0.292
-============================= ========= ===================== ====================
+The latest sinks stand behind clock gates whose 64 to 128 registers spread
+over up to 500 um: the line memory's capture registers and held words, the
+strip queues and hsynth's level buffers. At the builder's own slew aim of
+84 ps a leaf drives eight registers, so each of these branches has three
+buffer levels below its gate (0.56 to 0.64 ns). The leaves of the 2.1 tree
+are aimed at 150 ps and drive up to sixteen registers, which takes a level
+off those branches (path depth 9 to 10 against 10 to 14).
 
-The tree below the root takes 0.024 ns more than its share and the trunk
-0.045 ns less, so the insertion passes with 0.021 ns to spare. The nine A_CLK
-pins stand behind their wrappers' clock gates and have no lead, so they are
-balanced like any other sink.
+============================= ========= ====================== ======================
+slow corner, estimated wires  budget    leaves of eight at     leaves of sixteen at
+(ns)                                    84 ps                  150 ps (release 2.1)
+============================= ========= ====================== ======================
+port to root                  0.80      0.750                  0.773
+root to the latest sink       1.65      1.783                  1.557
+insertion                     2.45      2.533                  2.330
+skew                          0.45      0.308                  0.347
+============================= ========= ====================== ======================
+
+The insertion passes with 0.120 ns to spare and the skew with 0.103 ns. The
+nine A_CLK pins stand behind their wrappers' clock gates and have no lead,
+so they are balanced like any other sink.
+
+The repairs after the tree and after routing, and the ECO stage, aim at
+0.3 ns of setup slack rather than the 0.05 ns of earlier releases. vid_tready
+arrives 4.4 ns into the period and reaches the raster FIFO's entry clock
+gates, which the tree clocks about 0.85 ns ahead of the mean arrival, and at
+0.05 ns these paths were left at +0.054 ns behind a weak gate on a long wire.
 
 Spare cells of the release 2.1 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
