@@ -80,6 +80,10 @@ release, clean checkout    sign-off     +1.145   0        +0.035    0        0  
 2.1 run 3, root on gap     final        +0.453   0        +0.060    0        0     964,123    ``grade_2_1.rst``
 2.1 sign-off 3, reasons    sign-off     +0.475   0        +0.059    0        0     964,974    ``grade_2_1.rst``
 2.1 sign-off 4             sign-off     +0.475   0        +0.059    0        0     964,974    ``signoff.rst``
+2.1 mended, repairs 0.05   final        +0.009   0        +0.025    0        0     962,135    ``grade_2_1.rst``
+2.1 mended, repairs 0.3    final        +0.530   0        +0.023    0        0     956,539    ``grade_2_1.rst``
+2.1 sign-off 5, no 2.0     sign-off     +0.530   0        +0.048    0        0     957,883    ``grade_2_1.rst``
+2.1 sign-off 6             sign-off     +0.530   0        +0.048    0        0     957,883    ``signoff.rst``
 ========================== ============ ======== ======== ========= ======== ===== ========== ==========================
 
 Rows at the final stage are read before the ECO stage, which repaired the
@@ -105,5 +109,9 @@ repairs again on the legal placement. Rows marked 2.1 are the 4Kp30 grade
 placed at that clock, its first run took the outline from its synthesis, its
 first sign-off found the multicycle registers under escaped names, run 2 had
 the clock root at the sink centroid, and sign-off 3 passed with SDCs whose
-exceptions the hand-off check refused for want of a reason each. Tie cells are recorded in
+exceptions the hand-off check refused for want of a reason each. The mended
+rows are the layout of the RTL that finishes the ended precinct before an
+abort clears hsynth, with leaves of sixteen registers at 150 ps in the tree
+and repairs aimed at 0.05 ns and then 0.3 ns of setup slack, and sign-off 5
+ran in a build folder without release 2.0's layout for the frozen check. Tie cells are recorded in
 ``tie_cells.rst``.

@@ -3,10 +3,11 @@
 
 Release 2.1 is release 2.0 closed at 135 MHz with every read of the nine
 1024x64 macros taking two cycles, on release 2.0's outline, pins and macro
-places. Its RTL is ``eco/release_2_1/rtl.patch`` (commit 62b23b0), its
-testbench patch ``eco/release_2_1/tb.patch`` (36dbd34, the expected ID
-alone), and its flow is the release flow with ``eco/release_2_1/settings.tcl``
-read after the base, grade and 2.0 settings. A layout run from synthesis to
+places. Its RTL is ``eco/release_2_1/rtl.patch`` (commit 62b23b0, with the
+abort repair of 2081a18), its testbench patch ``eco/release_2_1/tb.patch``
+(the expected ID at 36dbd34, the abort trials at 2081a18 and 00b2a76), and
+its flow is the release flow with ``eco/release_2_1/settings.tcl`` read
+after the base, grade and 2.0 settings. A layout run from synthesis to
 GDS took about ten minutes on four threads beside other runs, and a sign-off
 run about 30 minutes.
 
@@ -314,3 +315,133 @@ ns), and three changes to the builder's options did not bring it down,
 before the root moved to the gap. The first 1920 power run of 2.1 took its
 window from a run at 115 MHz, so its end fell after the 135 MHz run's end
 and sign-off refused it; the window run now takes each release's clock.
+
+Abort at the first beat of a precinct
+-------------------------------------
+
+An order error on the first beat of precinct p could lose lines 0 to 2p-2 of
+the aborted frame, all of whose coefficients had been taken. hsynth cleared
+its gearbox and lanes in the cycle the wrong beat reached the head of its
+input buffer, while the lanes could still hold the last op of precinct p-1,
+its tail op, or (at three lanes) the gearbox's held beat. The marker then
+followed an incomplete precinct, vlift abandoned the pass and the strip
+discarded its lines. The RTL of releases 1.0 to 2.0 has the same clear.
+
+The mend (2081a18) keeps the clear back while work of a precinct whose beats
+were all taken is left. The order generator marks the last beat of each
+component; hsynth sets ``precinct_ended`` when the last Cr beat of a
+precinct is taken and clears it when the lanes issue the next precinct's
+first beat. An abort while tail ops are pending, or while a held op or
+gearbox beat stands ahead of that first beat, waits for them to issue and
+only then clears the lanes, and the marker waits with it. Otherwise the
+clear comes at once, so the work of the aborted precinct is still discarded
+and no abort waits on beats that will never come.
+
+The errors run gained three groups of trials (2081a18, 00b2a76), each
+expecting exactly lines 0 to 2p-2 of the aborted frame bit-exact, frame
+start, order error and no frame done, then the next frame whole:
+
+=============================================== ======== =============== =============== ===============
+trials                                          count    unmended RTL    mended RTL      mended, three
+                                                                                         lanes
+=============================================== ======== =============== =============== ===============
+wrong tag or start-of-frame beat where the      30       14 checks fail  pass            pass
+first beat of precinct 1 or 2 is due, five gap
+patterns (128x4, 130x6)
+wrong tag on the second beat, the first taken   12       pass            pass            -
+right behind precinct p-1, four gap patterns
+wrong tag over every beat of precinct 1 of      112      pass            pass            -
+66x4 and every fourth beat of precinct 2 of
+130x6, with the last beats of each component,
+port slowed in three trials of five
+=============================================== ======== =============== =============== ===============
+
+The first group fails the unmended RTL on the patterns with no idle cycle
+before the wrong beat ("no line of the aborted frame left the port, line 0
+expected"; at three lanes 19 checks fail). The second group passes there
+too, because the first beat of p waits behind the tail ops and the work of
+p-1 has issued by the time the wrong beat is checked. The third was added
+after sign-off run 5 left a mutant alive in the new logic (the term that
+reports the first beat of a precinct issuing, tied low): with it every abort
+after precinct 0 waits for all pending tail ops, and four sweep positions
+(the last beats of Cb and Cr) hang, which the sweep reports after 2,000 idle
+cycles. The errors run now takes 102,275 cycles.
+
+The new layout
+--------------
+
+With the mended RTL (32,026 cells, 9,958 registers) the placement moved
+slightly, and the tree's estimate came to 2.533 ns against the 2.45 ns gate.
+Walking the latest sinks up to the port showed gated branches: the line
+memory's capture registers and held words, strip queue entries and hsynth's
+level buffers, each with 64 to 128 registers spread over up to 500 um and
+three buffer levels (0.56 to 0.64 ns) below the gate, because a leaf met the
+builder's 84 ps slew aim with eight registers. The placement is the same in
+each run below; only the tree, the repairs and what follows differ.
+
+=========================== ================ ================ ============================
+tree and repairs            estimate         routed setup     what it showed
+                            insertion, skew  (flow)
+=========================== ================ ================ ============================
+leaves of 8 at 84 ps        2.533, 0.308     -                three levels below the gates
+leaves of 16 at 84 ps       2.509, 0.288     -                leaves still slew-bound at 8
+leaves of 16 at 120 ps      2.457, 0.266     -                depth 9 to 11, 0.007 ns over
+leaves of 16 at 150 ps,     2.330, 0.347     +0.054 ns        vid_tready into the raster
+repairs at 0.05 ns                                            entry gates left at the margin
+leaves of 16 at 150 ps,     2.330, 0.347     +0.563 ns        release layout (7f13f3c)
+repairs at 0.3 ns
+=========================== ================ ================ ============================
+
+At 0.05 ns the worst paths were vid_tready, 4.4 ns into the period, into the
+raster FIFO's entry gates, which the tree clocks about 0.85 ns ahead of the
+mean arrival, behind a NOR3 of the smallest size on a long wire (0.515 ns)
+that the repairs left at their margin. The signed layout of the first 2.1
+netlist had the same gates 0.83 ns ahead of the mean but 0.375 ns less on
+that data path. With repairs aimed at 0.3 ns the routed layout has 43,633
+cells and 0 DRC, and the congestion map of its global route has its worst
+tile at 0.82 of the track capacity.
+
+The floorplan check then refused one cell, a slew buffer on a scan-in wire
+in the first row of the strip column's south channel (2,575.20, 45.36 um).
+The floorplan stacks that channel in whole rows (83.16 um) and blocks the
+rows from the core edge to 45.36 um, while the check took the column's end
+at the lowest bank less 80 um (48.52 um). The check now snaps the channel
+as the floorplan does (2bbe2bd), and ``make place-check-r21-bad`` also
+moves a cell into the row under the channel, which is refused.
+
+Sign-off run 5 (working tree on 7f13f3c, the bench without the second and
+third groups of trials) passed every check but two: frozen, because that
+build folder had no 2.0 layout to compare against, and record, on the
+changed figures. Its mutants left the survivor described above. Sign-off run
+6 (``--record``, working tree on 00b2a76 with the figures of
+``runs/signoff.csv`` of this commit) gave::
+
+    SIGNOFF PASS neenah_idwt_4k_135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================================ ============================ ================== ==================
+figure                                       limit                        run 4 (first       run 6 (mended
+                                                                          netlist)           RTL)
+============================================ ============================ ================== ==================
+setup, func, slow corner                     0 ns at 7.407 ns             +0.475 ns          +0.530 ns
+hold, func, slow and fast                    0 ns                         +0.222, +0.059 ns  +0.201, +0.048 ns
+recovery and removal, func, slow             0 ns                         +2.283, +1.026 ns  +2.536, +0.849 ns
+shift setup, hold and reset bound            0 ns at 40 ns                +3.811, +0.094,    +4.308, +0.048,
+                                                                          +1.402 ns          +2.066 ns
+mean clk arrival and spread at port          0.5 ns                       2.144, 0.127 ns    2.041, 0.079 ns
+registers, slow corner
+clock insertion and skew, slow, SRAM pins in 2.7 and 0.6 ns               2.421, 0.408 ns    2.246, 0.456 ns
+clock insertion and skew, fast               2.7 and 0.6 ns               1.032, 0.156 ns    1.006, 0.225 ns
+least two-cycle read slack                   0 ns beyond 0.05 ns          6.246 ns           6.153 ns
+synthesized cells                            60,000                       31,900             32,017
+static drop, VDD and VSS                     1.0%                         0.134%, 0.101%     0.096%, 0.074%
+workload power at 3840, typical corner       -                            43.679 mW          43.032 mW
+coverage, lines and branches                 90%                          99.23%, 99.52%     99.24%, 99.53%
+mutants, all and control                     26 of 30, 14 of 20           27, 18             27, 18
+bench time, RTL and netlist                  40 s                         9.4 s, 18.1 s      7.6 s, 15.4 s
+============================================ ============================ ================== ==================
+
+The five survivors of run 6 are those of run 4, analysed above. The clock
+figures with the SRAM pins are those of ``make clock-check-r21`` and the read
+slack that of ``make read-offsets-r21``, both on the parasitics of the run.
+The bench times are the simulator's wall times summed over the twelve runs
+(the netlist's from one start).

@@ -121,22 +121,22 @@ neenah_idwt_4k_135,bench_frame_start_ns,44073
 neenah_idwt_4k_135,bench_lanes,4
 neenah_idwt_4k_135,bench_line_cycles,1937
 neenah_idwt_4k_135,bench_line_cycles_1920,977
-neenah_idwt_4k_135,cell_area_um2,964974
+neenah_idwt_4k_135,cell_area_um2,957883
 neenah_idwt_4k_135,core_area_um2,6.25602e+06
 neenah_idwt_4k_135,die_area_um2,6.41239e+06
-neenah_idwt_4k_135,excepted_endpoints,4650
+neenah_idwt_4k_135,excepted_endpoints,4654
 neenah_idwt_4k_135,exceptions,36
-neenah_idwt_4k_135,hold_slack_ns,0.058572
+neenah_idwt_4k_135,hold_slack_ns,0.047948
 neenah_idwt_4k_135,lane_line_cycles,7748
 neenah_idwt_4k_135,lane_line_cycles_1920,3908
 neenah_idwt_4k_135,max_delays_ns,7
 neenah_idwt_4k_135,multicycles,3
 neenah_idwt_4k_135,period_ns,7.407
-neenah_idwt_4k_135,power_mw,43.6793
-neenah_idwt_4k_135,setup_slack_ns,0.474942
-neenah_idwt_4k_135,synth_cells,31900
-neenah_idwt_4k_135,timed_endpoints,42949
-neenah_idwt_4k_135,wire_length_um,3.65398e+06
+neenah_idwt_4k_135,power_mw,43.0317
+neenah_idwt_4k_135,setup_slack_ns,0.530473
+neenah_idwt_4k_135,synth_cells,32017
+neenah_idwt_4k_135,timed_endpoints,42977
+neenah_idwt_4k_135,wire_length_um,3.70863e+06
 neenah_idwt_eco,bench_cycles,18969
 neenah_idwt_eco,bench_frame_end_ns,162115
 neenah_idwt_eco,bench_frame_start_ns,26527

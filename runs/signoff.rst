@@ -669,62 +669,36 @@ doc checks of 2.0 need the one extra step at 2b52559 and none from
 Release 2.1
 -----------
 
-Sign-off run 4 of release 2.1 (``signoff run signoff/neenah_idwt_4k_135.toml
---record``, working tree on d6e7d7c with the records of this section not yet
-written) signed off the layout of ``runs/grade_2_1.rst`` (DEF md5
-d2733f78)::
+The first 2.1 layout (DEF md5 d2733f78), signed off by run 4 and rebuilt
+byte for byte in a clean checkout of bf3c7aa, was replaced when the abort
+repair changed hsynth (``runs/grade_2_1.rst``). Sign-off run 6 of release 2.1
+(``signoff run signoff/neenah_idwt_4k_135.toml --record``, working tree on
+00b2a76 with these records not yet written) signed off the layout of the
+mended RTL (DEF md5 1c206921)::
 
     SIGNOFF PASS neenah_idwt_4k_135: 30 passed; not applicable: rebuilt, levels, faults, record
 
-at the slow corner setup +0.475 ns (func, 5% OCV, 0.26 ns uncertainty, the
-nine SRAM reads over two periods) and recovery and removal +2.283 and
-+1.026 ns, hold +0.222 ns (slow) and +0.059 ns (fast), shift setup +3.811,
-hold +0.094 and reset bound +1.402 ns, every set_max_delay at 7.0 ns, power
-43.679 mW on the 3840 workload (typical corner), static drop 0.134% on VDD
-and 0.101% on VSS, DRC, LVS and antennas clean, the outline, ports, pins and
+at the slow corner setup +0.530 ns (func, 5% OCV, 0.26 ns uncertainty, the
+nine SRAM reads over two periods) and recovery and removal +2.536 and
++0.849 ns, hold +0.201 ns (slow) and +0.048 ns (fast), shift setup +4.308,
+hold +0.048 and reset bound +2.066 ns, every set_max_delay at 7.0 ns, power
+43.032 mW on the 3840 workload (typical corner), static drop 0.096% on VDD
+and 0.074% on VSS, DRC, LVS and antennas clean, the outline, ports, pins and
 pin order of release 2.0's layout unchanged, and the goals 1,937 cycles a
 line at 3840 and 977 at 1920 (lane_line_cycles 7,748 and 3,908), a die of
-6,412,393 um2 and 31,900 synthesized cells of the 60,000. Mutants caught 27
-of 30 and 18 of 20, coverage 99.23% of lines and 99.52% of branches, and
+6,412,393 um2 and 32,017 synthesized cells of the 60,000. Mutants caught 27
+of 30 and 18 of 20, coverage 99.24% of lines and 99.53% of branches, and
 every run passed on the synthesized and the final netlist from four starts.
 
 The project's own checks of 2.1 passed on the same layout (``make
-checks-r21``): scan shift through 8 chains of 1,244 flops with one lockup
-latch, the floorplan check with the 2.1 settings and spare table on the
-placed and the routed layout, four-state, line latency 8 of 8 cycles, clock
-insertion 2.421 and 1.032 ns and skew 0.408 and 0.156 ns (slow and fast,
-SRAM clock pins in), utilization 52.59% at the floorplan against 52%
-(53.40% routed), the two-cycle read timed over 14.814 ns on every macro with
-6.246 ns or more beyond the 0.05 ns to spare, the sky130 reference bench (12
-of 12 runs), the register comparison with its nine depth selects and the
-wrappers' capture pipelines compared by name, the width sweep over every
-even width from 64 to 3840, the wrapper faults and the kept floorplan file.
-``make checks-r21-bad`` refused every fault.
-
-``make handoff-r21`` wrote and checked the 2.1 views in ``build/handoff_r21``
-(255 pins and 44,476 nets matching the DEF, the spare list of 40 groups,
-``ports.tsv`` with every edge in 2.0's order, slow and fast models within
-25 ps optimistic and 50 ps pessimistic of flat timing at every port), and
-``make handoff-r21-bad``, ``handoff-r21-models-bad`` and
-``handoff-r21-ports-bad`` refused their faults. ``make handoff-r21-doc``
-wrote the release 2.1 tables of the integration notes, ``make
-handoff-r21-doc-check`` passed and ``make handoff-r21-doc-check-bad``
-refused the edited power figure.
-
-The release run (``signoff run signoff/neenah_idwt_4k_135.toml --release
---out build/signoff/release_4k_135``, working tree on 1701e8d with these
-records and the integration tables not yet committed, the same layout) gave
-``SIGNOFF PASS neenah_idwt_4k_135: 31 passed; not applicable: rebuilt,
-levels, faults`` with nothing pending and the record compared. CI
-(``.ci/run`` with an empty HOME) passed on a clone of e1576e1 in 25.5
-minutes.
-
-Not yet done for 2.1: ``make signoff`` and ``make handoff`` from a clean
-checkout of the release commit, with the 1.0 to 2.0 layouts compared with
-those of their release commits, and therefore the tag v2.1.
-
-In a clean checkout of bf3c7aa (empty HOME, four layout threads), ``make
-signoff-r21-run`` alone rebuilt the 2.1 layout to the signed DEF byte for
-byte (md5 d2733f78, tree estimate 2.429 and 0.292 ns). Its sign-off failed
-only the frozen check, because that run had not built release 2.0's layout,
-which the frozen table compares against; ``make signoff`` builds 2.0 first.
+checks-r21``): scan shift through 6 chains of 1,245 and 2 of 1,244 flops
+with one lockup latch, the floorplan check with the 2.1 settings and spare
+table on the placed and the routed layout, four-state, line latency 8 of 8
+cycles, clock insertion 2.246 and 1.006 ns and skew 0.456 and 0.225 ns (slow
+and fast, SRAM clock pins in), utilization 52.62% at the floorplan against
+52% (53.28% routed), the two-cycle read timed over 14.814 ns on every macro
+with 6.153 ns or more beyond the 0.05 ns to spare, the sky130 reference
+bench (12 of 12 runs), the register comparison with its nine depth selects
+and the wrappers' capture pipelines compared by name, the width sweep over
+every even width from 64 to 3840, the wrapper faults and the kept floorplan
+file.

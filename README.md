@@ -23,13 +23,15 @@ two edges after the read). It decodes 3840x2160 at 30 and 29.97 frames a
 second, 1920x1080 at 120 and everything that release 2.0 decodes, and it is a
 drop-in for 2.0: the outline, ports, pin positions, pin order and register
 map are 2.0's, and ID reads 0x4944_0504. The line latency is 8 cycles, at
-the limit. The RTL is a patch on the 2.0 copy (`eco/release_2_1/rtl.patch`),
-the testbench the locked 2.0 bench with the expected ID changed, and the
-layout a new one on 2.0's outline, pins and macro places
-(`runs/grade_2_1.rst`). The figures below come from sign-off run 4 of
-release 2.1 (`signoff/neenah_idwt_4k_135.toml`, `--record`, working tree on
-d6e7d7c) and the project's own checks of 2.1 on that layout, unless
-the source column says otherwise.
+the limit. A frame aborted in precinct p sends lines 0 to 2p-2, which
+releases 1.0 to 2.0 can lose. The RTL is a patch on the 2.0 copy
+(`eco/release_2_1/rtl.patch`), the testbench the 2.0 bench with the expected
+ID changed and the abort trials added to its errors run, and the layout a
+new one on 2.0's outline, pins and macro places (`runs/grade_2_1.rst`). The
+figures below come from sign-off run 6 of release 2.1
+(`signoff/neenah_idwt_4k_135.toml`, `--record`, working tree on 00b2a76)
+and the project's own checks of 2.1 on that layout, unless the source
+column says otherwise.
 
 ![release 2.1 layout](doc/r21_layout.png)
 
@@ -39,27 +41,28 @@ r21-doc-pictures`).
 
 | target | limit | release 2.1 | source |
 |---|---|---|---|
-| core clock, setup | 7.407 ns, slow corner, 5% OCV, 0.26 ns uncertainty | +0.475 ns | 2.1 sign-off run 4 |
-| hold, slow and fast | 0 ns | +0.222 ns (slow), +0.059 ns (fast) | 2.1 sign-off run 4 |
-| reset recovery and removal, func | 0 ns | +2.283 and +1.026 ns | 2.1 sign-off run 4 |
-| scan shift | 25 MHz, 8 chains within one flop | setup +3.811, hold +0.094, reset bound +1.402 ns; 8 chains of 1,244 shift cleanly | 2.1 sign-off run 4, `make scan-shift-r21` |
-| set_max_delay bounds | at most 7.0 ns | 7.0 ns | 2.1 sign-off run 4 |
-| two-cycle SRAM reads | exceptions only from the nine A_CLK to their capture registers | 18 exceptions by instance; least read slack 6.246 ns beyond 0.05 ns; wrapper assertions hold in every run and fire on three faulty copies | `make read-offsets-r21`, `make wrapper-faults-r21` |
-| read rule over every width | every even width 64 to 3840, back to back | 1,889 frames exact, no access or clock edge in the cycle after a read, 83 s | `make width-sweep-r21` |
-| clock insertion and skew, SRAM clock pins in | 2.7 ns and 0.6 ns | 2.421 and 0.408 ns (slow), 1.032 and 0.156 ns (fast) | `make clock-check-r21` |
-| clock tree estimate before routing | 2.45 ns and 0.45 ns | 2.429 and 0.292 ns | `make r21-clock-budget` |
+| core clock, setup | 7.407 ns, slow corner, 5% OCV, 0.26 ns uncertainty | +0.530 ns | 2.1 sign-off run 6 |
+| hold, slow and fast | 0 ns | +0.201 ns (slow), +0.048 ns (fast) | 2.1 sign-off run 6 |
+| reset recovery and removal, func | 0 ns | +2.536 and +0.849 ns | 2.1 sign-off run 6 |
+| scan shift | 25 MHz, 8 chains within one flop | setup +4.308, hold +0.048, reset bound +2.066 ns; 6 chains of 1,245 and 2 of 1,244 shift cleanly | 2.1 sign-off run 6, `make scan-shift-r21` |
+| set_max_delay bounds | at most 7.0 ns | 7.0 ns | 2.1 sign-off run 6 |
+| two-cycle SRAM reads | exceptions only from the nine A_CLK to their capture registers | 18 exceptions by instance; least read slack 6.153 ns beyond 0.05 ns; wrapper assertions hold in every run and fire on three faulty copies | `make read-offsets-r21`, `make wrapper-faults-r21` |
+| read rule over every width | every even width 64 to 3840, back to back | 1,889 frames exact, no access or clock edge in the cycle after a read, 52 s | `make width-sweep-r21` |
+| clock insertion and skew, SRAM clock pins in | 2.7 ns and 0.6 ns | 2.246 and 0.456 ns (slow), 1.006 and 0.225 ns (fast) | `make clock-check-r21` |
+| clock tree estimate before routing | 2.45 ns and 0.45 ns | 2.330 and 0.347 ns | `make r21-clock-budget` |
 | raster latency | 8 cycles | 8 | `make line-latency-r21` |
-| 4Kp30 line time at 3840 | 2,000 cycles | 1,937 | 2.1 sign-off run 4 (goals) |
-| 1080p120 line time at 1920 | 1,000 cycles | 977 | 2.1 sign-off run 4 (goals) |
-| sustained rate, lanes times line cycles | 7,987 at 3840, 4,000 at 1920 | 7,748 and 3,908 | 2.1 sign-off run 4 (goals) |
-| die, outline, ports, pins, pin order | release 2.0's, 6,412,000 to 6,413,000 um2 | unchanged, 6,412,393 um2 | 2.1 sign-off run 4 (frozen, goals) |
-| utilization | 52% at the floorplan, within 1.5 points | 52.59% (53.40% routed) | `make utilization-r21` |
-| cells | at most 60,000 synthesized | 31,900 (31,909 with the macros; 2.0: 30,828) | 2.1 sign-off run 4 (size), `make r21-synth-count` |
-| DRC, LVS, antennas | none | none | 2.1 sign-off run 4 |
-| static IR drop | 1.0% per rail, the block's share | 0.134% VDD, 0.101% VSS | 2.1 sign-off run 4 (goals) |
-| power, typical | about 50 mW | 43.679 mW at 3840 (2.0: 42.745 mW at 115 MHz); 45.801 mW over the 1920 frame alone (2.0: 44.557 mW) | 2.1 sign-off run 4, `make r21-power-1920-frame` |
-| testbench | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.2% and 99.5%; 27 of 30 and 18 of 20 (drawn at 36dbd34) | `make bench-r21`, 2.1 sign-off run 4 |
-| bench time | 40 s for all runs | 9.4 s on the RTL, 18.1 s a start on the synthesized netlist | `runs/grade_2_1.rst` |
+| aborted frames | lines 0 to 2p-2 of a frame aborted in precinct p | 154 abort trials in the errors run pass; on the unmended RTL, which releases 1.0 to 2.0 share, 14 checks of the first 30 fail | 2.1 sign-off run 6 (bench) |
+| 4Kp30 line time at 3840 | 2,000 cycles | 1,937 | 2.1 sign-off run 6 (goals) |
+| 1080p120 line time at 1920 | 1,000 cycles | 977 | 2.1 sign-off run 6 (goals) |
+| sustained rate, lanes times line cycles | 7,987 at 3840, 4,000 at 1920 | 7,748 and 3,908 | 2.1 sign-off run 6 (goals) |
+| die, outline, ports, pins, pin order | release 2.0's, 6,412,000 to 6,413,000 um2 | unchanged, 6,412,393 um2 | 2.1 sign-off run 6 (frozen, goals) |
+| utilization | 52% at the floorplan, within 1.5 points | 52.62% (53.28% routed) | `make utilization-r21` |
+| cells | at most 60,000 synthesized | 32,017 (32,026 with the macros; 2.0: 30,828) | 2.1 sign-off run 6 (size), `make r21-synth-count` |
+| DRC, LVS, antennas | none | none | 2.1 sign-off run 6 |
+| static IR drop | 1.0% per rail, the block's share | 0.096% VDD, 0.074% VSS | 2.1 sign-off run 6 (goals) |
+| power, typical | about 50 mW | 43.032 mW at 3840 (2.0: 42.745 mW at 115 MHz); 45.142 mW over the 1920 frame alone (2.0: 44.557 mW) | 2.1 sign-off run 6, `make r21-power-1920-frame` |
+| testbench | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.2% and 99.5%; 27 of 30 and 18 of 20 | 2.1 sign-off run 6 |
+| bench time | 40 s for all runs | 7.6 s on the RTL, 15.4 s a start on the synthesized netlist | 2.1 sign-off run 6 |
 
 ## Release 2.0
 
@@ -330,38 +333,41 @@ column says otherwise. They stand for release 1.0 as released.
 
 ## Status
 
-Release 2.1: sign-off run 4 of the 4Kp30 grade gave **SIGNOFF PASS** in the
-working tree (30 passed, `--record`, working tree on d6e7d7c), where the
+Release 2.1: sign-off run 6 of the 4Kp30 grade gave **SIGNOFF PASS** in the
+working tree (30 passed, `--record`, working tree on 00b2a76), where the
 locked limits of the grade are compared, with the `[frozen]` table holding
 ports, pins, pin order and outline to the release 2.0 layout and the
-configuration's own goal holding the static drop at 0.134% (at most 1.0%).
-Sign-off run 1, the first full pass in both modes, failed on the outline,
-the pins and the multicycle paths, and RTL freeze was declared after it; run
-3 passed but its SDCs lacked a reason for each exception, which the hand-off
-check asks. The project's own checks of 2.1 (`make checks-r21`) passed on
-the same layout and `make checks-r21-bad` refused every fault. Closed for
-2.1: the reader's look-ahead and the held line start (T1), the eight-entry
-raster FIFO (T2), the line memory's flush and held words (T3) and the
-sky130 wrapper's gated clocks (T4), each with the check that the review
-names; the trial's paths and their fixes; the extra DRC decks on the signed
-layouts of 1.4, 2.0 and 2.1 (no marker, `runs/drc_extra.rst`); the five worst
-paths of the 2.0 and 2.1 sign-off runs in their records; and the 1920 power
-of 2.0 and 2.1 over the 1920 frame alone. `signoff/pending` is empty, and
-no locked limit was found to misstate the requirements.
+configuration's own goal holding the static drop at 0.096% (at most 1.0%).
+Its layout is the second of 2.1: the first (signed by run 4) lost the lines
+of a frame aborted at the first beat of a precinct, and the RTL was mended
+so that an abort lets the work of the precinct that ended finish before
+hsynth clears its lanes, which the errors run now tests with 154 trials. The
+layout was run anew rather than changed by an ECO, so no ECO or metal-change
+script was written for it; the tree's leaves now drive up to sixteen
+registers at a 150 ps slew aim and the repairs aim at 0.3 ns of setup slack
+(`runs/grade_2_1.rst`). The project's own checks of 2.1 (`make checks-r21`)
+passed on the same layout and `make checks-r21-bad` refused every fault.
+Closed for 2.1: the reader's look-ahead and the held line start (T1), the
+eight-entry raster FIFO (T2), the line memory's flush and held words (T3)
+and the sky130 wrapper's gated clocks (T4), each with the check that the
+review names; the trial's paths and their fixes; the extra DRC decks on the
+signed layouts of 1.4, 2.0 and the first 2.1 layout (no marker,
+`runs/drc_extra.rst`); the five worst paths of the 2.0 and 2.1 sign-off runs
+in their records; and the 1920 power of 2.0 and 2.1 over the 1920 frame
+alone. `signoff/pending` is empty, and no locked limit was found to misstate
+the requirements.
 
-The release run (`signoff run signoff/neenah_idwt_4k_135.toml --release`,
-working tree on 1701e8d) gave **SIGNOFF PASS** (31 passed) with nothing
-pending, and CI passed on a clone of e1576e1 in 25.5 minutes. `make
-handoff-r21` wrote and checked the 2.1 views, and its faulty-view and doc
-targets passed (`runs/signoff.rst`). Open for 2.1: `make signoff` and `make
-handoff` from a clean checkout of the release commit, with the 1.0 to 2.0
-layouts compared with their release commits, and then the tag v2.1. Weaknesses of 2.1: the tree below its root takes 1.674 ns
-against its 1.65 ns share, which the trunk's 0.755 ns makes up, with 0.021
-ns of the estimate's budget to spare; the root stands on the west edge of
-the gap between the columns, not at the sink centroid as in 2.0; the line
-latency is at its limit of 8 cycles; the five mutant survivors are not
-visible at the ports; the width sweep runs each width once, in heights of 4
-and 6 lines, with fixed stall patterns.
+`make handoff-r21` wrote and checked the 2.1 views of this layout, and its
+faulty-view and doc targets passed (`runs/signoff.rst`). Weaknesses of 2.1:
+the leaves' 150 ps slew aim is the builder's option for this release alone;
+the port registers' and the raster gates' paths from vid_tready are the worst
+setup paths (+0.530 ns); the line latency is at its limit of 8 cycles; the
+five mutant survivors are not visible at the ports; the width sweep runs each
+width once, in heights of 4 and 6 lines, with fixed stall patterns; the
+abort trials at the second beat of a precinct pass on the unmended RTL too,
+and none of the trials holds a level-1 tail op on the column queue's room
+check at the moment of an abort; the extra DRC decks were not run on the
+second 2.1 layout.
 
 Release 2.0: sign-off run 2 of the 4K derivative gave **SIGNOFF PASS** in
 the working tree (29 passed, `--record`, working tree on 5097455), where the
