@@ -2588,9 +2588,12 @@ channel muxes and back)
 The first placement repair also left -1.356 ns on the strip write data into
 bank 4's queue, where repair buffers were legalized far across the strip
 column. The second repair on the legal placement, which release 2.0 added,
-took the trial to +0.642 ns with no path over the period. On the 2.1 RTL no
-endpoint of the 400 worst is below +0.37 ns (5% of the period) at global
-placement, and the placed slack is given with the layout runs.
+took the trial to +0.642 ns with no path over the period. On the 2.1 RTL
+two endpoints of the 400 worst are below +0.37 ns (5% of the period) at
+global placement before repair, the raster's line request at +0.270 ns and
+a line-memory select into vlift at +0.312 ns, and none after the
+placement's repairs (``make r21-trial-paths``). The placed slack is given
+with the layout runs.
 
 Floorplan of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

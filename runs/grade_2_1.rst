@@ -40,8 +40,10 @@ next beat's reads from registers, and the late line request only selects
 the fixed first-beat reads (11 cells on that path, against 23). The bank
 select is registered in each bank's channel. The hsynth lookahead and the
 strip write data close in the placement's second repair, as in release 2.0.
-On the 2.1 RTL no endpoint of the 400 worst is below +0.37 ns at global
-placement.
+On the first 2.1 RTL no endpoint of the 400 worst was below +0.37 ns at
+global placement. On the mended RTL (``make r21-trial-paths``) two are, the
+raster's line request at +0.270 ns and a line-memory select into vlift at
++0.312 ns, and none after the placement's repairs.
 
 First synthesis
 ---------------
