@@ -54,21 +54,26 @@ The extra rules were run once more on the signed layouts of releases 1.4,
 2.0 and 2.1, each from a copy of its own configuration with ``extra_rules =
 true`` (``make drc-extra-r14``, ``make drc-extra-r20`` and ``make
 drc-extra-r21``), which first compares the configured DEF with the one that
-its sign-off run judged. The 2.1 layout is the one of sign-off runs 3 and 4.
-All three
-ran in the working tree beside other runs. The time of a deck is taken from
-its command file to its report.
+its sign-off run judged. Release 2.1 was run on both of its layouts: the
+first, of sign-off runs 3 and 4, and the layout of the mended RTL, of
+sign-off run 6. All four ran in the working tree beside other runs. The time
+of a deck is taken from its command file to its report.
 
-====== ====================== ====================== ======================
-deck   release 1.4 (16d9b4ad) release 2.0 (4c6b0f5e) release 2.1 (d2733f78)
-====== ====================== ====================== ======================
-extra0 0 markers, 2,159 s     0 markers, 2,916 s     0 markers, 3,146 s
-extra1 0 markers, 407 s       0 markers, 870 s       0 markers, 843 s
-extra2 0 markers, 908 s       0 markers, 1,193 s     0 markers, 1,190 s
-extra3 0 markers, 995 s       0 markers, 1,095 s     0 markers, 1,270 s
-extra4 0 markers, 1,049 s     0 markers, 2,100 s     0 markers, 2,301 s
-extra5 0 markers, 690 s       0 markers, 873 s       0 markers, 969 s
-whole  PASS, 2,514 s          PASS, 3,580 s          PASS, 3,772 s
-====== ====================== ====================== ======================
+====== ================ ================ ================ ================
+deck   release 1.4      release 2.0      release 2.1,     release 2.1
+       (16d9b4ad)       (4c6b0f5e)       first (d2733f78) (1c206921)
+====== ================ ================ ================ ================
+extra0 0 markers,       0 markers,       0 markers,       0 markers,
+       2,159 s          2,916 s          3,146 s          1,803 s
+extra1 0 markers, 407 s 0 markers, 870 s 0 markers, 843 s 0 markers, 584 s
+extra2 0 markers, 908 s 0 markers,       0 markers,       0 markers, 809 s
+                        1,193 s          1,190 s
+extra3 0 markers, 995 s 0 markers,       0 markers,       0 markers, 679 s
+                        1,095 s          1,270 s
+extra4 0 markers,       0 markers,       0 markers,       0 markers,
+       1,049 s          2,100 s          2,301 s          1,296 s
+extra5 0 markers, 690 s 0 markers, 873 s 0 markers, 969 s 0 markers, 435 s
+whole  PASS, 2,514 s    PASS, 3,580 s    PASS, 3,772 s    PASS, 2,376 s
+====== ================ ================ ================ ================
 
 The layouts are named by the md5 of their DEF. No layout needed a fix.

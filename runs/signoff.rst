@@ -702,3 +702,22 @@ bench (12 of 12 runs), the register comparison with its nine depth selects
 and the wrappers' capture pipelines compared by name, the width sweep over
 every even width from 64 to 3840, the wrapper faults and the kept floorplan
 file.
+``make checks-r21-bad`` refused every fault, ``make handoff-r21`` wrote and
+checked the 2.1 views in ``build/handoff_r21`` (255 pins and 44,109 nets
+matching the DEF, the spare list of 40 groups, ``ports.tsv`` with every edge
+in 2.0's order, slow and fast models within 25 ps optimistic and 50 ps
+pessimistic of flat timing at every port), and ``make handoff-r21-bad``,
+``handoff-r21-models-bad`` and ``handoff-r21-ports-bad`` refused their
+faults. ``make handoff-r21-doc`` wrote the release 2.1 tables of the
+integration notes (3840 workload 43.032 mW, 1920 frame 45.142 mW), ``make
+handoff-r21-doc-check`` passed and ``make handoff-r21-doc-check-bad`` refused
+the edited power figure. The 2.0 hand-off for these tables read release
+1.1's layout, copied into the working tree's build folder from a clean
+checkout of a66b15c (md5 78e975b9, that of the 1.1 release commit).
+
+The release run (``signoff run signoff/neenah_idwt_4k_135.toml --release
+--out build/signoff/release_4k_135``, working tree on 1ef5ac3, the same
+layout) gave ``SIGNOFF PASS neenah_idwt_4k_135: 31 passed; not applicable:
+rebuilt, levels, faults`` with nothing pending and the record compared. CI
+(``.ci/run`` with an empty HOME) passed on a clone of 1ef5ac3 in 20.9
+minutes.

@@ -351,14 +351,17 @@ Closed for 2.1: the reader's look-ahead and the held line start (T1), the
 eight-entry raster FIFO (T2), the line memory's flush and held words (T3)
 and the sky130 wrapper's gated clocks (T4), each with the check that the
 review names; the trial's paths and their fixes; the extra DRC decks on the
-signed layouts of 1.4, 2.0 and the first 2.1 layout (no marker,
+signed layouts of 1.4, 2.0 and both 2.1 layouts (no marker,
 `runs/drc_extra.rst`); the five worst paths of the 2.0 and 2.1 sign-off runs
 in their records; and the 1920 power of 2.0 and 2.1 over the 1920 frame
 alone. `signoff/pending` is empty, and no locked limit was found to misstate
 the requirements.
 
 `make handoff-r21` wrote and checked the 2.1 views of this layout, and its
-faulty-view and doc targets passed (`runs/signoff.rst`). Weaknesses of 2.1:
+faulty-view and doc targets passed (`runs/signoff.rst`). The release run
+(`signoff run signoff/neenah_idwt_4k_135.toml --release`, working tree on
+1ef5ac3) gave **SIGNOFF PASS** (31 passed) with nothing pending, and CI
+passed on a clone of 1ef5ac3 in 21 minutes. Weaknesses of 2.1:
 the leaves' 150 ps slew aim is the builder's option for this release alone;
 the port registers' and the raster gates' paths from vid_tready are the worst
 setup paths (+0.530 ns); the line latency is at its limit of 8 cycles; the
@@ -366,8 +369,9 @@ five mutant survivors are not visible at the ports; the width sweep runs each
 width once, in heights of 4 and 6 lines, with fixed stall patterns; the
 abort trials at the second beat of a precinct pass on the unmended RTL too,
 and none of the trials holds a level-1 tail op on the column queue's room
-check at the moment of an abort; the extra DRC decks were not run on the
-second 2.1 layout.
+check at the moment of an abort; sign-off's RTL check leaves 6 of 32,634
+compare points on 20,000 random cycles rather than a proof, as in earlier
+releases.
 
 Release 2.0: sign-off run 2 of the 4K derivative gave **SIGNOFF PASS** in
 the working tree (29 passed, `--record`, working tree on 5097455), where the
