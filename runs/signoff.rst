@@ -721,3 +721,24 @@ layout) gave ``SIGNOFF PASS neenah_idwt_4k_135: 31 passed; not applicable:
 rebuilt, levels, faults`` with nothing pending and the record compared. CI
 (``.ci/run`` with an empty HOME) passed on a clone of 1ef5ac3 in 20.9
 minutes.
+
+In a clean checkout of 1ef5ac3 (empty HOME, four layout threads), ``make
+signoff`` gave SIGNOFF PASS for all eight releases (1.0 and 2.0 29 passed,
+the others 30 each) with every own check passing, in 131 minutes. The
+layouts were byte for byte those of their release commits (1.0 414819d5,
+1.1 78e975b9, 1.2 f1619b3c, 1.3 1bcfa1d9, 1.4 16d9b4ad, 1.5 4c203e5b, 2.0
+4c6b0f5e) and the 2.1 layout the one signed by run 6 (1c206921, tree
+estimate 2.330 and 0.347 ns). ``make handoff`` then wrote and checked the
+views of all eight releases in 10 minutes (2.1: 255 pins, 44,109 nets), and
+every faulty-view, doc and fault target of the hand-offs and of the 2.0 and
+2.1 checks passed there in 24 minutes: handoff-bad, -models-bad, -eco-bad,
+-eco-models-bad, -135-bad, -135-models-bad, -r13-bad, -r13-models-bad,
+-compact-bad, -compact-models-bad, -compact-ports-bad, -compact-doc-check,
+-r15-bad, -r15-models-bad, -r15-ports-bad, -r15-doc-check, arrivals-r15-bad,
+-r20-bad, -r20-models-bad, -r20-ports-bad, -r20-doc-check, -r20-doc-check-bad,
+checks-r20-bad, -r21-bad, -r21-models-bad, -r21-ports-bad, -r21-doc-check,
+-r21-doc-check-bad and checks-r21-bad, the doc checks making the 1920 power
+runs of 2.0 and 2.1 themselves. Release 2.1 is tagged v2.1 at 1ef5ac3. Later
+commits change records, and one paragraph of the specification on the trial
+paths that no check reads (70ecf12).
+

@@ -361,7 +361,14 @@ the requirements.
 faulty-view and doc targets passed (`runs/signoff.rst`). The release run
 (`signoff run signoff/neenah_idwt_4k_135.toml --release`, working tree on
 1ef5ac3) gave **SIGNOFF PASS** (31 passed) with nothing pending, and CI
-passed on a clone of 1ef5ac3 in 21 minutes. Weaknesses of 2.1:
+passed on a clone of 1ef5ac3 in 21 minutes. In a clean checkout of 1ef5ac3
+(empty HOME), `make signoff` gave **SIGNOFF PASS** for all eight releases
+with every own check passing, the 1.0 to 2.0 layouts byte for byte those of
+their release commits and the 2.1 layout the signed one, and `make handoff`
+and every faulty-view, doc and fault target passed there
+(`runs/signoff.rst`). Release 2.1 is tagged `v2.1` at 1ef5ac3; later commits
+change records and the specification's paragraph on the trial paths
+(70ecf12), which no check reads. Nothing is open for 2.1. Weaknesses of 2.1:
 the leaves' 150 ps slew aim is the builder's option for this release alone;
 the port registers' and the raster gates' paths from vid_tready are the worst
 setup paths (+0.530 ns); the line latency is at its limit of 8 cycles; the
