@@ -353,7 +353,7 @@ beat without coef_sof outside a frame            Order error for each such beat,
                                                  dropped without an event until a start-of-frame
                                                  beat.
 event raised during presetn or within about      The event is dropped.
-90 ns after the APB logic leaves reset
+3 pclk + 2 clk after the APB logic leaves reset
 ================================================ ==============================================
 
 A commit with enable 0 is never latched, because the core then accepts no
@@ -372,17 +372,19 @@ Latencies
 The figures below are for an idle crossing and hold to within a cycle of
 the synchronizer phase. The APB logic leaves reset two pclk cycles after
 presetn rises. Either clock may run slower than its rated frequency, in any
-ratio and phase to the other.
+ratio and phase to the other. An event handshake takes 4 to 6 pclk plus 4 to
+6 clk, and a figure in ns holds at the rated clocks.
 
 =========================================== ===========================================
 path                                        latency
 =========================================== ===========================================
-CTRL write to snapshot held in the core     about 1 pclk + 3 clk, plus up to about 25 clk
-                                            while an event word is in flight
-delivery handshake, before the next commit  about 10 pclk
+CTRL write to snapshot held in the core     about 1 pclk + 3 clk, plus one event handshake
+                                            for each event word in flight or raised before
+                                            the snapshot is held
+delivery handshake, before the next commit  4 to 6 pclk plus 4 to 6 clk
 can be sent
 event in the core to IRQ_STATUS and frame   about 2 clk + 3 to 4 pclk, plus one event
-count                                       handshake (about 200 ns) when the channel is busy
+count                                       handshake when the channel is busy
 IRQ_STATUS bit to irq                       1 pclk
 start-of-frame beat to STATUS.pending clear as an event
 unit busy to STATUS.busy                    1 clk + 2 to 3 pclk
@@ -408,7 +410,7 @@ block leaves reset. The reset values are then sent to the core as a new
 snapshot, which takes effect at the next start-of-frame beat, so a frame in
 progress completes and later frames are refused until software enables the
 block again. No event that the core raised before the APB logic left reset,
-or within about 90 ns after, is reported.
+or within about 3 pclk + 2 clk after, is reported.
 
 An APB access never waits on clk. An access that the APB logic first sees in
 its access phase, as happens right after reset, is served with one wait

@@ -338,20 +338,17 @@ working tree (30 passed, `--record`, working tree on 00b2a76), where the
 locked limits of the grade are compared, with the `[frozen]` table holding
 ports, pins, pin order and outline to the release 2.0 layout and the
 configuration's own goal holding the static drop at 0.096% (at most 1.0%).
-Its layout is the second of 2.1: the first (signed by run 4) lost the lines
-of a frame aborted at the first beat of a precinct, and the RTL was mended
-so that an abort lets the work of the precinct that ended finish before
-hsynth clears its lanes, which the errors run now tests with 154 trials. The
-layout was run anew rather than changed by an ECO, so no ECO or metal-change
-script was written for it; the tree's leaves now drive up to sixteen
-registers at a 150 ps slew aim and the repairs aim at 0.3 ns of setup slack
-(`runs/grade_2_1.rst`). The project's own checks of 2.1 (`make checks-r21`)
+Release 2.1 sends lines 0 to 2p-2 of a frame aborted in precinct p, as the
+table row says; the errors run tests it with 154 trials. No ECO or
+metal-change script belongs to the 2.1 layout; its tree's leaves drive up to
+sixteen registers at a 150 ps slew aim and its repairs aim at 0.3 ns of
+setup slack (`runs/grade_2_1.rst`). The project's own checks of 2.1 (`make checks-r21`)
 passed on the same layout and `make checks-r21-bad` refused every fault.
 Closed for 2.1: the reader's look-ahead and the held line start (T1), the
 eight-entry raster FIFO (T2), the line memory's flush and held words (T3)
 and the sky130 wrapper's gated clocks (T4), each with the check that the
 review names; the trial's paths and their fixes; the extra DRC decks on the
-signed layouts of 1.4, 2.0 and both 2.1 layouts (no marker,
+signed layouts of 1.4, 2.0 and 2.1 (no marker,
 `runs/drc_extra.rst`); the five worst paths of the 2.0 and 2.1 sign-off runs
 in their records; and the 1920 power of 2.0 and 2.1 over the 1920 frame
 alone. `signoff/pending` is empty, and no locked limit was found to misstate
@@ -367,8 +364,9 @@ with every own check passing, the 1.0 to 2.0 layouts byte for byte those of
 their release commits and the 2.1 layout the signed one, and `make handoff`
 and every faulty-view, doc and fault target passed there
 (`runs/signoff.rst`). Release 2.1 is tagged `v2.1` at 1ef5ac3; later commits
-change records and the specification's paragraph on the trial paths
-(70ecf12), which no check reads. Nothing is open for 2.1. Weaknesses of 2.1:
+change records, the specification's paragraph on the trial paths (70ecf12)
+and the interface guide's latency figures given in cycles of both clocks,
+documents that no check reads. Nothing is open for 2.1. Weaknesses of 2.1:
 the leaves' 150 ps slew aim is the builder's option for this release alone;
 the port registers' and the raster gates' paths from vid_tready are the worst
 setup paths (+0.530 ns); the line latency is at its limit of 8 cycles; the
